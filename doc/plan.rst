@@ -1,0 +1,661 @@
+Silba-CCI specification
+=======================
+
+Silba-CCI removes a co-channel NTSC station from the IF sample stream of an
+8-VSB demodulator. It sits between the IF ADC and the demodulator's
+downconverter, runs on the ADC clock at 80 MHz, and holds eight line
+templates in eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. Every incoming
+line is averaged into the template of its class, and the template of the
+line now arriving is interpolated to 80 MS/s, scaled by an adapted complex
+gain, remodulated to IF and subtracted from the raw sample.
+
+This document is the specification of the block. It gives every rule that
+the RTL, the reference model and the testbench share. The ports, the packet
+format and the register map are in the interface specification
+(doc/interface.rst). Names of levels, clocks, modes, ports and figures
+follow the architecture plan.
+
+Notation
+--------
+
+Sample index ``n`` counts adc_clk cycles from the release of the adc_clk
+reset. Sample 0 is the ADC sample taken by the third adc_clk rising edge
+after adc_rst_n rises: the two-stage reset synchronizer releases the
+domain after the second edge, and the capture register loads at the
+third. Every rule below starts from that sample, with every register at
+its default. ``x[n]`` is the signed 10-bit ADC sample and ``ovr[n]`` its
+overrange flag. ``>>>`` is an arithmetic shift right (floor), ``sat_b(v)``
+clamps ``v`` to the signed ``b``-bit range, and ``round_s(v)`` is
+``(v + 2^(s-1)) >>> s``. All arithmetic is on integers of unlimited width
+unless a saturation or a register width is stated. A register value
+"in effect" for a line is its shadow copy (section Configuration timing).
+
+Overview of the data flow
+-------------------------
+
+.. code-block:: text
+
+   adc_data ──► capture ──► transport ──► subtract, round, saturate ──► out_data
+                   │                          ▲
+                   ▼                          │ replica r[n]
+             downconverter ──► decimator      │
+                   ▲            (8 MS/s)      │
+    carrier NCO ───┤               │          │
+    (D ahead)      │               ▼          │
+                   │   sync slicer, timing and carrier trackers
+                   │               │
+    line NCO ──────┼───► line sequencer (class, lock)
+    (D ahead)      │               │
+                   │        template updater ──► template store (8 macros)
+                   │                                   │
+                   └──► remodulator ◄── gain ◄── interpolator ◄──┘
+                                         ▲
+                                LMS ─────┘ (residual from the subtractor)
+
+The sample path is three registers long. The replica pipeline is ``D``
+cycles deep, so the carrier NCO and the line NCO run ``D`` cycles ahead of
+the sample path and every other user takes delayed copies of their
+outputs. ``D`` is an implementation choice. It is not visible at the
+ports, because every rule below is stated per sample index.
+
+Line-phase NCO
+--------------
+
+The line phase ``P[n]`` is an unsigned number of template words with 20
+fraction bits, in the range ``0 <= P < LINE_LEN`` (29 bits). The step is
+
+.. code-block:: text
+
+   P[n+1] = P[n] + inc[n]            if P[n] + inc[n] <  LINE_LEN
+   P[n+1] = P[n] + inc[n] - LINE_LEN otherwise        (a wrap)
+
+``P[0] = 0`` and ``inc[n]`` is the line increment of the current line
+(section Timing tracker). The sample ``w`` with ``P[w] < P[w-1]`` is a wrap
+sample, and the samples from one wrap sample up to the next form one NCO
+line. The increment that the sequencer sets at a wrap sample ``w``
+governs the steps out of samples ``w + 2`` onwards, so ``inc[n]`` changes
+at ``n = w + 2``. This leaves the look-ahead logic a full cycle, after the
+shadow registers have loaded, to compute the new value.
+Sample 0 counts as the wrap sample of NCO line 0, and line 0 has the
+default increments.
+
+The defaults give 0.1 word per clock and a line of 5,084.444 clocks
+(508.446 words), the NTSC line at 80 MHz.
+
+Decimation grid
+---------------
+
+The decimator's frames restart at each line so that every decimated sample
+lies within 0.05 word of an integer line phase (DR-1). The line start
+sample ``s`` of the NCO line that begins at wrap sample ``w`` is the sample
+nearest to line phase 0:
+
+.. code-block:: text
+
+   s = w       if 2 * P[w] <= inc[w-1]
+   s = w - 1   otherwise
+
+with ``s = 0`` for line 0. Frame ``k`` of a line holds the ten samples
+``s + 10k`` to ``s + 10k + 9``, for ``k = 0 .. 507``. The samples after
+frame 507 and before the next line start (four or five) form no frame and
+have no word. Word ``k`` of a template describes frame ``k`` of its lines,
+and the decimation filter centres it at line phase ``k - 0.45``.
+
+Two notions of "the line of a sample" are used and kept apart. The replica
+and out_lock use the NCO line (from wrap to wrap). The decimator, the
+updater and the trackers use frame lines (from line start to line start).
+
+Carrier NCO and sine table
+--------------------------
+
+The carrier phase ``theta[n]`` is a 32-bit accumulator,
+``theta[0] = 0`` and ``theta[n+1] = (theta[n] + cinc[n]) mod 2^32``, where
+``cinc[n]`` is the carrier increment of the current NCO line (section
+Carrier tracker), which like ``inc[n]`` changes at ``n = w + 2``. Sine and cosine come from one 1,024-entry table of signed
+12-bit values:
+
+.. code-block:: text
+
+   S(p)    = round(2047 * sin(2 * pi * (p + 0.5) / 1024)),  p = 0 .. 1023
+             (rounded half away from zero, as every table here)
+   p[n]    = theta[n] >> 22
+   sin[n]  = S(p[n])
+   cos[n]  = S((p[n] + 256) mod 1024)
+
+The half-step offset makes the quarter-wave symmetry exact. The table is
+generated by model/tables.py, which writes rtl/cci_sine_table.vh.
+
+Downconverter and decimator
+---------------------------
+
+.. code-block:: text
+
+   bI[n] = x[n] * cos[n]
+   bQ[n] = -(x[n] * sin[n])
+   e_k   = s + 10k + 9                  (last sample of frame k)
+   DI[k] = sat16(round14(sum over i = 0 .. 27 of h[i] * bI[e_k - i]))
+   DQ[k] = likewise from bQ
+   dovr[k] = OR of ovr over frame k
+
+``h`` is the impulse response of three cascaded ten-sample sums (28 taps,
+rising 1, 3, 6 ... 63, 69, 73, 75, 75, 73 ... 1, with a sum of 1,000).
+``b[n] = 0`` before sample 0. The filter is a plain FIR over the sample
+stream, so it runs across line starts, and only the instants at which it
+is read follow the frame grid. Its triple zeros at every multiple of 8 MHz
+reject the mixing image (at twice the carrier, 11.5 MHz from DC for the
+default 45.75 MHz carrier) by at least 39 dB before the image folds into
+the band. The price is a passband droop, 0.34 at the 3.58 MHz chroma
+subcarrier, which limits the cancellation of chroma (section Expected
+performance). Three running sums (two ten-deep running sums at 80 MHz and
+a sum of the third over the frame) compute the filter exactly.
+
+``(DI[k], DQ[k])`` is decimated sample ``k`` of the frame line, and
+``dovr[k]`` its overrange flag. ``dovr`` reaches the template write in step
+with the sample, and in A0 it drives the overranged-template-sample
+counter, so that synthesis keeps it and revision A1 can gate the writes
+with it (DR-15).
+
+Sync slicer
+-----------
+
+Envelope of each decimated sample, with ``a = |DI|`` and ``b = |DQ|``:
+``E[k] = max(a, b) + (min(a, b) >> 1)`` (unsigned 16 bits).
+
+Per frame line ``L`` the slicer measures over words 0 to 479:
+
+* ``M[L]``, the largest ``E[k]``;
+* ``C[L]``, the number of words with ``E[k] > thr`` (the sync count);
+* ``Bsum[L]``, the sum of ``E[k]`` for ``k = 71 .. 78`` (back porch);
+* the sync edge: the first ``k`` in 1 to 479 with ``E[k-1] <= thr`` and
+  ``E[k] > thr``. Its position in quarter words is ``4(k-1) + 1`` when
+  ``thr - E[k-1] < E[k] - thr`` and ``4(k-1) + 3`` otherwise. ``edge[L]``
+  holds that position, or "none".
+
+``thr`` is the threshold in effect for the whole line, taken at its line
+start. The levels are updated at the end of each frame line's measurement,
+after word 479, in this order:
+
+.. code-block:: text
+
+   tip    += (M[L] - tip) >>> 2
+   thr     = tip - (tip >> 3)
+   blank  += ((Bsum[L] >> 3) - blank) >>> 2    only if C[L] <= 128
+   levels  = min(levels + 1, 8)
+
+``tip``, ``thr`` and ``blank`` are unsigned 16-bit, and they and the
+4-bit count ``levels`` reset to 0. NTSC puts blanking at 75% of the sync
+tip's carrier, so the threshold at 7/8 of the tip is the half-amplitude
+point of the sync's leading edge. It is taken from the tip alone, because
+a blanking level measured with a threshold that is not yet right never
+settles on a dark picture. The blanking level is reported in LEVELS. The
+levels are valid once ``levels`` has reached 8, and until then the timing
+loop takes no error.
+
+A frame line can be cut short when the loop shortens the NCO line below
+508 frames (during acquisition only, since a locked loop moves the line
+by well under a sample). Frames that have not ended at the next line start
+are not produced, so their words are neither measured nor written, and
+the line's pass does not count. A line cut before its word 479 ends has
+no measurement: no edge, ``C = 0``, and no level update.
+
+Line classes
+------------
+
+A frame has 525 lines, numbered 1 to 525. A line's class selects its
+template and macro (bank N holds class N).
+
+==== ===================================== ==============================
+class name                                  frame lines
+==== ===================================== ==============================
+0    active, chroma phase 0                 22-262, 285-525 with cp = 0
+1    active, chroma phase 1                 22-262, 285-525 with cp = 1
+2    blanking, chroma phase 0               10-21, 273-284 with cp = 0
+3    blanking, chroma phase 1               10-21, 273-284 with cp = 1
+4    equalizing, field 1                    1-3, 7-9
+5    equalizing, field 2                    264, 265, 270, 271
+6    vertical sync, field 1                 4-6
+7    vertical sync, field 2                 267, 268
+==== ===================================== ==============================
+
+Field 2 has four split lines, which are half one type and half another:
+
+===== ========================= =========================
+line  words 0 to 253            words 254 to 507
+===== ========================= =========================
+263   active (0 + cp)           equalizing, field 2 (5)
+266   equalizing, field 2 (5)   vertical sync, field 2 (7)
+269   vertical sync, field 2 (7) equalizing, field 2 (5)
+272   equalizing, field 2 (5)   blanking (2 + cp)
+===== ========================= =========================
+
+On a split line every word is read from the template of its own half, and
+no template is written, so that no whole-line template averages two line
+types (DR-16). ``cp`` is the chroma phase bit, which toggles at
+every wrap, so that lines one apart never share a chroma-phase template.
+The chroma phase of a given frame line alternates from frame to frame, as
+NTSC's colour subcarrier does (525 lines of 227.5 cycles).
+
+Line sequencer
+--------------
+
+At each wrap sample ``w`` that opens NCO line ``L+1``, the sequencer takes
+the measurements of frame line ``L`` (complete after its word 479) and of
+frame line ``L-1``, and sets the state of line ``L+1``. All of the
+following happen together at that wrap.
+
+Timing lock. Line ``L`` is good when ``edge[L]`` exists and
+``|e_slow[L]| <= 8`` (two words), and bad when there is no edge or
+``|e_slow[L]| > 16``. The edge comes in half-word steps and moves with
+noise, so one word would be too narrow. ``timing_ok`` sets after eight good lines in a row
+and clears after four bad lines in a row; a line that is neither good nor
+bad breaks both runs. Both run counters saturate and reset to 0.
+
+Vertical search. ``broad[L] = C[L] > 320``. When ``timing_ok`` is 0 the
+frame line number is unknown and ``vertical_found`` is 0. When
+``vertical_found`` is 0 and ``broad[L]`` is 1 and ``broad[L-1]`` is 0, line
+``L`` was line 267 if ``C[L-1] > 128`` and line 4 otherwise, and
+``vertical_found`` sets. The number of line ``L+1`` is then 268 or 5. When
+``vertical_found`` is 1, line numbers count up and wrap from 525 to 1, and
+``vertical_found`` clears if ``broad[L]`` differs from whether line ``L``
+was one of 4, 5, 6, 267 or 268.
+
+Lock. ``locked = timing_ok AND vertical_found`` for line ``L+1``. When
+``locked`` rises, the pass counts of classes 0 to 3 are cleared, because a
+lock regained after an odd line slip would otherwise swap the two chroma
+phases (DR-13). When ``locked`` falls, the sticky bit lock_lost sets.
+
+Class. When ``locked`` is 1 the class (or the two classes of a split line)
+follows from the line number and ``cp``. When ``locked`` is 0 the line has
+no class, reads no template and writes none.
+
+Counters. The line counter (16 bits) counts every wrap. ``cp`` toggles at
+every wrap and resets to 0.
+
+Timing tracker
+--------------
+
+The timing error of frame line ``L`` is in quarter words:
+
+.. code-block:: text
+
+   e_slow[L] = E0 - edge[L]             if edge[L] <= 1016
+   e_slow[L] = E0 - edge[L] + 2034      if edge[L] >  1016
+   e_slow[L] = 0                        if there is no edge
+   e_slow is then clamped to -256 .. 255
+
+``E0`` is the nominal edge position (register TIMING, default 24, that is
+word 6). The front porch is 1.5 us (12 words), so line phase 0 lies in the
+middle of the flat front porch and the window's repeated edge words see
+blanking level at both line ends. The slow term holds the sync edge to a
+fixed word, which gives the loop its restoring force (DR-2).
+
+The fine term is an early/late correlation of the sync edge against the
+template of the line. It is computed only on lines that write their
+template and whose class had at least one pass before the line:
+
+.. code-block:: text
+
+   ET[k]  = envelope of the template word k as read before this line's write
+   e_fine = sum over k = 2 .. 9 of (E[k] - ET[k]) * sign(ET[k+1] - ET[k-1])
+
+with ``sign`` giving -1, 0 or 1. Otherwise ``e_fine = 0``. The combined
+error and the loop are
+
+.. code-block:: text
+
+   e_t   = clamp(e_slow + (e_fine >>> FINE_SHIFT), -512, 511)
+   integ = sat22(integ + e_t)
+   corr  = sat15(KP * e_t + (integ >>> KI_SHIFT))
+   inc   = LINE_INC + corr                      for NCO line L+1
+
+The loop updates at the wrap that opens line ``L+1`` when the timing loop
+is enabled (CONTROL) and the slicer's levels are valid. Otherwise
+``integ`` holds and ``inc = LINE_INC + (integ >>> KI_SHIFT)``, saturated
+alike. ``e_t`` is computed and reported on every line. ``integ`` resets
+to 0.
+
+Carrier tracker
+---------------
+
+Over the sync tip, words 10 to 17 of frame line ``L`` (inside the
+equalizing pulse, the shortest, which spans words 6 to 24):
+
+.. code-block:: text
+
+   AI  = sum of DI[k],  AQ = sum of DQ[k],   k = 10 .. 17
+   e_c = AQ  if AI >= 0,  else -AQ
+   ci  = sat32(ci + e_c)
+   cinc = CARRIER_INC + (e_c >>> CKP_SHIFT) + (ci >>> CKI_SHIFT)   (mod 2^32)
+
+The update happens at the wrap that opens line ``L+1`` when the carrier
+loop is enabled and ``timing_ok`` was 1 during line ``L``. Otherwise
+``ci`` holds and ``cinc = CARRIER_INC + (ci >>> CKI_SHIFT)``. ``ci``
+resets to 0. The tracker keeps the baseband phase of the sync tip still,
+so templates that are updated at different rates see the same carrier
+phase (DR-3).
+
+Template store and updater
+--------------------------
+
+Each template holds words 0 to 507 of ``{I[15:0], Q[15:0]}`` (I in bits 31
+to 16) at the macro addresses of the same number. Addresses 508 to 511 are
+never issued (DR-4). Macro contents are not reset. Each class has a pass
+count (4 bits, saturating at 15) that resets to 0.
+
+On a frame line ``L`` that has a class, is locked, is not split and has
+the updater enabled (CONTROL), each word ``k`` is read and written back:
+
+.. code-block:: text
+
+   if pass count of the class is 0:   T' = D[k]
+   else if LEAK = 0:                  T' = D[k]
+   else:                              T' = T + round_LEAK(D[k] - T)
+
+for I and Q alike. This is the leaky average with rounding. The pass count
+used is the one after every earlier line. When a line has written all 508
+words, its class's pass count increments. The count is taken from the
+write strobes that reach the macro, so a pass cut short never counts
+(DR-11).
+
+A template is usable for NCO line ``L+1`` when its pass count, counting
+only passes completed by lines up to ``L-1``, is at least
+``max(USE_PASSES, 1)``. A pass of line ``L`` completes after the first
+reads of line ``L+1`` have been made, which is why it is not counted.
+
+Port 0 of each macro carries at most three accesses in ten clocks: the
+updater's read and write of one word and the canceller's read of one word.
+Port 1 is tied inactive. The canceller never sees a word written by the
+line that it is cancelling: every read of line ``L`` returns the word as
+written by the lines before ``L``.
+
+Interpolator
+------------
+
+For replica sample ``n`` in NCO line ``L`` with ``TAPS`` taps (2, 4 or 6):
+
+.. code-block:: text
+
+   q   = P[n] + 471859                  (0.45 word)
+   j   = q >>> 20
+   m   = (q >> 15) mod 32               (fraction in 1/32 word)
+   W_i = T[clamp(j + i, 0, 507)]        for i = 1 - TAPS/2 .. TAPS/2
+   tI  = sat16(round12(sum of c_i(m) * W_i.I))     (likewise tQ)
+
+Near the line ends the window repeats the edge words. Each word comes from
+the template of its class (on a split line, of its half). The coefficients
+are Lagrange weights at the middle of each 1/32 interval, scaled by 4,096:
+
+.. code-block:: text
+
+   u      = (m + 0.5) / 32
+   c_i(m) = round(4096 * product over k != i of (u - k) / (i - k))
+
+with ``i`` and ``k`` over the window offsets. model/tables.py writes them
+for every allowed ``TAPS`` into rtl/cci_interp_coeffs.vh.
+
+Gain and remodulator
+--------------------
+
+The complex gain ``G = (GI, GQ)`` is the top 16 bits of a 24-bit signed
+accumulator per component, ``GI = GI_acc >>> 8``.
+
+.. code-block:: text
+
+   uI = sat18(round14(tI * GI - tQ * GQ))
+   uQ = sat18(round14(tI * GQ + tQ * GI))
+   r[n] = sat18(round11(uI * cos[n] - uQ * sin[n]))
+
+when the replica is active for sample ``n``, and ``r[n] = 0`` otherwise.
+The replica is active when cancellation is enabled (CONTROL), the NCO line
+of ``n`` is locked, and every template that it reads is usable.
+
+LMS
+---
+
+The LMS adapts ``G`` on one sample per frame, ``n = s + 10k`` for
+``k = 0 .. 507``, when the LMS is enabled and the replica of ``n`` is
+active:
+
+.. code-block:: text
+
+   e   = x[n] * 64 - r[n]                (the residual, before rounding)
+   a   = round11(tI * cos[n] - tQ * sin[n])
+   b   = round11(tI * sin[n] + tQ * cos[n])
+   GI_acc = sat24(GI_acc + round_MU(e * a))
+   GQ_acc = sat24(GQ_acc - round_MU(e * b))
+
+``MU`` is the LMS shift (register LMS). The residual is taken at the
+subtractor, ahead of the point where revision A1's multiplexer lands. An
+update from sample ``n`` takes effect for the replica of sample
+``n + 64`` onwards. A host write of GAIN sets ``GI_acc = GI * 256`` and
+``GQ_acc = GQ * 256`` for the replica from sample ``w + 1`` onwards,
+where ``w`` is the next wrap sample, and wins over an update that takes effect at the same sample.
+Later updates then apply on top of the written value. The accumulators
+reset to the GAIN default.
+
+Sample path and output
+----------------------
+
+.. code-block:: text
+
+   y        = x[n] * 64 - r[n]
+   out[n]   = sat12(round4(y))
+   lock[n]  = replica active for sample n
+
+``x[n]`` is captured at the west edge, carried east by a transport
+register, and ``out_data`` and ``out_lock`` change on the second adc_clk
+edge after the one that captured ``x[n]``. Counted as the plan counts it
+(edges from capture to launch, plus one), the latency is 3 cycles against
+the limit of 4. With the replica inactive, ``out_data`` carries the scaled
+raw sample ``x * 4``. The raw overrange flag travels with the sample to the
+subtractor and is counted in the status register OVERRANGE.
+
+Configuration timing
+--------------------
+
+Register values that steer the datapath (CONTROL, CARRIER_INC, LINE_INC,
+LINE_LEN, TEMPLATE, LMS, TIMING, CARRIER and GAIN) are copied to shadow
+registers at every wrap sample ``w`` and are in effect from sample
+``w + 1``.
+
+* Per-sample uses take the value in effect for the sample: cancel_enable
+  and lms_enable in the replica-active and LMS rules, and MU.
+* Per-line uses take the values in effect for sample ``w + 1`` of the line:
+  LEAK and update_enable for the template writes of the frame line that
+  starts at ``w`` or ``w - 1``, and KP, KI_SHIFT, FINE_SHIFT, E0,
+  CKP_SHIFT, CKI_SHIFT and both loop enables in the loop updates made at
+  ``w``. LINE_INC, CARRIER_INC and LINE_LEN, with the loop corrections,
+  govern the NCO steps out of samples ``w + 2`` onwards.
+* The usability of a line's templates is decided before the line starts,
+  with USE_PASSES as in effect for sample ``w``.
+
+A host write therefore takes effect at the first wrap whose
+look-ahead processing follows the write's commit, so a write made in
+mid-line acts from the next NCO line. The look-ahead processing of a
+sample runs ``D`` cycles before the sample is captured, and a write takes
+up to about 20 adc_clk cycles from its check byte to the register file,
+so a host that needs to know the line at which a write acts must send it
+at least 100 samples away from a wrap.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+a two-stage synchronizer in their own domain. With test_mode high the reset
+pins drive the flops directly.
+
+==================== ======================================================
+reset                effect
+==================== ======================================================
+adc_rst_n alone      The adc_clk domain returns to its defaults: register
+                     file, shadows, NCOs, loops, lock, pass counts (all
+                     templates empty), LMS gain and the sample path.
+                     Cancellation stops and out_data carries ``x * 4``. The
+                     link is reset as for msg_rst_n below, and the sticky
+                     bits adc_reset_seen and link_reset_seen read 1.
+msg_rst_n alone      The register file and the datapath keep running. Both
+                     message FIFOs are emptied, the packet parser restarts
+                     in its hunt state, and link_reset_seen sets.
+both                 Both of the above.
+==================== ======================================================
+
+The link is reset as one unit. Either reset pin asserts, asynchronously
+and at once, the link reset in both clock domains: both FIFOs' pointers
+and their synchronizers, msg_in_ready and msg_out_valid. Because both
+sides of each FIFO are cleared together, no side ever sees the other's
+pointer move under it (DR-10), and msg_in_ready falls at the same instant
+as the logic behind it enters reset (DR-17).
+The parser is in the adc_clk domain. On msg_rst_n alone it is cleared
+synchronously, two adc_clk cycles after the pin falls, so a register write
+is committed whole or not at all. Between the pin and that clear the
+inbound FIFO reads as empty, so the parser takes no byte.
+
+The link reopens only when both domains are out of reset. The msg_clk side
+raises msg_in_ready once its own link reset is released and it has seen,
+through a synchronizer, that the adc_clk side's link reset is released
+too. msg_out_valid rises only for bytes that were queued after the reset.
+
+Minimum length. Each reset pin must stay low for at least 80 ns, four
+msg_clk periods and 6.4 adc_clk periods, with both clocks running. The
+binding need is the synchronous clear of the parser on msg_rst_n, which
+must be sampled by two adc_clk edges, with margin for the synchronizer's
+setup time. Both clocks keep running through every reset.
+
+No port accepts a transfer while the logic behind it is in reset:
+msg_in_ready is low whenever the inbound FIFO or the parser is in reset.
+A packet cut by a reset is lost whole. Bytes that the host sends after the
+reset are hunted for the next start byte, and the sticky bits tell the host
+that the link was reset (DR-12).
+
+Clocks, modes and test
+----------------------
+
+====== ========= ===============================================
+clock  period     clocks
+====== ========= ===============================================
+adc_clk 12.5 ns   datapath, template store, parser, register file
+msg_clk 20 ns     link side of the two FIFOs and the link handshake
+====== ========= ===============================================
+
+The clocks are asynchronous. The only crossings are the Gray pointers and
+data words of the two FIFOs, the link-ready flag and the synchronized link
+reset, each through cci_sync or the FIFO's own read mux. Crossings are
+bounded by set_max_delay of 12.5 ns with the hold check removed.
+
+In the func mode scan_en and test_mode are 0. In the shift mode both are
+1 and the tester drives both clocks at 25 MHz. Every flop is a scan flop,
+each chain holds flops of one clock, and clock gates are
+sky130_fd_sc_hd__sdlclkp cells behind cci_clock_gate with SCE on scan_en.
+The scan ports stand in the RTL with scan_out tied low, and the chains are
+stitched during layout.
+
+Floorplan
+---------
+
+The macros fill most of the core, so the logic lives in the channels
+between them. They form a three by three grid with the centre slot empty as
+the hub. Each macro is 683.1 by 416.54 um.
+
+======================= ========================================= ========
+quantity                derivation                                value
+======================= ========================================= ========
+macro area              8 x 683.1 x 416.54 um2                     2.276 mm2
+cell area (estimate)    38,000 cells x 12.1 um2                    0.46 mm2
+free area at 45%        0.46 / 0.45                                1.02 mm2
+core area               2.276 + 1.02                               3.30 mm2
+core width              3 x 683.1 + 176 (channels and strips)      2,225 um
+core height             3 x 416.54 + 233 (channels and strips)     1,483 um
+aspect ratio            2,225 / 1,483                              1.50
+======================= ========================================= ========
+
+Utilization is standard-cell area (taps, tree and repair buffers and spare
+cells included, fill and decap excluded) over core area less macro area.
+
+========= ========================================================= ===========
+region    first placement of logic                                  size (um)
+========= ========================================================= ===========
+hub       read combine, interpolator, template updater, registers    683 x 417
+h2        ADC capture (west end), downconverter, carrier NCO,        2049 x 100
+          gain, remodulator, output stage (east end), four captures
+h1        slicer, sequencer, timing and carrier trackers, LMS,       2049 x 100
+          four captures
+v1, v2    packet port and FIFOs (north end of v1), scan ports         70 x 1483
+strips    routing and ties only, under a placement blockage          west, east,
+                                                                    south, north
+========= ========================================================= ===========
+
+Macro orientations keep every port-0 data edge facing h1 or h2, which meet
+the hub, and every port-0 side edge facing v1 or v2.
+
+===== ============================ ==================================
+row   macros                       port-0 data edge faces
+===== ============================ ==================================
+R3    banks 0, 1, 2                h2 (R0, west column MY)
+R2    banks 3 (west), 4 (east)     west faces h1 (MY), east h2 (MX)
+R1    banks 5, 6, 7                h1 (MX, west column R180)
+===== ============================ ==================================
+
+Crossings per macro row and channel (DR-6). No unit's traffic crosses a
+macro row except through the hub and v1 and v2.
+
+========================= ============================================ =======
+boundary                  signals                                      count
+========================= ============================================ =======
+hub to h2                 three banks' read data to the hub (96),       about
+                          updater write data and address (41),          300
+                          window to interpolator is inside the hub,
+                          replica to subtractor (18), cos and sin (24),
+                          shadow registers (about 120)
+hub to h1                 three banks' read data (96), updater          about
+                          write data and address (41), decimated        260
+                          samples (34), trackers' template reads (32),
+                          LMS gradient terms and gain (about 60)
+v1 and v2, through row R2 bank 3 and 4 captures (64), their addresses    about
+                          and controls (2 x 14), clocks and resets      100
+========================= ============================================ =======
+
+A channel 100 um wide holds about 240 tracks on met2 and met4 together at
+the sky130hd pitches, so h1 and h2 carry their crossings with margin, and
+v1 and v2 carry theirs at under half their capacity.
+
+Clock tree and power grid
+-------------------------
+
+adc_clk enters on the west edge level with h2 and runs a trunk to the hub,
+from which the tree serves the channels. The macro clock pins hang on the
+register tree. Targets at the slow corner: insertion delay at most 3 ns,
+skew at most 0.3 ns between registers, and port registers within 0.3 ns of
+their mean. msg_clk has a small tree at the north end of v1.
+
+The grid has met1 followpins, met4 straps in the channels and the hub, met5
+straps across the whole core and over the macros, and a core ring on met4
+and met5, fed only at the ring. The static drop limit of 3% per rail holds
+at the workload's power with 4 mW added for each macro.
+
+Timing budgets
+--------------
+
+========================================= =====================================
+path                                      budget at ss_100C_1v60
+========================================= =====================================
+adc_data, adc_ovr to the capture register  12.5 - 8.1 - 0.375 - 0.73 = 3.3 ns
+output register to out_data, out_lock      12.5 - 5.6 = 6.9 ns
+transport and subtract stages              1.5 ns of slack kept for A1
+template write enable                      1.5 ns of slack kept for A1
+macro dout0 to its capture flop            half a cycle, 2 ns of slack kept
+multiplier stage                           about seven full-adder levels
+message link                               20 - 9 = 11 ns
+crossings                                  set_max_delay 12.5 ns
+========================================= =====================================
+
+Revision A1
+-----------
+
+A1 is a metal-only change on the routed A0 database, built from spare
+cells. It adds two rules:
+
+#. When ``ovr[n]`` is set, ``out[n] = x[n] * 4`` (the scaled raw sample)
+   instead of the cancelled sample. The LMS residual is unchanged.
+#. Once a template write of a frame line carries ``dovr[k] = 1``, that
+   write and every later write of the line are suppressed. The pass count
+   then does not increment for that line.
