@@ -20,21 +20,50 @@
     "rtl/cci_gain_lms.v",
     "rtl/cci_remodulator.v",
     "rtl/cci_sample_path.v",
+    "rtl/cci_envelope.v",
+    "rtl/cci_product_rows.v",
+    "rtl/cci_carry_save_tree.v",
+    "rtl/cci_lms_update.v",
     "rtl/silba_cci.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "adc_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "msg_clk", "period_ns": 20.0, "target_ns": 20.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "adc_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "msg_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "adc_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "msg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "adc_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "msg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "silba_cci_tb",
-    "files": ["tb/cci_tb_pkg.sv", "tb/silba_cci_tb.sv"],
+    "files": [
+      "tb/cci_tb_pkg.sv",
+      "tb/silba_cci_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=packets",
@@ -48,9 +77,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/cci_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/silba_cci_func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": 3},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/silba_cci_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": 3
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

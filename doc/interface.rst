@@ -26,8 +26,8 @@ msg_in_ready    out   msg_clk   north  the block takes the byte at this edge
 msg_out_data[7:0] out msg_clk   north  byte to the control processor
 msg_out_valid   out   msg_clk   north  msg_out_data is valid
 msg_out_ready   in    msg_clk   north  the processor takes the byte at this edge
-scan_en         in              south  scan shift enable
-test_mode       in              south  reset pins drive the flops, clock gates open
+scan_en         in              south  scan shift enable, also opens every clock gate
+test_mode       in              south  reset pins drive the flops directly
 scan_in[15:0]   in    per chain south  scan chain inputs
 scan_out[15:0]  out   per chain south  scan chain outputs, tied low until stitched
 =============== ===== ========= ====== ============================================
@@ -112,7 +112,7 @@ addr   name           kind default      fields
 04     LINE_LEN       RW S 1FC72464     [28:0] line length, 508.446 words
 05     TEMPLATE       RW S 00000203     [3:0] LEAK, [11:8] USE_PASSES
 06     LMS            RW S 00000010     [5:0] MU
-07     TIMING         RW S 0018B410     [7:0] KP, [11:8] KI_SHIFT, [15:12] FINE_SHIFT,
+07     TIMING         RW S 0018B408     [7:0] KP, [11:8] KI_SHIFT, [15:12] FINE_SHIFT,
                                         [26:16] E0 in quarter words
 08     CARRIER        RW S 00000601     [4:0] CKP_SHIFT, [12:8] CKI_SHIFT
 09     GAIN           RW S 00004189     [15:0] GI, [31:16] GQ; reads the gain in use
@@ -122,7 +122,7 @@ addr   name           kind default      fields
 12     OVERRANGE      WC   00000000     [15:0] overranged ADC samples, [31:16] overranged
                                         template samples, both saturating
 13     PASSES         RO   00000000     pass count of class N in bits 4N+3 to 4N
-14     TIMING_ERROR   RO   00000000     [15:0] e_t of the last line, [31:16] last sync
+14     TIMING_ERROR   RO   FFFF0000     [15:0] e_t of the last line, [31:16] last sync
                                         edge in quarter words (FFFF if none)
 15     CARRIER_ERROR  RO   00000000     e_c of the last line, 32-bit signed
 16     LEVELS         RO   00000000     [15:0] sync tip level, [31:16] blanking level
@@ -146,7 +146,12 @@ bit  name               kind meaning
 ==== ================== ==== ==============================================
 
 Read values are taken in the cycle in which the read packet is carried
-out. "Current line" is the NCO line in effect in that cycle.
+out. "Current line" is the NCO line in effect in that cycle. STATUS
+fields, LINE, TIMING_ERROR, CARRIER_ERROR, LEVELS and PASSES change once a
+line, between the end of the line's measurement (word 479) and about 40
+samples after its wrap, so a read in mid-line returns the last completed
+line's values. GAIN returns the gain that the replica uses in about the
+cycle of the read, so it can miss the LMS updates of the last 64 samples.
 
 Where requests meet
 -------------------
@@ -168,12 +173,12 @@ host clears a STATUS bit in the      The bit stays set, since the event wins.
 cycle in which its event recurs
 host writes a S register twice       The last write before the wrap is used.
 within one line
-updater and canceller on one macro   Port 0 runs a fixed slot schedule in each
-                                     ten-clock frame, so they never meet; the canceller
-                                     reads a word before the line that it cancels
-                                     rewrites it.
+updater and canceller on one macro   The updater has priority and uses fixed offsets in
+                                     its frame; a canceller read waits a cycle. The
+                                     canceller reads a word before the line that it
+                                     cancels rewrites it.
 read of a word written in the same   Never happens: the updater reads and writes word
-cycle                                k in distinct slots of one frame.
+cycle                                k five cycles apart.
 both resets in the same cycle        Same as each alone.
 a reset during a packet              The packet is lost whole and is not answered.
 a reset while an answer is sent      The rest of the answer is lost with the FIFO, so

@@ -26,7 +26,7 @@ third. Every rule below starts from that sample, with every register at
 its default. ``x[n]`` is the signed 10-bit ADC sample and ``ovr[n]`` its
 overrange flag. ``>>>`` is an arithmetic shift right (floor), ``sat_b(v)``
 clamps ``v`` to the signed ``b``-bit range, and ``round_s(v)`` is
-``(v + 2^(s-1)) >>> s``. All arithmetic is on integers of unlimited width
+``(v + 2^(s-1)) >>> s``, with ``round_0(v) = v``. All arithmetic is on integers of unlimited width
 unless a saturation or a register width is stated. A register value
 "in effect" for a line is its shadow copy (section Configuration timing).
 
@@ -195,8 +195,19 @@ A frame line can be cut short when the loop shortens the NCO line below
 508 frames (during acquisition only, since a locked loop moves the line
 by well under a sample). Frames that have not ended at the next line start
 are not produced, so their words are neither measured nor written, and
-the line's pass does not count. A line cut before its word 479 ends has
-no measurement: no edge, ``C = 0``, and no level update.
+the line's pass does not count.
+
+The measurement of frame line ``L`` must be complete well before the wrap
+that consumes it, since the next line's state is needed ahead of that wrap.
+Its deadline is the earlier of the first sample of NCO line ``L`` whose
+phase is at least 489 words and the sample three before the wrap that
+opens line ``L+1``. The measurement counts only if frame 479 of line ``L``
+ended at least 40 samples before the deadline. Otherwise, as for a line
+cut before its word 479 ends, the line has no measurement: no edge (so
+no fine term), ``C = 0``, no level update, no carrier error (``e_c = 0``
+and ``ci`` holds), and ``levels`` does not count. The count
+``levels`` that the loop sees is taken at the same deadline. This happens
+only to lines shortened by more than about 1%, during acquisition.
 
 Line classes
 ------------
@@ -251,7 +262,10 @@ and clears after four bad lines in a row; a line that is neither good nor
 bad breaks both runs. Both run counters saturate and reset to 0.
 
 Vertical search. ``broad[L] = C[L] > 320``. When ``timing_ok`` is 0 the
-frame line number is unknown and ``vertical_found`` is 0. When
+frame line number is unknown and ``vertical_found`` is 0. A wrap at which
+``vertical_found`` clears does not also search, so a lost frame always
+drops lock for at least one line and the chroma-phase templates are
+emptied when lock returns. When
 ``vertical_found`` is 0 and ``broad[L]`` is 1 and ``broad[L-1]`` is 0, line
 ``L`` was line 267 if ``C[L-1] > 128`` and line 4 otherwise, and
 ``vertical_found`` sets. The number of line ``L+1`` is then 268 or 5. When
@@ -280,8 +294,13 @@ The timing error of frame line ``L`` is in quarter words:
 
    e_slow[L] = E0 - edge[L]             if edge[L] <= 1016
    e_slow[L] = E0 - edge[L] + 2034      if edge[L] >  1016
-   e_slow[L] = 0                        if there is no edge
+   e_slow[L] = 128                      if there is no edge and C[L] >= 8
+   e_slow[L] = 0                        if there is no edge and C[L] < 8
    e_slow is then clamped to -256 .. 255
+
+A line with sync-level words but no rising edge in words 1 to 479 starts
+inside its sync pulse, so its edge lies just before word 0 and the line
+NCO is late. The fixed error of 32 words pulls it out of that dead zone.
 
 ``E0`` is the nominal edge position (register TIMING, default 24, that is
 word 6). The front porch is 1.5 us (12 words), so line phase 0 lies in the
@@ -291,7 +310,8 @@ fixed word, which gives the loop its restoring force (DR-2).
 
 The fine term is an early/late correlation of the sync edge against the
 template of the line. It is computed only on lines that write their
-template and whose class had at least one pass before the line:
+template, whose class had at least one pass before the line, and which
+have an edge:
 
 .. code-block:: text
 
@@ -304,9 +324,15 @@ error and the loop are
 .. code-block:: text
 
    e_t   = clamp(e_slow + (e_fine >>> FINE_SHIFT), -512, 511)
-   integ = sat22(integ + e_t)
+   integ = sat22(integ + e_t)                   only if |e_slow| <= 16
    corr  = sat15(KP * e_t + (integ >>> KI_SHIFT))
    inc   = LINE_INC + corr                      for NCO line L+1
+
+The integrator holds while the edge is more than four words away, so that
+it does not wind up during acquisition. KP defaults to 8, at which a good
+line (``|e_t| <= 8``) moves the next line by at most 3.1 samples, inside
+the 4.4 samples that a line has beyond its 508 frames, so a locked loop
+does not cut lines.
 
 The loop updates at the wrap that opens line ``L+1`` when the timing loop
 is enabled (CONTROL) and the slicer's levels are valid. Otherwise
@@ -362,9 +388,13 @@ only passes completed by lines up to ``L-1``, is at least
 ``max(USE_PASSES, 1)``. A pass of line ``L`` completes after the first
 reads of line ``L+1`` have been made, which is why it is not counted.
 
-Port 0 of each macro carries at most three accesses in ten clocks: the
-updater's read and write of one word and the canceller's read of one word.
-Port 1 is tied inactive. The canceller never sees a word written by the
+Port 0 of each macro serves one access a clock. The updater reads and
+writes word ``k`` at fixed offsets after its decimated sample (five cycles
+apart), and the canceller reads in any other cycle, since the updater has
+priority and a canceller read that loses waits for the next cycle. The
+canceller reads each word once a line, well ahead of need, and preloads
+the next line's first words at most once every ten clocks, so a macro sees
+about three accesses in ten clocks. Port 1 is tied inactive. The canceller never sees a word written by the
 line that it is cancelling: every read of line ``L`` returns the word as
 written by the lines before ``L``.
 
@@ -462,10 +492,13 @@ registers at every wrap sample ``w`` and are in effect from sample
   and lms_enable in the replica-active and LMS rules, and MU.
 * Per-line uses take the values in effect for sample ``w + 1`` of the line:
   LEAK and update_enable for the template writes of the frame line that
-  starts at ``w`` or ``w - 1``, and KP, KI_SHIFT, FINE_SHIFT, E0,
-  CKP_SHIFT, CKI_SHIFT and both loop enables in the loop updates made at
-  ``w``. LINE_INC, CARRIER_INC and LINE_LEN, with the loop corrections,
-  govern the NCO steps out of samples ``w + 2`` onwards.
+  starts at ``w`` or ``w - 1``, and both loop enables in the loop updates
+  made at ``w``. LINE_INC, CARRIER_INC and LINE_LEN, with the loop
+  corrections, govern the NCO steps out of samples ``w + 2`` onwards.
+* The loop constants KP, KI_SHIFT, FINE_SHIFT, E0, CKP_SHIFT and
+  CKI_SHIFT take the values in effect for sample ``w``, that is those of
+  the line that the wrap closes. E0 decides whether a line is good, and so
+  the next line's lock and classes, which must be known before the wrap.
 * The usability of a line's templates is decided before the line starts,
   with USE_PASSES as in effect for sample ``w``.
 

@@ -23,6 +23,18 @@ def round_half_away(value):
     return -int(math.floor(-value + 0.5))
 
 
+def decimator_taps():
+    """Impulse response of three cascaded ten-sample sums: 28 taps with a sum of 1,000."""
+    taps = [1]
+    for _ in range(3):
+        longer = [0] * (len(taps) + 9)
+        for i, value in enumerate(taps):
+            for k in range(10):
+                longer[i + k] += value
+        taps = longer
+    return taps
+
+
 def sine_table():
     return [round_half_away(SINE_AMPLITUDE * math.sin(2 * math.pi * (p + 0.5) / SINE_SIZE))
             for p in range(SINE_SIZE)]
