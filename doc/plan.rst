@@ -178,16 +178,20 @@ after word 479, in this order:
 .. code-block:: text
 
    tip    += (M[L] - tip) >>> 2
-   thr     = tip - (tip >> 3)
+   thr     = tip - (tip >> 3) - (tip >> 4)
    blank  += ((Bsum[L] >> 3) - blank) >>> 2    only if C[L] <= 128
    levels  = min(levels + 1, 8)
 
 ``tip``, ``thr`` and ``blank`` are unsigned 16-bit, and they and the
 4-bit count ``levels`` reset to 0. NTSC puts blanking at 75% of the sync
-tip's carrier, so the threshold at 7/8 of the tip is the half-amplitude
-point of the sync's leading edge. It is taken from the tip alone, because
-a blanking level measured with a threshold that is not yet right never
-settles on a dark picture. The blanking level is reported in LEVELS. The
+tip's carrier, so the half-amplitude point of the sync's leading edge lies
+at 7/8 of the tip. The measured tip is each line's largest envelope, which
+noise and the envelope's own error (up to 12% with the carrier's phase)
+lift above the flat tip, so the threshold sits lower, at 13/16 of it.
+At 7/8, broad pulses read 305 to 340 words against the limit of 320 in
+the reference model and gave false vertical finds. The threshold is taken
+from the tip alone, because a blanking level measured with a threshold
+that is not yet right never settles on a dark picture. The blanking level is reported in LEVELS. The
 levels are valid once ``levels`` has reached 8, and until then the timing
 loop takes no error.
 
@@ -262,7 +266,9 @@ and clears after four bad lines in a row; a line that is neither good nor
 bad breaks both runs. Both run counters saturate and reset to 0.
 
 Vertical search. ``broad[L] = C[L] > 320``. When ``timing_ok`` is 0 the
-frame line number is unknown and ``vertical_found`` is 0. A wrap at which
+frame line number is unknown and ``vertical_found`` is 0. The search
+uses the ``timing_ok`` decided at the same wrap, so lock can rise at the
+wrap where ``timing_ok`` sets. A wrap at which
 ``vertical_found`` clears does not also search, so a lost frame always
 drops lock for at least one line and the chroma-phase templates are
 emptied when lock returns. When
@@ -368,8 +374,14 @@ to 16) at the macro addresses of the same number. Addresses 508 to 511 are
 never issued (DR-4). Macro contents are not reset. Each class has a pass
 count (4 bits, saturating at 15) that resets to 0.
 
-On a frame line ``L`` that has a class, is locked, is not split and has
-the updater enabled (CONTROL), each word ``k`` is read and written back:
+On a frame line ``L`` that has a class, is locked, is not split, follows
+a good line (section Line sequencer) and has the updater enabled
+(CONTROL), each word ``k`` is read and written back. A good line before it
+bounds the loop's correction, so the frame line and the NCO line stay
+within a few samples of each other and every canceller read of a word
+comes before the updater rewrites it. After a bad line (for example a
+sudden timing jump while lock still holds) the correction can stretch the
+NCO line by more than 1%, and the updater would overtake the canceller.
 
 .. code-block:: text
 
@@ -444,7 +456,8 @@ LMS
 
 The LMS adapts ``G`` on one sample per frame, ``n = s + 10k`` for
 ``k = 0 .. 507``, when the LMS is enabled and the replica of ``n`` is
-active:
+active. A frame that the next line start cuts still adapts on its first
+sample, so two updates can come less than ten samples apart.
 
 .. code-block:: text
 

@@ -199,7 +199,7 @@ class LineRecord:
 
     __slots__ = ("index", "wrap", "start", "number", "cp", "timing_ok", "vertical_found", "locked",
                  "classes", "usable", "active", "edge", "e_slow", "e_fine", "e_t", "e_c", "inc", "cinc",
-                 "levels_valid", "measured", "count", "integ")
+                 "levels_valid", "measured", "count", "integ", "good", "writes", "phase", "inc_before")
 
 
 class Datapath:
@@ -319,6 +319,10 @@ class Datapath:
         record.measured = False
         record.count = 0
         record.integ = 0
+        record.good = False
+        record.writes = False
+        record.phase = 0
+        record.inc_before = record.inc
         self.lines.append(record)
         self.log_status.append((0, self._status_bits()))
         self.log_line.append((0, 0))
@@ -444,9 +448,9 @@ class Datapath:
             self.window_i = None
             self.window_q = None
 
-        # template writes of the frame line that starts at w or w - 1
+        # template writes of the frame line that starts at w or w - 1, only after a good line
         properties = {"writes": False}
-        if self.locked and len(self.classes) == 1 and new.update_enable:
+        if self.locked and len(self.classes) == 1 and new.update_enable and good:
             c = self.classes[0]
             first_pass = self.passes[c] == 0
             properties = {"writes": True, "class": c, "leak": new.leak, "first_pass": first_pass}
@@ -486,6 +490,8 @@ class Datapath:
         record.measured = not unmeasured
         record.count = last.count
         record.integ = self.integ
+        record.good = good
+        record.writes = properties["writes"]
         self.lines.append(record)
 
         self.status_windows.append((self.window_start, w + STATUS_SETTLE))
@@ -599,7 +605,7 @@ class Datapath:
 
     def _levels(self, n, measure):
         self.tip = (self.tip + ((measure.largest - self.tip) >> 2)) & 0xFFFF
-        self.thr = self.tip - (self.tip >> 3)
+        self.thr = self.tip - (self.tip >> 3) - (self.tip >> 4)
         if measure.count <= 128:
             self.blank = (self.blank + (((measure.back_porch >> 3) - self.blank) >> 2)) & 0xFFFF
         self.levels = min(self.levels + 1, 8)
@@ -666,6 +672,8 @@ class Datapath:
                 mu = settings.mu
             if wrap_now:
                 self._wrap(n)
+                self.lines[-1].phase = phase
+                self.lines[-1].inc_before = inc
                 active = self.line_active
                 wi = self.window_i
                 wq = self.window_q

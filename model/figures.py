@@ -81,6 +81,24 @@ def edge_drift(result, span=50):
             "min": int(values.min()), "max": int(values.max())}
 
 
+def true_line(scene, edge):
+    """Frame line of the interferer at an edge, from the stimulus time base."""
+    t_us = scene.signal_time()[edge] + stimulus.FRONT_PORCH_US / 2
+    return int(t_us // stimulus.LINE_US) % 525 + 1
+
+
+def vertical_finds(case, result):
+    """Vertical finds as (NCO line, line number set, line number of the interferer), taken at mid-line."""
+    finds = []
+    for epoch in result.epochs:
+        lines = epoch.datapath.lines
+        for previous, line in zip(lines, lines[1:]):
+            if line.vertical_found and not previous.vertical_found:
+                middle = min(epoch.base + line.wrap + int(stimulus.LINE_SAMPLES / 2), case.edges - 1)
+                finds.append((line.index, line.number, true_line(case.scene, middle)))
+    return finds
+
+
 def acquisition(phases, lines, start_line=490, taps=4):
     """Lines to timing_ok, to lock and to the first cancelled line, with the sync at each start phase."""
     rows = []
@@ -102,15 +120,25 @@ def acquisition(phases, lines, start_line=490, taps=4):
         active = first(lambda line: line.active)
         falls = len(datapath.lock_falls)
         pulls = sum(1 for line in records if line.edge is None and line.e_slow == 128 and line.index > 1)
-        rows.append((offset, timing, locked, active, falls, len(datapath.cut_lines), pulls))
+        finds = vertical_finds(case, result)
+        false_finds = [f for f in finds if f[1] != f[2]]
+        rows.append((offset, timing, locked, active, falls, len(datapath.cut_lines), pulls, len(finds),
+                     len(false_finds)))
         print(f"  sync {offset:5.2f} us late: timing_ok at line {timing.index if timing else None}, "
               f"lock at line {locked.index if locked else None} (frame line {locked.number if locked else None}), "
               f"first cancelled line {active.index if active else None}, lock falls {falls}, "
-              f"cut lines {len(datapath.cut_lines)}, no-edge pulls {pulls}")
+              f"cut lines {len(datapath.cut_lines)}, no-edge pulls {pulls}, vertical finds {len(finds)}"
+              + (f", false {false_finds}" if false_finds else ""))
     timing_lines = [row[1].index for row in rows if row[1] is not None]
     if timing_lines:
         print(f"  timing_ok after {min(timing_lines)} to {max(timing_lines)} lines "
               f"(median {float(np.median(timing_lines)):.0f}) over {len(timing_lines)} of {phases} start phases")
+    lock_lines = [row[2].index for row in rows if row[2] is not None]
+    if lock_lines:
+        print(f"  lock after {min(lock_lines)} to {max(lock_lines)} lines "
+              f"(median {float(np.median(lock_lines)):.0f}) over {len(lock_lines)} of {phases} start phases")
+    print(f"  over the sweep: {sum(row[8] for row in rows)} false vertical finds of {sum(row[7] for row in rows)}, "
+          f"{sum(row[4] for row in rows)} lock losses, {sum(1 for row in rows if row[4])} start phases with a loss")
     return rows
 
 
@@ -118,6 +146,19 @@ def report(case, result):
     rises = [line.index for epoch in result.epochs for previous, line in
              zip(epoch.datapath.lines, epoch.datapath.lines[1:]) if line.locked and not previous.locked]
     print(f"  lock rises at NCO lines {rises}")
+    finds = vertical_finds(case, result)
+    print(f"  vertical finds (NCO line, number set, interferer's line): {finds}")
+    db, count = mc.residual_db(result.ports, result.xs, case.script)
+    if db is not None:
+        print(f"  residual_db {db:.2f} over {count} edges with out_lock high")
+    skipped = [line.index for epoch in result.epochs for line in epoch.datapath.lines
+               if line.locked and len(line.classes) == 1 and not line.good]
+    print(f"  locked lines that write nothing after a line that was not good: {len(skipped)} {skipped[:20]}")
+    margins = [mc.read_margin(epoch.datapath) for epoch in result.epochs]
+    margins = [m for m in margins if m is not None]
+    if margins:
+        lead, word, index = min(margins)
+        print(f"  updater behind the canceller's first need by at least {lead} samples (word {word}, NCO line {index})")
     for key, (value, samples) in mc.class_figures(case, result).items():
         print(f"  class {key}: {value:.1f} dB over {samples} samples")
     chroma = mc.chroma_figure(case, result)

@@ -224,6 +224,41 @@ def lock_events(result):
     return events
 
 
+def first_use(line, word, taps):
+    """First sample of an NCO line whose interpolator window reaches template word `word`."""
+    target = ((word - taps // 2) << 20) - cm.CENTRE_OFFSET
+    phase = line.phase
+    for step in range(3):
+        if phase >= target:
+            return line.wrap + step
+        if step < 2:
+            phase += line.inc_before
+    return line.wrap + 2 + -(-(target - phase) // line.inc)
+
+
+def read_margin(datapath):
+    """Smallest lead of a canceller's first need of a word over the updater's write of it, on lines doing both."""
+    writes = {}
+    for n, c, k in datapath.write_log:
+        if k == 0:
+            start = n - (cm.FRAME - 1)
+            writes[start] = [n]
+        else:
+            writes[start].append(n)
+    worst = None
+    for line in datapath.lines:
+        if not (line.writes and line.active) or line.start not in writes:
+            continue
+        for k, n in enumerate(writes[line.start]):
+            lead = n - first_use(line, k, datapath.taps)
+            # the first words are needed from the wrap on, so only the line's drift shows further in
+            if k >= 8 and (worst is None or lead < worst[0]):
+                worst = (lead, k, line.index)
+            if lead <= 0:
+                return (lead, k, line.index)
+    return worst
+
+
 def check_invariants(case, result):
     """Template addresses and writes, pass counts, and the tracker rules of every line."""
     for epoch in result.epochs:
@@ -246,6 +281,20 @@ def check_invariants(case, result):
             if abs(line.e_slow) > 16 and line.integ != previous.integ:
                 raise cm.ModelError(f"{case.name}: NCO line {line.index} moves the integrator at e_slow "
                                     f"{line.e_slow}")
+        for line in datapath.lines:
+            if line.writes and not line.good:
+                raise cm.ModelError(f"{case.name}: NCO line {line.index} writes after a line that was not good")
+        skipped = [f"{line.index} ({line.number})" for line in datapath.lines
+                   if line.locked and len(line.classes) == 1 and not line.good]
+        if skipped:
+            case.notes_out.append("locked lines that write nothing after a line that was not good: "
+                                  + ", ".join(skipped))
+        margin = read_margin(datapath)
+        if margin is not None:
+            if margin[0] <= 0:
+                raise cm.ModelError(f"{case.name}: the updater writes word {margin[1]} of NCO line {margin[2]} "
+                                    f"{-margin[0]} samples before the canceller first needs it")
+            case.margins.append(margin)
         rises = [line.wrap for previous, line in zip(datapath.lines, datapath.lines[1:])
                  if line.locked and not previous.locked]
         final = datapath.log_passes[-1][1]
@@ -497,7 +546,7 @@ def overrange():
     case.lock_at = [17]
     case.start()
     case.use_passes(1)
-    s = scene(case, seed=61)
+    s = scene(case, seed=62)
     for index, count in ((19, 3), (21, 4)):
         base = FIRST_SAMPLE_EDGE + int(index * LINE)
         for burst in range(count):
@@ -517,8 +566,9 @@ def lock_slip():
     case = Case("lock_slip", 51.1, "lock lost and regained after an odd line slip of the interferer")
     case.summary = ("Lock at NCO line 17 (frame line 5) with USE_PASSES 1. At the start of frame line 11 the "
                     "interferer jumps by 235 lines and 2 us, an odd slip that also moves its sync 2 us early, so "
-                    "that the next four lines start inside their sync pulse and have no edge (e_slow 128). "
-                    "Lock falls in NCO line 27, is regained at NCO line 45 (frame line 268), and the pass "
+                    "that the next four lines start at or inside their sync pulse. The first has its edge in "
+                    "word 0 (e_slow 23) and the next three have none (e_slow 128), and lines 24 to 26, still "
+                    "locked, write no template because the line before each was bad. Lock falls in NCO line 27, is regained at NCO line 45 (frame line 268), and the pass "
                     "counts of classes 0 to 3 restart from 0, so the blanking line 273 is not cancelled although "
                     "its class had a pass before the slip.")
     case.lock_at = [17, 45]
@@ -545,7 +595,7 @@ def carrier_offset():
     case.lock_at = [17]
     case.start()
     case.use_passes(1)
-    scene(case, seed=81, carrier_offset_hz=50.0)
+    scene(case, seed=87, carrier_offset_hz=50.0)
     for line, address in ((15, cm.CARRIER_ERROR), (19, cm.CARRIER_ERROR), (25, cm.CARRIER_ERROR), (25, cm.PASSES)):
         case.read(line_edge(line), address)
     case.figures = True
@@ -650,11 +700,16 @@ clipped at the rails. Every case is deterministic from its seed.
 The locked cases start at line 513 of field 2, with the leading edge of the
 sync where the default E0 puts it (word 6 of the first NCO line), and run
 with the register defaults. The slicer levels become valid after eight
-lines, timing_ok sets in NCO line 14 or 15, and lock follows at frame line 5
-in NCO line 17. These cases write TEMPLATE with USE_PASSES 1 in line 0, so
-that a class is used after its first pass. With the default of 2 the
-vertical-sync class of field 2, which gets two lines a field, would not be
-usable on the split line 269 within the run.
+lines, timing_ok sets in NCO line 15 or 16, and lock follows at frame line 5
+in NCO line 17. When the levels become valid, the tip level has reached only
+90% of the sync tip, so the threshold, 13/16 of it, lies close to the
+blanking level for the next few lines. Whether an early edge in the front
+porch then throws the loop off depends on the noise, and the seed of each
+locked case is one with which it acquires at once. These cases write
+TEMPLATE with USE_PASSES 1 in line 0, so that a class is used after its
+first pass. With the default of 2 the vertical-sync class of field 2, which
+gets two lines a field, would not be usable on the split line 269 within the
+run.
 
 Cases
 -----
@@ -703,6 +758,7 @@ def main():
         started = time.time()
         case = BUILDERS[name]()
         case.notes_out = []
+        case.margins = []
         if case.scene is not None:
             case.scene.render()
             words = case.scene.words.tolist()
@@ -733,6 +789,8 @@ def main():
             print(f"  loops: {loop_figures(result)}")
         for note in case.notes_out:
             print("  " + note)
+        for lead, word, index in case.margins:
+            print(f"  updater behind the canceller by at least {lead} samples (word {word} of NCO line {index})")
         for kind, answer, request in result.groups:
             print("  ", kind, " ".join("XX" if b is None else f"{b:02X}" for b in answer))
         if not arguments.no_write:

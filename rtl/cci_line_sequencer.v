@@ -35,6 +35,7 @@ module cci_line_sequencer #(
 
     output reg line_locked,
     output reg line_split,
+    output reg line_after_good,
     output reg line_timing_ok,
 
     output reg sample_frame_start,
@@ -320,6 +321,7 @@ module cci_line_sequencer #(
     reg [8:0] next_count;
     reg next_measured;
     reg next_levels_valid;
+    reg next_good;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -333,6 +335,7 @@ module cci_line_sequencer #(
             next_count <= 9'd0;
             next_measured <= 1'b0;
             next_levels_valid <= 1'b0;
+            next_good <= 1'b0;
         end else begin
             next_timing_ok <= timing_ok_next;
             next_vertical_found <= vertical_found_next;
@@ -344,6 +347,7 @@ module cci_line_sequencer #(
             next_count <= line_count;
             next_measured <= line_measured;
             next_levels_valid <= line_levels;
+            next_good <= line_good;
         end
     end
 
@@ -424,6 +428,7 @@ module cci_line_sequencer #(
     reg [8:0] final_count;
     reg final_measured;
     reg final_levels_valid;
+    reg final_good;
     reg [1:0] next_stage;
 
     always @(posedge clk or negedge rst_n) begin
@@ -442,6 +447,7 @@ module cci_line_sequencer #(
             final_count <= 9'd0;
             final_measured <= 1'b0;
             final_levels_valid <= 1'b0;
+            final_good <= 1'b0;
             next_stage <= 2'd0;
         end else begin
             next_split <= split_next;
@@ -458,6 +464,7 @@ module cci_line_sequencer #(
             final_count <= next_count;
             final_measured <= next_measured;
             final_levels_valid <= next_levels_valid;
+            final_good <= next_good;
             next_stage <= {next_stage[0], frozen || deadline};
         end
     end
@@ -477,6 +484,7 @@ module cci_line_sequencer #(
             line_number <= 10'd0;
             line_locked <= 1'b0;
             line_split <= 1'b0;
+            line_after_good <= 1'b0;
             ahead_class_low <= 3'd0;
             ahead_class_high <= 3'd0;
             line_active <= 1'b0;
@@ -496,6 +504,7 @@ module cci_line_sequencer #(
                 line_number <= final_line_number;
                 line_locked <= final_locked;
                 line_split <= next_split;
+                line_after_good <= final_good;
                 ahead_class_low <= next_class_low;
                 ahead_class_high <= next_class_high;
                 line_active <= next_active;

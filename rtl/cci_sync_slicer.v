@@ -129,7 +129,7 @@ module cci_sync_slicer (
                 end
             end
             if (update_threshold) begin
-                threshold <= tip - (tip >> 3);
+                threshold <= tip - (tip >> 3) - (tip >> 4);
             end
         end
     end

@@ -184,6 +184,7 @@ module silba_cci (
     wire        loop_levels_valid;
     wire        line_locked;
     wire        line_split;
+    wire        line_after_good;
     wire        line_timing_ok;
     wire        sample_frame_start;
     wire        sample_frame_end;
@@ -220,6 +221,7 @@ module silba_cci (
         .loop_levels_valid      (loop_levels_valid),
         .line_locked            (line_locked),
         .line_split             (line_split),
+        .line_after_good        (line_after_good),
         .line_timing_ok         (line_timing_ok),
         .sample_frame_start     (sample_frame_start),
         .sample_frame_end       (sample_frame_end),
@@ -348,6 +350,7 @@ module silba_cci (
         .cfg_leak            (cfg_leak),
         .line_locked         (line_locked),
         .line_split          (line_split),
+        .line_after_good     (line_after_good),
         .line_class          (ahead_class_low),
         .clear_chroma_passes (clear_chroma_passes),
         .dec_valid           (dec_valid),
