@@ -177,13 +177,15 @@ after word 479, in this order:
 
 .. code-block:: text
 
-   tip    += (M[L] - tip) >>> 2
+   tip    += (M[L] - tip) >>> 2                 tip = M[L] at the first update
    thr     = tip - (tip >> 3) - (tip >> 4)
    blank  += ((Bsum[L] >> 3) - blank) >>> 2    only if C[L] <= 128
    levels  = min(levels + 1, 8)
 
 ``tip``, ``thr`` and ``blank`` are unsigned 16-bit, and they and the
-4-bit count ``levels`` reset to 0. NTSC puts blanking at 75% of the sync
+4-bit count ``levels`` reset to 0. The first update after reset (with
+``levels`` still 0) loads the tip directly, so that the threshold is near
+its final value when the levels become valid. NTSC puts blanking at 75% of the sync
 tip's carrier, so the half-amplitude point of the sync's leading edge lies
 at 7/8 of the tip. The measured tip is each line's largest envelope, which
 noise and the envelope's own error (up to 12% with the carrier's phase)
@@ -279,7 +281,11 @@ emptied when lock returns. When
 ``vertical_found`` clears if ``broad[L]`` differs from whether line ``L``
 was one of 4, 5, 6, 267 or 268.
 
-Lock. ``locked = timing_ok AND vertical_found`` for line ``L+1``. When
+Lock. ``locked = timing_ok AND vertical_found AND settled`` for line
+``L+1``, where ``settled`` means that ``timing_ok`` has been 1 at the last
+eight wraps (a 4-bit count of wraps with ``timing_ok``, cleared when it
+falls). The carrier loop runs only while ``timing_ok`` is 1, so the wait
+lets it pull in before any template is written or used. When
 ``locked`` rises, the pass counts of classes 0 to 3 are cleared, because a
 lock regained after an odd line slip would otherwise swap the two chroma
 phases (DR-13). When ``locked`` falls, the sticky bit lock_lost sets.

@@ -199,7 +199,8 @@ class LineRecord:
 
     __slots__ = ("index", "wrap", "start", "number", "cp", "timing_ok", "vertical_found", "locked",
                  "classes", "usable", "active", "edge", "e_slow", "e_fine", "e_t", "e_c", "inc", "cinc",
-                 "levels_valid", "measured", "count", "integ", "good", "writes", "phase", "inc_before")
+                 "levels_valid", "measured", "count", "integ", "good", "writes", "phase", "inc_before",
+                 "settle_count")
 
 
 class Datapath:
@@ -233,6 +234,7 @@ class Datapath:
         self.line_active = False
         self.good_run = 0
         self.bad_run = 0
+        self.settle_count = 0
 
         # loops
         self.integ = 0
@@ -320,6 +322,7 @@ class Datapath:
         record.count = 0
         record.integ = 0
         record.good = False
+        record.settle_count = 0
         record.writes = False
         record.phase = 0
         record.inc_before = record.inc
@@ -391,9 +394,11 @@ class Datapath:
             else:
                 self.number = self.number % 525 + 1
 
-        # lock
+        # lock, once timing_ok has held at the last eight wraps
+        self.settle_count = min(self.settle_count + 1, 15) if self.timing_ok else 0
+        settled = 1 if self.settle_count >= 8 else 0
         locked_before = self.locked
-        self.locked = self.timing_ok & self.vertical_found
+        self.locked = self.timing_ok & self.vertical_found & settled
         usable_counts = list(self.pass_snapshot)
         if self.locked and not locked_before:
             for c in range(4):
@@ -491,6 +496,7 @@ class Datapath:
         record.count = last.count
         record.integ = self.integ
         record.good = good
+        record.settle_count = self.settle_count
         record.writes = properties["writes"]
         self.lines.append(record)
 
@@ -604,7 +610,10 @@ class Datapath:
         self.levels_at_deadline = self.levels
 
     def _levels(self, n, measure):
-        self.tip = (self.tip + ((measure.largest - self.tip) >> 2)) & 0xFFFF
+        if self.levels == 0:
+            self.tip = measure.largest & 0xFFFF
+        else:
+            self.tip = (self.tip + ((measure.largest - self.tip) >> 2)) & 0xFFFF
         self.thr = self.tip - (self.tip >> 3) - (self.tip >> 4)
         if measure.count <= 128:
             self.blank = (self.blank + (((measure.back_porch >> 3) - self.blank) >> 2)) & 0xFFFF
@@ -971,13 +980,17 @@ class LinkRun:
                 if adc_edge_time(a) - ADC_PERIOD / 2 <= t]
         return max(ends) if ends else None
 
+    def _stalled(self, g):
+        position = bisect.bisect_right(self.stall_starts, g) - 1
+        return position >= 0 and g < self.script.stalls[position][1]
+
     def run(self):
         script = self.script
         lat = self.latency
         host = script.host_bytes
         end_time = adc_edge_time(script.end_edge + 1)
         gaps = list(script.gaps)
-        stalls = list(script.stalls)
+        self.stall_starts = [a for a, _ in script.stalls]
 
         host_next = 0
         offering = False
@@ -1020,8 +1033,7 @@ class LinkRun:
                     msg_m = max(msg_m, int((t_target - MSG_FIRST_EDGE) // MSG_PERIOD))
                     t_adc = adc_edge_time(adc_g)
                     t_msg = MSG_FIRST_EDGE + MSG_PERIOD * msg_m
-                    stalled = any(a <= last_adc_edge(t_msg) < b for a, b in stalls)
-                    out_ready = not stalled
+                    out_ready = not self._stalled(last_adc_edge(t_msg))
             if min(t_adc, t_msg) >= end_time:
                 break
             if t_adc < t_msg:
@@ -1092,8 +1104,7 @@ class LinkRun:
                     gap_pending = 0
                 if not offering and gap_left == 0 and host_next < len(host) and g >= host[host_next][0]:
                     offering = True
-                stalled = any(a <= g < b for a, b in stalls)
-                out_ready = not stalled
+                out_ready = not self._stalled(g)
                 in_ready = link_open and len(in_fifo) < FIFO_DEPTH
                 msg_m += 1
         self.host_left = len(host) - host_next
@@ -1140,6 +1151,9 @@ class Script:
         self.commands.append((edge, f"gap {edge} {cycles}"))
 
     def stall(self, first, last):
+        # the testbench takes stalls in time order and without overlap
+        if first >= last or (self.stalls and first < self.stalls[-1][1]):
+            raise ModelError(f"stall {first} {last} is empty, overlaps or is out of order")
         self.stalls.append((first, last))
         self.commands.append((first, f"stall {first} {last}"))
 

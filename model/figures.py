@@ -142,6 +142,28 @@ def acquisition(phases, lines, start_line=490, taps=4):
     return rows
 
 
+def seed_sweep(seeds, lines=22.1):
+    """Lines to timing_ok and to lock from the locked cases' start, for each stimulus seed."""
+    first_interval = []
+    for seed in range(1, seeds + 1):
+        case = mc.Case(f"seed {seed}", lines, "seed sweep")
+        case.start()
+        mc.scene(case, seed=seed)
+        case.scene.render()
+        result = cm.run_case(case.scene.words.tolist(), case.script)
+        records = result.epochs[0].datapath.lines
+        timing = next((line.index for line in records if line.timing_ok), None)
+        locked = next((line for line in records if line.locked), None)
+        not_good = [line.index for line in records[9:] if not line.good]
+        if locked is not None and locked.number == 5 and locked.index == 17:
+            first_interval.append(seed)
+        else:
+            print(f"  seed {seed}: timing_ok at line {timing}, lock at "
+                  f"{locked.index if locked else None}, lines after 8 that were not good {not_good}")
+    print(f"  {len(first_interval)} of {seeds} seeds lock at frame line 5 in NCO line 17, the first vertical "
+          f"interval")
+
+
 def report(case, result):
     rises = [line.index for epoch in result.epochs for previous, line in
              zip(epoch.datapath.lines, epoch.datapath.lines[1:]) if line.locked and not previous.locked]
@@ -177,6 +199,7 @@ def main():
     parser.add_argument("--short", type=float, default=285.1)
     parser.add_argument("--phases", type=int, default=32, help="start phases of the acquisition sweep, 0 to skip it")
     parser.add_argument("--acquisition-lines", type=float, default=130.1)
+    parser.add_argument("--seeds", type=int, default=30, help="stimulus seeds tried from the locked cases' start")
     arguments = parser.parse_args()
 
     # two frames at the defaults, with and without the carrier offset
@@ -188,6 +211,11 @@ def main():
     for taps in cm.tables.ALLOWED_TAPS if arguments.short else ():
         case = long_case(f"{arguments.short:.0f} lines, USE_PASSES 1", arguments.short, use_passes=1, seed=11)
         report(case, run(case, taps))
+
+    # every seed from the locked cases' start, line 513 of field 2
+    if arguments.seeds:
+        print(f"seed sweep from line {mc.START_LINE}, seeds 1 to {arguments.seeds}")
+        seed_sweep(arguments.seeds)
 
     # acquisition from line 490 of field 2, so that the field 1 vertical interval comes at line 39
     if arguments.phases:

@@ -18,6 +18,20 @@ FIRST_SAMPLE_EDGE = RESET_EDGES + 2
 # the locked cases start here, with the sync where E0 puts it
 START_LINE = 513
 SIGNAL_DELAY_US = 0.0
+BACKLOG_PACKETS = 48
+
+# KP 7 and FINE_SHIFT 8 in one locked case, so that the low bits of KP and the fine term reach the loop
+OVERRANGE_TIMING = 0x00188407
+
+
+def msg_edge_after(edge):
+    """Index of the first msg_clk rising edge after adc_clk edge `edge`."""
+    return int((cm.adc_edge_time(edge) - cm.MSG_FIRST_EDGE) // cm.MSG_PERIOD) + 1
+
+
+def adc_edge_before(m):
+    """The last adc_clk edge before msg_clk edge `m`, as the testbench counts it."""
+    return cm.last_adc_edge(cm.MSG_FIRST_EDGE + cm.MSG_PERIOD * m)
 
 
 def line_edge(line, fraction=0.5):
@@ -348,7 +362,7 @@ def workload():
 
 
 def packets():
-    case = Case("packets", 2.6, "every packet kind, malformed packets, gaps and back-pressure")
+    case = Case("packets", 3.3, "every packet kind, malformed packets, gaps and back-pressure")
     case.summary = ("Every register read at its default, written with bits outside its fields and read back. "
                     "Bad check bytes, an unknown command, absent registers, read-only writes, stray bytes, start "
                     "bytes inside data, gaps in msg_in_valid, back-to-back packets, and msg_out_ready held low "
@@ -427,6 +441,41 @@ def packets():
     case.read(line_edge(2, 0.42), cm.CARRIER_ERROR)
     case.write(line_edge(2, 0.45), cm.STATUS, 0x00000F00)
     case.read(line_edge(2, 0.45), cm.STATUS)
+
+    # a long backlog of answers, drained one byte at a time, keeps the outbound FIFO full
+    edge = line_edge(2, 0.55)
+    static = (cm.ID, cm.CONTROL, cm.CARRIER_INC, cm.LINE_INC, cm.LINE_LEN, cm.TEMPLATE, cm.LMS, cm.TIMING,
+              cm.CARRIER, cm.GAIN, cm.OVERRANGE, cm.PASSES)
+    answer_bytes = 0
+    for position in range(BACKLOG_PACKETS):
+        pick = int(rng.integers(0, 16))
+        if pick < len(static):
+            case.read(edge, static[pick])
+            answer_bytes += 8
+        elif pick == 12:
+            case.write(edge, cm.STATUS, 0)
+            answer_bytes += 4
+        elif pick == 13:
+            case.write(edge, cm.OVERRANGE, int(rng.integers(0, 1 << 32)))
+            answer_bytes += 4
+        elif pick == 14:
+            case.read(edge, 0x17 + int(rng.integers(0, 8)))
+            answer_bytes += 5
+        else:
+            case.write(edge, cm.LINE, int(rng.integers(0, 1 << 32)))
+            answer_bytes += 5
+    drain = edge + 600
+    script.stall(edge, drain)
+    m = msg_edge_after(drain) - 1
+    for _ in range(answer_bytes + 24):
+        low = int(rng.integers(2, 6))
+        script.stall(adc_edge_before(m + 1), adc_edge_before(m + 1 + low))
+        m += 1 + low
+    case.notes.append(f"{BACKLOG_PACKETS} packets from edge {edge} with msg_out_ready low, then drained with "
+                      f"msg_out_ready high for one msg_clk cycle in every three to six")
+    case.summary += (f" Then {BACKLOG_PACKETS} packets are sent back to back while msg_out_ready is low, and their "
+                     f"{answer_bytes} answer bytes are drained with msg_out_ready high for one msg_clk cycle in "
+                     f"every three to six, so that the outbound FIFO stays full or one short of full.")
     scene(case, seed=21, start_line=100, amplitude=0.0, dtv_rms=20.0)
     return case
 
@@ -435,7 +484,8 @@ def reset_adc():
     case = Case("reset_adc", 3.3, "adc_rst_n alone in mid-traffic at the minimum length")
     case.summary = ("adc_rst_n alone for 87.5 ns in the middle of a write. Reads queued during the reset are "
                     "taken in the first msg_clk cycle after the link reopens and find the defaults, and the "
-                    "datapath restarts from sample 0.")
+                    "datapath restarts from sample 0. TIMING_ERROR and CARRIER_ERROR after the first wrap show the "
+                    "measurement of the first line after the reset.")
     case.start()
     script = case.script
     case.write(line_edge(0, 0.3), cm.GAIN, 0x11112222)
@@ -461,6 +511,8 @@ def reset_adc():
     case.read(reset + 7 + int(0.5 * LINE), cm.LINE)
     case.read(reset + 7 + int(1.5 * LINE), cm.LINE)
     case.read(reset + 7 + int(1.5 * LINE), cm.LEVELS)
+    case.read(reset + 7 + int(1.5 * LINE), cm.TIMING_ERROR)
+    case.read(reset + 7 + int(1.5 * LINE), cm.CARRIER_ERROR)
     scene(case, seed=31, start_line=30)
     return case
 
@@ -539,13 +591,16 @@ def reset_sweep():
 
 def overrange():
     case = Case("overrange", 22.3, "samples at the rails with adc_ovr after lock, with cancellation active")
-    case.summary = ("Lock at NCO line 17 (frame line 5) with USE_PASSES 1, then bursts of samples at both rails "
+    case.summary = ("TIMING written in line 0 with KP 7 and FINE_SHIFT 8, so that the low bits of KP and the "
+                    "fine term act on the loop. Lock at NCO line 17 (frame line 5) with USE_PASSES 1, then bursts "
+                    "of samples at both rails "
                     "with adc_ovr on frame line 7, which writes the first pass of class 4, and on frame line 9, "
                     "which is cancelled from that pass and written again. out_data saturates, and the "
                     "OVERRANGE counters are read, cleared and read again.")
     case.lock_at = [17]
     case.start()
     case.use_passes(1)
+    case.write(line_edge(0, 0.02), cm.TIMING, OVERRANGE_TIMING)
     s = scene(case, seed=62)
     for index, count in ((19, 3), (21, 4)):
         base = FIRST_SAMPLE_EDGE + int(index * LINE)
@@ -563,15 +618,19 @@ def overrange():
 
 
 def lock_slip():
-    case = Case("lock_slip", 51.1, "lock lost and regained after an odd line slip of the interferer")
+    case = Case("lock_slip", 51.6, "lock lost and regained after an odd line slip of the interferer")
     case.summary = ("Lock at NCO line 17 (frame line 5) with USE_PASSES 1. At the start of frame line 11 the "
                     "interferer jumps by 235 lines and 2 us, an odd slip that also moves its sync 2 us early, so "
                     "that the next four lines start at or inside their sync pulse. The first has its edge in "
                     "word 0 (e_slow 23) and the next three have none (e_slow 128), and lines 24 to 26, still "
-                    "locked, write no template because the line before each was bad. Lock falls in NCO line 27, is regained at NCO line 45 (frame line 268), and the pass "
-                    "counts of classes 0 to 3 restart from 0, so the blanking line 273 is not cancelled although "
-                    "its class had a pass before the slip.")
-    case.lock_at = [17, 45]
+                    "locked, write no template because the line before each was bad. Lock falls in NCO line 27. "
+                    "timing_ok returns at NCO line 41, the frame is found at line 268 in NCO line 45, and lock "
+                    "waits for the eighth wrap with timing_ok, NCO line 48 (frame line 271). The pass counts of "
+                    "classes 0 to 3 restart from 0, so the blanking line 273 is not cancelled although its class "
+                    "had a pass before the slip. An adc_rst_n reset in frame line 274, while STATUS shows "
+                    "field_2, ends the run, and STATUS read in the first msg_clk cycle after the link reopens "
+                    "shows field_2 cleared.")
+    case.lock_at = [17, 48]
     case.start()
     case.use_passes(1)
     s = scene(case, seed=71)
@@ -583,20 +642,29 @@ def lock_slip():
     case.write(line_edge(38), cm.STATUS, 0x00000800)
     for line, address in ((46, cm.PASSES), (46, cm.STATUS), (50, cm.PASSES)):
         case.read(line_edge(line), address)
+
+    # adc reset while STATUS shows field_2, and STATUS read as soon as the link reopens
+    case.read(line_edge(51, 0.2), cm.STATUS)
+    reset = line_edge(51, 0.3)
+    case.script.reset_adc(reset, reset + 7)
+    case.script.quiet(reset, reset + 7)
+    case.read(reset + 3, cm.STATUS)
+    case.read(reset + 3, cm.LINE)
+    case.notes.append(f"adc_rst_n low from the falling edge before {reset} to the one before {reset + 7} (87.5 ns)")
     case.figures = True
     return case
 
 
 def carrier_offset():
-    case = Case("carrier_offset", 26.1, "visual carrier 50 Hz above the carrier NCO setting")
-    case.summary = ("The interferer 50 Hz above the CARRIER_INC default, with USE_PASSES 1: lock at NCO line 17 "
-                    "(frame line 5) and cancellation of every class that becomes usable by frame line 13 "
-                    "(equalizing class 4 and blanking classes 2 and 3).")
+    case = Case("carrier_offset", 31.1, "visual carrier 50 Hz above the carrier NCO setting, at USE_PASSES 2")
+    case.summary = ("The interferer 50 Hz above the CARRIER_INC default, at the register defaults (USE_PASSES 2): "
+                    "lock at NCO line 17 (frame line 5), and the blanking classes 2 and 3 cancelled from frame "
+                    "lines 14 and 15 on, once each has two passes. A class with one pass is not used.")
     case.lock_at = [17]
     case.start()
-    case.use_passes(1)
     scene(case, seed=87, carrier_offset_hz=50.0)
-    for line, address in ((15, cm.CARRIER_ERROR), (19, cm.CARRIER_ERROR), (25, cm.CARRIER_ERROR), (25, cm.PASSES)):
+    for line, address in ((15, cm.CARRIER_ERROR), (19, cm.CARRIER_ERROR), (25, cm.CARRIER_ERROR), (25, cm.PASSES),
+                          (27, cm.STATUS), (30, cm.PASSES), (30, cm.CARRIER_ERROR)):
         case.read(line_edge(line), address)
     case.figures = True
     return case
@@ -698,18 +766,18 @@ are added, and the sum is quantized to 10 bits with adc_ovr set where it is
 clipped at the rails. Every case is deterministic from its seed.
 
 The locked cases start at line 513 of field 2, with the leading edge of the
-sync where the default E0 puts it (word 6 of the first NCO line), and run
-with the register defaults. The slicer levels become valid after eight
-lines, timing_ok sets in NCO line 15 or 16, and lock follows at frame line 5
-in NCO line 17. When the levels become valid, the tip level has reached only
-90% of the sync tip, so the threshold, 13/16 of it, lies close to the
-blanking level for the next few lines. Whether an early edge in the front
-porch then throws the loop off depends on the noise, and the seed of each
-locked case is one with which it acquires at once. These cases write
-TEMPLATE with USE_PASSES 1 in line 0, so that a class is used after its
-first pass. With the default of 2 the vertical-sync class of field 2, which
-gets two lines a field, would not be usable on the split line 269 within the
-run.
+sync where the default E0 puts it (word 6 of the first NCO line). The
+first measured line loads the tip level, so the threshold is near its final
+value from NCO line 1 on, and timing_ok sets at the wrap that opens NCO
+line 9. Lock needs eight wraps in a row with timing_ok, the first of them
+the wrap at which it sets, and the frame, which the broad pulses of frame
+line 4 give at the wrap that opens NCO line 17 (frame line 5). The
+workload, overrange and lock_slip write TEMPLATE with USE_PASSES 1 in line
+0, so that a class is used after its first pass. With the default of 2 the
+vertical-sync class of field 2, which gets two lines a field, would not be
+usable on the split line 269 within the workload. carrier_offset runs at the
+default of 2, and overrange writes TIMING with KP 7 and FINE_SHIFT 8 in
+line 0.
 
 Cases
 -----

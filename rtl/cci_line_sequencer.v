@@ -32,6 +32,8 @@ module cci_line_sequencer #(
     output reg clear_chroma_passes,
     output reg loop_measured,
     output reg loop_levels_valid,
+    output reg level_update,
+    output level_first,
 
     output reg line_locked,
     output reg line_split,
@@ -84,14 +86,40 @@ module cci_line_sequencer #(
     wire wrap_next = !phase_over[31];
     wire [28:0] phase_next = wrap_next ? phase_over[28:0] : phase_sum[28:0];
 
+    // wraps two and three samples ahead and the line start
+    // each test is made a cycle early from the phase one step back, which
+    // holds because the increment and the length stay constant from sample
+    // w + 2 of a line to its end, and the wrap cycle itself is masked
+    reg second_due;
+    reg third_due;
+    reg start_at_wrap_due;
+    reg start_early_due;
+
+    wire second_due_next = phase_value + 3 * step_value >= length_value;
+    wire third_due_next = phase_value + 4 * step_value >= length_value;
+    wire start_at_wrap_due_next = 2 * phase_value + 5 * step_value <= 2 * length_value;
+    wire start_early_due_next = 2 * phase_value + 7 * step_value > 2 * length_value;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_due <= 1'b0;
+            third_due <= 1'b0;
+            start_at_wrap_due <= 1'b0;
+            start_early_due <= 1'b0;
+        end else begin
+            second_due <= second_due_next;
+            third_due <= third_due_next;
+            start_at_wrap_due <= start_at_wrap_due_next;
+            start_early_due <= start_early_due_next;
+        end
+    end
+
     // the line start is the sample nearest phase 0 (w if 2 P[w] <= inc, else
     // w - 1), decided two samples ahead so that the frame counters load from flops
-    wire wrap_second = phase_value + 2 * step_value >= length_value;
-    wire wrap_third = phase_value + 3 * step_value >= length_value;
-    wire start_second_at_wrap = 2 * phase_value + 3 * step_value <= 2 * length_value;
-    wire start_second_early = 2 * phase_value + 5 * step_value > 2 * length_value;
+    wire wrap_second = second_due && !ahead_wrap;
+    wire wrap_third = third_due && !ahead_wrap;
     wire soon_next = !wrap_next && wrap_second;
-    wire start_soon_next = soon_next ? start_second_at_wrap : !wrap_next && wrap_third && start_second_early;
+    wire start_soon_next = soon_next ? start_at_wrap_due : !wrap_next && wrap_third && start_early_due;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -205,19 +233,10 @@ module cci_line_sequencer #(
         end
     end
 
-    // levels count every update, the ending line's only once its measurement
-    // is ripe
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            levels <= 4'd0;
-        end else if (timing_ready && levels != 4'd9) begin
-            levels <= levels + 4'd1;
-        end
-    end
-
-    wire measure_young = measure_valid && !measure_ripe;
-    wire [3:0] levels_seen = measure_young ? levels - 4'd1 : levels;
-    wire levels_ready = levels_seen >= 4'd8;
+    // slicer levels
+    // a measurement that counts updates the levels a cycle after its deadline,
+    // and the count that the loop sees already includes it
+    wire levels_ready = levels == 4'd8 || (levels == 4'd7 && measure_ripe);
 
     // freeze at the deadline
     reg frozen;
@@ -242,6 +261,20 @@ module cci_line_sequencer #(
         end
     end
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            level_update <= 1'b0;
+            levels <= 4'd0;
+        end else begin
+            level_update <= deadline && measure_ripe;
+            if (level_update && levels != 4'd8) begin
+                levels <= levels + 4'd1;
+            end
+        end
+    end
+
+    assign level_first = levels == 4'd0;
+
     // a line without a measurement counts as one without a sync edge
     wire line_good = line_measured && measure_good;
     wire line_bad = !line_measured || measure_bad;
@@ -251,6 +284,7 @@ module cci_line_sequencer #(
     // state of the current line
     reg [3:0] good_run;
     reg [2:0] bad_run;
+    reg [3:0] settle_run;
     reg vertical_found;
     reg [9:0] line_number;
     reg chroma_phase;
@@ -262,6 +296,7 @@ module cci_line_sequencer #(
     reg [3:0] good_run_next;
     reg [2:0] bad_run_next;
     reg timing_ok_next;
+    reg [3:0] settle_run_next;
     reg vertical_found_next;
     reg [9:0] line_number_next;
 
@@ -284,6 +319,13 @@ module cci_line_sequencer #(
             timing_ok_next = 1'b0;
         end else begin
             timing_ok_next = line_timing_ok;
+        end
+        if (!timing_ok_next) begin
+            settle_run_next = 4'd0;
+        end else if (settle_run == 4'd8) begin
+            settle_run_next = 4'd8;
+        end else begin
+            settle_run_next = settle_run + 4'd1;
         end
     end
 
@@ -317,6 +359,7 @@ module cci_line_sequencer #(
     reg next_locked;
     reg [3:0] next_good_run;
     reg [2:0] next_bad_run;
+    reg [3:0] next_settle_run;
     reg next_broad;
     reg [8:0] next_count;
     reg next_measured;
@@ -331,6 +374,7 @@ module cci_line_sequencer #(
             next_locked <= 1'b0;
             next_good_run <= 4'd0;
             next_bad_run <= 3'd0;
+            next_settle_run <= 4'd0;
             next_broad <= 1'b0;
             next_count <= 9'd0;
             next_measured <= 1'b0;
@@ -340,9 +384,10 @@ module cci_line_sequencer #(
             next_timing_ok <= timing_ok_next;
             next_vertical_found <= vertical_found_next;
             next_line_number <= line_number_next;
-            next_locked <= timing_ok_next && vertical_found_next;
+            next_locked <= timing_ok_next && vertical_found_next && settle_run_next == 4'd8;
             next_good_run <= good_run_next;
             next_bad_run <= bad_run_next;
+            next_settle_run <= settle_run_next;
             next_broad <= line_broad;
             next_count <= line_count;
             next_measured <= line_measured;
@@ -424,6 +469,7 @@ module cci_line_sequencer #(
     reg final_locked;
     reg [3:0] final_good_run;
     reg [2:0] final_bad_run;
+    reg [3:0] final_settle_run;
     reg final_broad;
     reg [8:0] final_count;
     reg final_measured;
@@ -443,6 +489,7 @@ module cci_line_sequencer #(
             final_locked <= 1'b0;
             final_good_run <= 4'd0;
             final_bad_run <= 3'd0;
+            final_settle_run <= 4'd0;
             final_broad <= 1'b0;
             final_count <= 9'd0;
             final_measured <= 1'b0;
@@ -460,6 +507,7 @@ module cci_line_sequencer #(
             final_locked <= next_locked;
             final_good_run <= next_good_run;
             final_bad_run <= next_bad_run;
+            final_settle_run <= next_settle_run;
             final_broad <= next_broad;
             final_count <= next_count;
             final_measured <= next_measured;
@@ -491,6 +539,7 @@ module cci_line_sequencer #(
             chroma_phase <= 1'b0;
             good_run <= 4'd0;
             bad_run <= 3'd0;
+            settle_run <= 4'd0;
             previous_broad <= 1'b0;
             previous_count <= 9'd0;
             clear_chroma_passes <= 1'b0;
@@ -511,6 +560,7 @@ module cci_line_sequencer #(
                 chroma_phase <= chroma_phase_next;
                 good_run <= final_good_run;
                 bad_run <= final_bad_run;
+                settle_run <= final_settle_run;
                 previous_broad <= final_broad;
                 previous_count <= final_count;
                 loop_measured <= final_measured;

@@ -7,6 +7,9 @@ module cci_sync_slicer (
     input signed [15:0] dec_i,
     input signed [15:0] dec_q,
 
+    input level_update,
+    input level_first,
+
     output reg envelope_valid,
     output reg [8:0] envelope_word,
     output [15:0] envelope,
@@ -101,7 +104,9 @@ module cci_sync_slicer (
         end
     end
 
-    // level update after word 479
+    // level update
+    // the sequencer asks for it at the line's deadline, only when the
+    // measurement counts, and the measured values hold until the next word 0
     reg update_threshold;
 
     wire [15:0] porch_level = back_porch_sum[18:3];
@@ -121,9 +126,13 @@ module cci_sync_slicer (
             threshold <= 16'd0;
         end else begin
             measure_done <= measured && envelope_word == 9'd479;
-            update_threshold <= measure_done;
-            if (measure_done) begin
-                tip <= tip + tip_step[15:0];
+            update_threshold <= level_update;
+            if (level_update) begin
+                if (level_first) begin
+                    tip <= peak;
+                end else begin
+                    tip <= tip + tip_step[15:0];
+                end
                 if (sync_count <= 9'd128) begin
                     blank <= blank + blank_step[15:0];
                 end

@@ -182,6 +182,8 @@ module silba_cci (
     wire        clear_chroma_passes;
     wire        loop_measured;
     wire        loop_levels_valid;
+    wire        level_update;
+    wire        level_first;
     wire        line_locked;
     wire        line_split;
     wire        line_after_good;
@@ -219,6 +221,8 @@ module silba_cci (
         .clear_chroma_passes    (clear_chroma_passes),
         .loop_measured          (loop_measured),
         .loop_levels_valid      (loop_levels_valid),
+        .level_update           (level_update),
+        .level_first            (level_first),
         .line_locked            (line_locked),
         .line_split             (line_split),
         .line_after_good        (line_after_good),
@@ -319,6 +323,8 @@ module silba_cci (
         .dec_word       (dec_word),
         .dec_i          (dec_i),
         .dec_q          (dec_q),
+        .level_update   (level_update),
+        .level_first    (level_first),
         .envelope_valid (envelope_valid),
         .envelope_word  (envelope_word),
         .envelope       (envelope),
