@@ -24,8 +24,11 @@ of those runs are in runs/ and the README.
        chroma is cancelled by only about 10 dB.
      - Frames restart at the sample nearest line phase 0 (specification,
        section Decimation grid), error at most 0.05 word.
-     - workload: chroma residual on active lines, checked against the
-       model and held to the figure in the script.
+     - workload, checked against the model on every cycle. The model
+       gives 1.7 dB of chroma cancellation (specification, section
+       Expected performance): the grid loss is gone, but the decimation
+       filter's droop at 3.58 MHz remains, and chroma cancellation stays
+       open as a limitation of the architecture.
    * - DR-2
      - high
      - A loop that aligns the sync edge to a template written with the same

@@ -283,8 +283,8 @@ was one of 4, 5, 6, 267 or 268.
 
 Lock. ``locked = timing_ok AND vertical_found AND settled`` for line
 ``L+1``, where ``settled`` means that ``timing_ok`` has been 1 at the last
-eight wraps (a 4-bit count of wraps with ``timing_ok``, cleared when it
-falls). The carrier loop runs only while ``timing_ok`` is 1, so the wait
+eight wraps, the wrap at which it sets included (a 4-bit count of wraps
+with ``timing_ok``, cleared when it falls). The carrier loop runs only while ``timing_ok`` is 1, so the wait
 lets it pull in before any template is written or used. When
 ``locked`` rises, the pass counts of classes 0 to 3 are cleared, because a
 lock regained after an odd line slip would otherwise swap the two chroma
@@ -699,6 +699,58 @@ multiplier stage                           about seven full-adder levels
 message link                               20 - 9 = 11 ns
 crossings                                  set_max_delay 12.5 ns
 ========================================= =====================================
+
+Expected performance
+--------------------
+
+These figures come from the reference model (model/figures.py) with the
+register defaults and TAPS 4, on the stimulus of model/stimulus.py: an
+NTSC interferer with a 7.5 to 100 IRE picture and 20 IRE chroma on the
+45.75 MHz carrier, a weaker 8-VSB signal and noise. They are the model's,
+and the bench holds the design to the model on every cycle, so they are
+also the design's on this stimulus. Cancellation is the interference power
+over the residual power on samples with out_lock high.
+
+============================================== ===========================
+figure                                         value
+============================================== ===========================
+active lines, classes 0 and 1                  21.2 dB
+blanking lines, classes 2 and 3                33.4, 33.6 dB
+equalizing lines, classes 4 and 5              33.0, 32.6 dB
+vertical-sync lines, classes 6 and 7           32.9, 33.1 dB
+split lines of field 2                         24.4 to 36.6 dB
+all locked samples, 1,100 lines                20.3 dB
+same, carrier 50 Hz off the NCO (DR-3)         20.3 dB, every class within
+                                               1.7 dB of the 0 Hz figure
+workload case, TAPS 2, 4 and 6                 19.9, 20.0, 20.1 dB
+chroma band 3.0 to 4.2 MHz, active lines       1.7 dB
+sync edge over 1,084 locked lines (DR-2)       mean 23.6 quarter words
+                                               (E0 24), drift 0.05 quarter
+                                               word per 1,000 lines
+line ends, words 0 to 2 and 504 to 507         30.9 to 37.1 dB
+time to timing lock, 32 start phases           9 to 98 lines, median 42
+============================================== ===========================
+
+Chroma is cancelled by under 2 dB, and it limits the active lines to
+about 21 dB. The decimation filter passes 0.35 of the 3.58 MHz
+subcarrier, and the interpolator works at 0.45 of the template rate,
+where four taps cannot restore it. The grid alignment of DR-1 removes the
+loss from the sliding grid, but chroma cancellation needs a higher
+template rate or a compensating interpolator, neither of which the eight
+512-word macros allow. This is an open limitation of the architecture.
+
+The window repeats the edge words at the line ends. Word 507 and the four
+or five samples after it still see the end of the picture's fall to the
+porch, so they cancel to 26 to 31 dB, above the 21 dB of the active line.
+
+Operating bounds
+----------------
+
+The design is exact to this specification for NCO lines longer than five
+samples. The canceller keeps up with the line NCO while LINE_INC stays
+below 0.2 word a clock, and it reads every word before the updater
+rewrites it while LINE_LEN is within 1% of the true line, which the
+default (508.446 words) meets for NTSC at 80 MHz.
 
 Revision A1
 -----------

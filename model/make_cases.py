@@ -684,8 +684,9 @@ reference model ``model/cci_model.py`` and the signal generator
 ``model/stimulus.py``. The hex files cannot carry comments, so this note
 states it for them. From the repository root, ``python3 model/make_cases.py``
 writes every case (about half a minute) and ``python3 model/make_cases.py
-NAME ...`` writes some. The cases are for an interpolator of four taps, and
-``--taps 2`` or ``--taps 6`` writes them for the other sizes.
+NAME ...`` writes some. The cases are for an interpolator of two taps, the
+size that the design uses, and ``--taps 4`` or ``--taps 6`` writes them for
+the other sizes.
 
 Files
 -----
@@ -815,7 +816,7 @@ def write_readme(cases):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*")
-    parser.add_argument("--taps", type=int, default=4)
+    parser.add_argument("--taps", type=int, default=2)
     parser.add_argument("--no-write", action="store_true")
     arguments = parser.parse_args()
     names = arguments.cases or list(BUILDERS)

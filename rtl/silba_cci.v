@@ -24,7 +24,7 @@ module silba_cci (
 );
 
     localparam LOOKAHEAD = 14;
-    localparam TAPS = 4;
+    localparam TAPS = 2;
 
     // chains are stitched in layout
     assign scan_out = 16'h0000;
