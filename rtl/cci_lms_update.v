@@ -229,7 +229,17 @@ module cci_lms_update (
             if (phase[12] && write_index == entry[2:0])
                 pending[entry*50 +: 50] <= {delta_i_step, delta_q_step};
 
-    assign delta_i = pending[read_index*50+25 +: 25];
-    assign delta_q = pending[read_index*50 +: 25];
+    // the entry due next is read a cycle ahead, so the commit starts from a register. It was written at least
+    // 40 cycles before its commit, and commits come at least five cycles apart, so the copy is current.
+    reg [24:0] delta_i_due;
+    reg [24:0] delta_q_due;
+
+    always @(posedge clk) begin
+        delta_i_due <= pending[read_index*50+25 +: 25];
+        delta_q_due <= pending[read_index*50 +: 25];
+    end
+
+    assign delta_i = delta_i_due;
+    assign delta_q = delta_q_due;
 
 endmodule

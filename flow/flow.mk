@@ -1,0 +1,101 @@
+FLOW_DIR := build/flow
+FLOW_CORES := 8
+FLOW_LOGS := $(FLOW_DIR)/logs
+ORFS_WORK := $(CURDIR)/$(FLOW_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/silba_cci/base
+OPENROAD_RUN := /usr/bin/time -f 'elapsed %e s, peak %M KB' openroad -no_init -exit -threads $(FLOW_CORES)
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS := $(FLOW_DIR)/views/$(SRAM).lef $(FLOW_DIR)/views/$(SRAM).lib
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_INCLUDES = $(shell python3 -c 'import glob, json, sys; print(" ".join(sorted(name for folder in json.load(open(sys.argv[1])).get("inc") or [] for name in glob.glob(folder + "/*.vh"))))' $(DESIGN_JSON))
+FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/geometry.tcl scripts/stamp.sh
+
+.PHONY: synth floorplan tapcell scan pdn place place-report check-floorplan check-floorplan-bad early FORCE
+
+synth: $(FLOW_DIR)/synth.odb
+floorplan: $(FLOW_DIR)/floorplan.odb
+tapcell: $(FLOW_DIR)/tapcell.odb
+scan: $(FLOW_DIR)/scan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb
+
+# run-time views
+$(FLOW_DIR)/views.hash: FORCE
+	@scripts/stamp.sh $@ flow/prepare_views.tcl $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+
+$(SRAM_VIEWS) &: $(FLOW_DIR)/views.hash
+	tclsh flow/prepare_views.tcl $(FLOW_DIR)/views
+
+# synthesis
+# OpenSTA's Verilog reader rejects the signed ports that hierarchical synthesis writes, so the keyword is
+# dropped from the gate netlist, where it means nothing
+ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	NUM_CORES=$(FLOW_CORES) PROJECT_ROOT=$(CURDIR) DESIGN_JSON=$(abspath $(DESIGN_JSON))
+
+$(FLOW_DIR)/synth.hash: FORCE $(SRAM_VIEWS)
+	@scripts/stamp.sh $@ $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDES) flow/config.mk flow/synth_keep.tcl flow/silba_cci.sdc constraints/silba_cci_func.sdc $(SRAM_VIEWS)
+
+$(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.hash
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(FLOW_LOGS)
+	$(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_LOGS)/synth.log 2>&1 || (tail -40 $(FLOW_LOGS)/synth.log; exit 1)
+	sed -i -E 's/^(\s*(input|output|inout|wire|reg)) signed /\1 /' $(ORFS_RESULTS)/1_2_yosys.v
+	$(ORFS_MAKE) synth >> $(FLOW_LOGS)/synth.log 2>&1 || (tail -40 $(FLOW_LOGS)/synth.log; exit 1)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth.v
+	cp $(ORFS_WORK)/reports/sky130hd/silba_cci/base/synth_stat.txt $(FLOW_DIR)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	mkdir -p $(FLOW_DIR)/reports
+	openroad -no_init -exit flow/synth_report.tcl > $(FLOW_LOGS)/synth_report.log 2>&1 \
+		|| (tail -20 $(FLOW_LOGS)/synth_report.log; exit 1)
+	@tail -1 $(FLOW_LOGS)/synth_report.log
+
+# own stages
+define flow_stage
+$(FLOW_DIR)/$(1).hash: FORCE $(FLOW_DIR)/$(2).odb
+	@scripts/stamp.sh $$@ $(FLOW_DIR)/$(2).odb flow/$(3).tcl $(FLOW_COMMON) $(4)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
+	mkdir -p $(FLOW_LOGS)
+	$(OPENROAD_RUN) flow/$(3).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -40 $(FLOW_LOGS)/$(1).log; exit 1)
+	@tail -1 $(FLOW_LOGS)/$(1).log
+endef
+
+FLOW_SDC := flow/silba_cci.sdc constraints/silba_cci_func.sdc
+
+$(eval $(call flow_stage,floorplan,synth,floorplan,$(FLOW_SDC)))
+$(eval $(call flow_stage,tapcell,floorplan,tapcell,))
+$(eval $(call flow_stage,scan,tapcell,scan_replace,))
+$(eval $(call flow_stage,pdn,scan,pdn,))
+$(eval $(call flow_stage,place,pdn,place,$(FLOW_SDC)))
+
+# checks on the placed design
+place-report: $(FLOW_DIR)/place.odb
+	$(OPENROAD_RUN) flow/shift_check.tcl > $(FLOW_LOGS)/shift_check.log 2>&1 \
+		|| (grep -v '^\[INFO' $(FLOW_LOGS)/shift_check.log | tail -30; exit 1)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/place_report.tcl > $(FLOW_LOGS)/place_report.log 2>&1 \
+		|| (grep -v '^\[INFO' $(FLOW_LOGS)/place_report.log | tail -40; exit 1)
+	@grep -E "^(setup|worst path|  [a-z_]+ ->|Total|place report|FAIL)" $(FLOW_LOGS)/place_report.log
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	CHECK_DB=$(FLOW_DIR)/place.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E '^(ok|MISS|check_floorplan)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
+
+# the check must fail on a copy of the placed design with bank 0 flipped
+check-floorplan-bad: $(FLOW_DIR)/place.odb
+	FLIP_SOURCE=$(FLOW_DIR)/place.odb FLIP_TARGET=$(FLOW_DIR)/check_bad/place_flipped.odb \
+		openroad -no_init -exit scripts/flip_macro.tcl > $(FLOW_LOGS)/flip_macro.log 2>&1 \
+		|| (tail -20 $(FLOW_LOGS)/flip_macro.log; exit 1)
+	CHECK_DB=$(FLOW_DIR)/check_bad/place_flipped.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+		> $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; \
+		status=$$?; grep -E '^MISS' $(FLOW_LOGS)/check_floorplan_bad.log; \
+		if [ $$status -eq 0 ]; then echo "check_floorplan passed a flipped macro"; exit 1; fi; \
+		grep -q '^MISS  bank 0 orientation' $(FLOW_LOGS)/check_floorplan_bad.log \
+		|| (echo "check_floorplan failed, but not on the flipped macro"; exit 1)
+	@echo "check_floorplan rejects the flipped macro"
+
+early: $(FLOW_DIR)/place.odb
+	signoff run signoff/silba_cci.toml -j $(FLOW_CORES) --early $(FLOW_DIR)/place.odb --out build/signoff-early
+
+FORCE:
