@@ -132,8 +132,9 @@ of those runs are in runs/ and the README.
        latency, so a whole clipped line would still be written.
      - In A0 the flag travels with the template write and counts
        overranged template samples (OVERRANGE bits 31 to 16).
-     - overrange reads the counter back; the synthesized netlist is
-       searched for the flag's register before RTL freeze.
+     - overrange reads the counter back. The flag's register
+       (u_template_updater read_ovr) is in the synthesized netlist of
+       commit df4e699.
    * - DR-16
      - high
      - Lines 263, 266, 269 and 272 of field 2 change type at mid-line, so

@@ -1,0 +1,23 @@
+Runs
+====
+
+One line for each run of the flow that reached placement or beyond. Slack
+is setup at ss_100C_1v60 with the func SDC, with placement parasitics and
+then with global-route parasitics. Hold, DRC and later stages were not run
+yet. Area is standard-cell area without macros.
+
+=========== ======== ========= ================= ================== ====== ========= ===== ============
+run         commit   stage     WNS (ns)          TNS (ns)           hold   overflow  DRC   area (um2)
+=========== ======== ========= ================= ================== ====== ========= ===== ============
+r04a        a500123  placement -0.872 / -2.203   -5.34 / -36.9      --     32        --    532,605
+r04b        df4e699  placement -1.746 / -3.310   -2.21 / -14.81     --     691       --    540,233
+=========== ======== ========= ================= ================== ====== ========= ===== ============
+
+Records
+-------
+
+* r01_model_acquisition.rst: the reference model does not lock on the
+  first specification.
+* r02_lms_close_updates.rst: LMS updates less than ten samples apart.
+* r03_mutants.rst: mutation runs.
+* r04_first_placement.rst: first synthesis counts, TAPS, first placements.
