@@ -68,7 +68,7 @@ module cci_line_sequencer #(
 
     // line-phase NCO
     reg signed [21:0] increment;
-    reg [28:0] line_length;
+    reg signed [31:0] wrap_step;
     reg wrap_soon;
     reg start_soon;
     reg line_start;
@@ -76,12 +76,12 @@ module cci_line_sequencer #(
     reg [8:0] frame_word;
 
     wire signed [31:0] phase_value = $signed({3'b000, ahead_phase});
+    wire signed [31:0] double_phase = $signed({2'b00, ahead_phase, 1'b0});
     wire signed [31:0] step_value = {{10{increment[21]}}, increment};
-    wire signed [31:0] length_value = $signed({3'b000, line_length});
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [31:0] phase_sum = phase_value + step_value;
-    wire signed [31:0] phase_over = phase_value + step_value - length_value;
+    wire signed [31:0] phase_over = phase_value + wrap_step;
     /* verilator lint_on UNUSEDSIGNAL */
     wire wrap_next = !phase_over[31];
     wire [28:0] phase_next = wrap_next ? phase_over[28:0] : phase_sum[28:0];
@@ -90,15 +90,21 @@ module cci_line_sequencer #(
     // each test is made a cycle early from the phase one step back, which
     // holds because the increment and the length stay constant from sample
     // w + 2 of a line to its end, and the wrap cycle itself is masked
+    // the length less the multiples of the increment loads with the
+    // increment, so that each test is a single compare against the phase
+    reg signed [31:0] second_limit;
+    reg signed [31:0] third_limit;
+    reg signed [31:0] start_at_wrap_limit;
+    reg signed [31:0] start_early_limit;
     reg second_due;
     reg third_due;
     reg start_at_wrap_due;
     reg start_early_due;
 
-    wire second_due_next = phase_value + 3 * step_value >= length_value;
-    wire third_due_next = phase_value + 4 * step_value >= length_value;
-    wire start_at_wrap_due_next = 2 * phase_value + 5 * step_value <= 2 * length_value;
-    wire start_early_due_next = 2 * phase_value + 7 * step_value > 2 * length_value;
+    wire second_due_next = phase_value >= second_limit;
+    wire third_due_next = phase_value >= third_limit;
+    wire start_at_wrap_due_next = double_phase <= start_at_wrap_limit;
+    wire start_early_due_next = double_phase > start_early_limit;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -162,18 +168,69 @@ module cci_line_sequencer #(
     // increments for the next line
     // the shadows change a cycle after the wrap, and the new increment governs
     // the steps out of sample w + 2
+    localparam signed [31:0] INC_RESET_VALUE = {12'd0, LINE_INC_DEFAULT};
+    localparam signed [31:0] LEN_RESET_VALUE = {3'd0, LINE_LEN_DEFAULT};
+    localparam signed [31:0] WRAP_STEP_RESET = INC_RESET_VALUE - LEN_RESET_VALUE;
+    localparam signed [31:0] SECOND_LIMIT_RESET = LEN_RESET_VALUE - 3 * INC_RESET_VALUE;
+    localparam signed [31:0] THIRD_LIMIT_RESET = LEN_RESET_VALUE - 4 * INC_RESET_VALUE;
+    localparam signed [31:0] START_AT_WRAP_LIMIT_RESET = 2 * LEN_RESET_VALUE - 5 * INC_RESET_VALUE;
+    localparam signed [31:0] START_EARLY_LIMIT_RESET = 2 * LEN_RESET_VALUE - 7 * INC_RESET_VALUE;
+
+    wire [21:0] increment_sum = {2'b00, cfg_line_inc} + {{7{timing_correction[14]}}, timing_correction};
+    wire signed [31:0] increment_new = {{10{increment_sum[21]}}, increment_sum};
+    wire signed [31:0] length_new = $signed({3'b000, cfg_line_len});
+    wire signed [31:0] double_length_new = $signed({2'b00, cfg_line_len, 1'b0});
+    wire signed [31:0] double_increment_new = increment_new <<< 1;
+    wire signed [31:0] quad_increment_new = increment_new <<< 2;
+    wire signed [31:0] octo_increment_new = increment_new <<< 3;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             increment_load <= 1'b0;
-            increment <= $signed({2'b00, LINE_INC_DEFAULT});
-            line_length <= LINE_LEN_DEFAULT;
         end else begin
             increment_load <= ahead_wrap;
-            if (increment_load) begin
-                increment <= $signed({2'b00, cfg_line_inc}) + {{7{timing_correction[14]}}, timing_correction};
-                line_length <= cfg_line_len;
-            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            increment <= $signed({2'b00, LINE_INC_DEFAULT});
+            wrap_step <= WRAP_STEP_RESET;
+        end else if (increment_load) begin
+            increment <= $signed(increment_sum);
+            wrap_step <= increment_new - length_new;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_limit <= SECOND_LIMIT_RESET;
+        end else if (increment_load) begin
+            second_limit <= length_new - double_increment_new - increment_new;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            third_limit <= THIRD_LIMIT_RESET;
+        end else if (increment_load) begin
+            third_limit <= length_new - quad_increment_new;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_at_wrap_limit <= START_AT_WRAP_LIMIT_RESET;
+        end else if (increment_load) begin
+            start_at_wrap_limit <= double_length_new - quad_increment_new - increment_new;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_early_limit <= START_EARLY_LIMIT_RESET;
+        end else if (increment_load) begin
+            start_early_limit <= double_length_new - octo_increment_new + increment_new;
         end
     end
 

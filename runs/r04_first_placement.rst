@@ -67,7 +67,25 @@ unit has +0.615 ns. The worst path moved to the line sequencer:
                                     -1.746   slack (VIOLATED)
 
 about 30 levels that add multiples of the line increment to the phase and
-compare with the line length. In run r04a the same path had +2.27 ns, so
-it depends on the placement, and it needs restructuring in the RTL.
+compare with the line length. The sequencer now loads the four limits
+(the line length less three, four, five and seven increments) together
+with the increment, so each test is one compare. A side-by-side unit bench
+against the previous sequencer matched every port on every cycle over
+nine runs of 400,000 cycles, and the top-level bench passes. Run r04c, on
+the commit that carries this change:
+
+=============================== ============= =============
+setup at ss_100C_1v60            r04b          r04c
+=============================== ============= =============
+placement parasitics, worst      -1.746 ns     +0.859 ns
+placement parasitics, total      -2.214 ns     0
+global-route estimate, worst     -3.310 ns     -0.472 ns
+global-route estimate, total     -14.81 ns     -1.344 ns
+global-route overflow            691           334
+=============================== ============= =============
+
+The global-route estimate still fails in u_gain_lms (-0.472 ns, six
+endpoints), which the clock tree and repair stages must close. The
+synthesized count at r04c is 65,685 cells and 426,145 um2.
 
 Not run: hold, clock tree, routing, IR drop and DRC.

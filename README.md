@@ -12,7 +12,7 @@ revision A1 follows.
 
 ![placed silba_cci](doc/images/placement.png)
 
-The picture is the global placement of commit df4e699: the eight macros in a
+The picture is the global placement of run r04c: the eight macros in a
 three by three grid around the hub, the logic in the hub and the channels.
 
 The design is **not signed off**. The RTL, the reference model, the bench
@@ -28,12 +28,12 @@ GDS and the whole sign-off run are not yet done.
 | bench_update_interval_clocks | at most 10 | 10 | bench, commit df4e699 |
 | bench (eight runs against the model) | pass | pass, 22 s | `signoff run --only lock,design,bench`, commit df4e699 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | runs/r03_mutants.rst, commit 6e2560b |
-| placed setup slack at ss_100C_1v60 | at least -0.63 ns (5% of the period) | -1.75 ns, open | runs/r04_first_placement.rst, commit df4e699 |
-| cells | about 38,000 | 64,118 synthesized, 70,496 placed without taps, open | runs/r04_first_placement.rst |
-| standard-cell area | about 0.46 mm2 (plan) | 0.416 mm2 synthesized, 0.540 mm2 placed | runs/r04_first_placement.rst |
-| utilization | about 45% | 41.7% | check_floorplan, commit df4e699 |
-| outline aspect | about 1.5 | 1.502 (core 2316.1 by 1542.2 um) | commit df4e699 |
-| region densities | at most about 60% | hub 57.4, h1 49.9, h2 44.4, v1 50.7, v2 42.2% | check_floorplan, commit df4e699 |
+| placed setup slack at ss_100C_1v60 | at least -0.63 ns (5% of the period) | +0.86 ns (placement parasitics), -0.47 ns (global-route estimate) | runs/r04_first_placement.rst, run r04c |
+| cells | about 38,000 | 65,685 synthesized, open | runs/r04_first_placement.rst, run r04c |
+| standard-cell area | about 0.46 mm2 (plan) | 0.426 mm2 synthesized, 0.545 mm2 placed | runs/r04_first_placement.rst, run r04c |
+| utilization | about 45% | 42.0% | check_floorplan, run r04c |
+| outline aspect | about 1.5 | 1.502 (core 2316.1 by 1542.2 um) | check_floorplan, run r04c |
+| region densities | at most about 60% | hub 57.5, h1 49.5, h2 43.0, v1 53.8, v2 46.0% | check_floorplan, run r04c |
 | setup and hold at every corner, routed | no negative slack | not run | |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
@@ -52,9 +52,7 @@ and the flow through global placement with its checks.
 
 Open, each listed in signoff/pending with its figure:
 
-- placed timing misses the 5% goal on the line sequencer's look-ahead
-  compare;
-- the cell count is 64,118 against about 38,000 planned, at the smallest
+- the cell count is 65,685 against about 38,000 planned, at the smallest
   accepted TAPS; the area matches the plan, the count is high because the
   adders are mapped without ABC for speed;
 - the locked limits state cells = 76000, twice the specification's planned
