@@ -11,7 +11,7 @@ run         commit   stage     WNS (ns)          TNS (ns)           hold   overf
 =========== ======== ========= ================= ================== ====== ========= ===== ============
 r04a        a500123  placement -0.872 / -2.203   -5.34 / -36.9      --     32        --    532,605
 r04b        df4e699  placement -1.746 / -3.310   -2.21 / -14.81     --     691       --    540,233
-r04c        see r04  placement +0.859 / -0.472   0 / -1.34          --     334       --    544,769
+r04c        f54161b  placement +0.859 / -0.472   0 / -1.34          --     334       --    544,769
 =========== ======== ========= ================= ================== ====== ========= ===== ============
 
 Records

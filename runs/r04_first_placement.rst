@@ -71,8 +71,8 @@ compare with the line length. The sequencer now loads the four limits
 (the line length less three, four, five and seven increments) together
 with the increment, so each test is one compare. A side-by-side unit bench
 against the previous sequencer matched every port on every cycle over
-nine runs of 400,000 cycles, and the top-level bench passes. Run r04c, on
-the commit that carries this change:
+nine runs of 400,000 cycles, and the top-level bench passes. Run r04c is on
+commit f54161b, which carries this change:
 
 =============================== ============= =============
 setup at ss_100C_1v60            r04b          r04c

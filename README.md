@@ -12,7 +12,7 @@ revision A1 follows.
 
 ![placed silba_cci](doc/images/placement.png)
 
-The picture is the global placement of run r04c: the eight macros in a
+The picture is the global placement of run r04c (commit f54161b): the eight macros in a
 three by three grid around the hub, the logic in the hub and the channels.
 
 The design is **not signed off**. The RTL, the reference model, the bench
