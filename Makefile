@@ -20,6 +20,7 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-mutants
 
 include flow/flow.mk
+include flow/backend.mk
 
 # what CI runs on every landing
 ci: mutants place place-report check-floorplan check-floorplan-bad early

@@ -3,16 +3,17 @@ Runs
 
 One line for each run of the flow that reached placement or beyond. Slack
 is setup at ss_100C_1v60 with the func SDC, with placement parasitics and
-then with global-route parasitics. Hold, DRC and later stages were not run
-yet. Area is standard-cell area without macros.
+then with global-route parasitics, and hold is at ff_n40C_1v95 after
+global route. No DRC deck has run yet. Area is standard-cell area without macros.
 
-=========== ======== ========= ================= ================== ====== ========= ===== ============
-run         commit   stage     WNS (ns)          TNS (ns)           hold   overflow  DRC   area (um2)
-=========== ======== ========= ================= ================== ====== ========= ===== ============
-r04a        a500123  placement -0.872 / -2.203   -5.34 / -36.9      --     32        --    532,605
-r04b        df4e699  placement -1.746 / -3.310   -2.21 / -14.81     --     691       --    540,233
-r04c        f54161b  placement +0.859 / -0.472   0 / -1.34          --     334       --    544,769
-=========== ======== ========= ================= ================== ====== ========= ===== ============
+==== ======= ========= =============== ============== ========= ======== =========== ==========
+run  commit  stage     WNS (ns)        TNS (ns)       hold (ns) overflow DRC         area (um2)
+==== ======= ========= =============== ============== ========= ======== =========== ==========
+r04a a500123 placement -0.872 / -2.203 -5.34 / -36.9  --        32       --          532,605
+r04b df4e699 placement -1.746 / -3.310 -2.21 / -14.81 --        691      --          540,233
+r04c f54161b placement +0.859 / -0.472 0 / -1.34      --        334      --          544,769
+r05  f54161b routing   -- / -0.668     -- / -1.92     -0.087    --       45 (router) --
+==== ======= ========= =============== ============== ========= ======== =========== ==========
 
 Records
 -------
@@ -22,3 +23,6 @@ Records
 * r02_lms_close_updates.rst: LMS updates less than ten samples apart.
 * r03_mutants.rst: mutation runs.
 * r04_first_placement.rst: first synthesis counts, TAPS, first placements.
+* r05_first_route.rst: spares, scan chains, clock tree, global and
+  detailed route (still running when recorded; 45 is the router's
+  violation count at its last iteration, not a DRC deck's).

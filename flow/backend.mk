@@ -1,0 +1,147 @@
+BACKEND_DIR ?= $(FLOW_DIR)
+PLACE_DB ?= $(FLOW_DIR)/place.odb
+BACKEND_CORES := 6
+BACKEND_CPUS ?= 9-14
+BACKEND_LOGS := $(BACKEND_DIR)/logs
+HANDOFF := $(BACKEND_DIR)/handoff
+BACKEND_RUN := BACKEND_DIR=$(BACKEND_DIR) PLACE_DB=$(PLACE_DB) /usr/bin/time -f 'elapsed %e s, peak %M KB' \
+	taskset -c $(BACKEND_CPUS) openroad -no_init -exit -threads $(BACKEND_CORES)
+BACKEND_CHECK := BACKEND_DIR=$(BACKEND_DIR) taskset -c $(BACKEND_CPUS) openroad -no_init -exit
+BACKEND_COMMON := flow/backend.tcl flow/backend_settings.tcl $(FLOW_COMMON)
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+
+.PHONY: spares stitch cts groute route final gds views backend check-spares check-spares-bad scan-shift \
+	scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad own-checks signoff
+
+spares: $(BACKEND_DIR)/spares.odb
+stitch: $(BACKEND_DIR)/stitch.odb
+cts: $(BACKEND_DIR)/cts.odb
+groute: $(BACKEND_DIR)/groute.odb
+route: $(BACKEND_DIR)/route.odb
+final: $(BACKEND_DIR)/final.odb
+gds: $(BACKEND_DIR)/final.gds
+views: $(HANDOFF)/views.done
+backend: gds views
+
+# stages after global placement, each redone when the content of its inputs changes
+define backend_stage
+$(BACKEND_DIR)/$(1).hash: FORCE $(2)
+	@scripts/stamp.sh $$@ $(2) flow/$(3).tcl $(BACKEND_COMMON) $(4)
+
+$(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).hash
+	mkdir -p $(BACKEND_LOGS)
+	$(BACKEND_RUN) flow/$(3).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 || (grep -v '^\[INFO' $(BACKEND_LOGS)/$(1).log | tail -40; exit 1)
+	@grep -E '^(spare|chain|[0-9]+ +(adc|msg)_clk|after|global route|ungated|adc_clk|port registers|idle)' $(BACKEND_LOGS)/$(1).log || true
+	@tail -1 $(BACKEND_LOGS)/$(1).log
+endef
+
+$(eval $(call backend_stage,spares,$(PLACE_DB),spares,))
+$(eval $(call backend_stage,stitch,$(BACKEND_DIR)/spares.odb,scan_stitch,$(FLOW_SDC)))
+$(eval $(call backend_stage,cts_tree,$(BACKEND_DIR)/stitch.odb,cts,$(FLOW_SDC)))
+$(eval $(call backend_stage,cts,$(BACKEND_DIR)/cts_tree.odb,cts_repair,$(FLOW_SDC)))
+$(eval $(call backend_stage,groute,$(BACKEND_DIR)/cts.odb,groute,$(FLOW_SDC)))
+$(eval $(call backend_stage,route,$(BACKEND_DIR)/groute.odb,droute,))
+$(eval $(call backend_stage,final,$(BACKEND_DIR)/route.odb,finish,))
+
+$(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v: $(BACKEND_DIR)/final.odb
+
+# GDS
+# klayout reads the LEF paths relative to the DEF's folder, so the layer file is written for that folder
+$(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+		--output $(BACKEND_DIR)/klayout.lyt --reference-dir $(CURDIR)/$(BACKEND_DIR) \
+		--lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+		$(CURDIR)/$(FLOW_DIR)/views/$(SRAM).lef
+	klayout -zz -rd design_name=silba_cci -rd in_def=$(BACKEND_DIR)/final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds" \
+		-rd seal_file="" -rd layer_map="" -rd out_file=$@.part -rd tech_file=$(BACKEND_DIR)/klayout.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_LOGS)/gds.log 2>&1 || (tail -20 $(BACKEND_LOGS)/gds.log; exit 1)
+	@! grep -E '^\[ERROR\]' $(BACKEND_LOGS)/gds.log
+	mv $@.part $@
+
+# hand-off views, one session a corner
+$(HANDOFF)/views.done: $(BACKEND_DIR)/final.odb flow/views.tcl constraints/silba_cci_func.sdc constraints/silba_cci_shift.sdc
+	mkdir -p $(HANDOFF)
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(BACKEND_RUN) flow/views.tcl > $(BACKEND_LOGS)/views_$$corner.log 2>&1 \
+			|| { grep -v '^\[INFO' $(BACKEND_LOGS)/views_$$corner.log | tail -20; exit 1; }; \
+	done
+	touch $@
+
+# own checks
+check-spares: $(BACKEND_DIR)/final.odb
+	CHECK_DB=$(BACKEND_DIR)/final.odb $(BACKEND_CHECK) scripts/check_spares.tcl > $(BACKEND_LOGS)/check_spares.log 2>&1; \
+		status=$$?; grep -E '^(ok|MISS|check_spares)' $(BACKEND_LOGS)/check_spares.log; exit $$status
+
+# the check must fail on a copy of the final design with one hub cluster removed
+check-spares-bad: $(BACKEND_DIR)/final.odb
+	mkdir -p $(BACKEND_DIR)/check_bad
+	BREAK_SOURCE=$(BACKEND_DIR)/final.odb BREAK_TARGET=$(BACKEND_DIR)/check_bad/final_no_cluster.odb \
+		$(BACKEND_CHECK) scripts/remove_cluster.tcl > $(BACKEND_LOGS)/remove_cluster.log 2>&1 \
+		|| (tail -20 $(BACKEND_LOGS)/remove_cluster.log; exit 1)
+	CHECK_DB=$(BACKEND_DIR)/check_bad/final_no_cluster.odb $(BACKEND_CHECK) scripts/check_spares.tcl \
+		> $(BACKEND_LOGS)/check_spares_bad.log 2>&1; \
+		status=$$?; grep -E '^MISS' $(BACKEND_LOGS)/check_spares_bad.log; \
+		if [ $$status -eq 0 ]; then echo "check_spares passed a design with a cluster removed"; exit 1; fi; \
+		grep -q '^MISS .* cells beyond' $(BACKEND_LOGS)/check_spares_bad.log \
+		|| (echo "check_spares failed, but not on distance"; exit 1)
+	@echo "check_spares rejects the missing cluster"
+
+scan-shift: $(BACKEND_DIR)/final.v $(BACKEND_DIR)/stitch.odb
+	scripts/scan_shift.sh $(BACKEND_DIR)/final.v $(BACKEND_DIR)/reports/scan_chains.tsv $(BACKEND_DIR)/sim/scan
+
+# the shift must fail on a copy of the final netlist with one chain cut in its middle
+scan-shift-bad: $(BACKEND_DIR)/final.v $(BACKEND_DIR)/stitch.odb
+	mkdir -p $(BACKEND_DIR)/check_bad
+	python3 scripts/break_netlist.py scan $(BACKEND_DIR)/final.v $(BACKEND_DIR)/check_bad/final_cut_chain.v \
+		$(BACKEND_DIR)/reports/scan_chains.tsv
+	if scripts/scan_shift.sh $(BACKEND_DIR)/check_bad/final_cut_chain.v $(BACKEND_DIR)/reports/scan_chains.tsv \
+		$(BACKEND_DIR)/sim/scan_bad; then echo "scan shift passed a cut chain"; exit 1; fi
+	@echo "scan shift rejects the cut chain"
+
+reset-sim: $(BACKEND_DIR)/final.v
+	scripts/reset_sim.sh $(BACKEND_DIR)/final.v $(BACKEND_DIR)/sim/reset
+
+# the reset simulation must fail on a copy of the final netlist whose out_lock register lost its reset
+reset-sim-bad: $(BACKEND_DIR)/final.v
+	mkdir -p $(BACKEND_DIR)/check_bad
+	python3 scripts/break_netlist.py reset $(BACKEND_DIR)/final.v $(BACKEND_DIR)/check_bad/final_no_reset.v
+	if scripts/reset_sim.sh $(BACKEND_DIR)/check_bad/final_no_reset.v $(BACKEND_DIR)/sim/reset_bad; then \
+		echo "reset simulation passed an unreset out_lock"; exit 1; fi
+	@echo "reset simulation rejects the unreset out_lock"
+
+clock-report: $(HANDOFF)/views.done
+	for mode in func shift; do \
+		CHECK_DB=$(BACKEND_DIR)/final.odb MODE=$$mode $(BACKEND_CHECK) scripts/clock_report.tcl \
+			> $(BACKEND_LOGS)/clock_report_$$mode.log 2>&1; \
+		echo $$? > $(BACKEND_LOGS)/clock_report_$$mode.status; \
+		grep -v '^\[' $(BACKEND_LOGS)/clock_report_$$mode.log | grep -E '^(corner|ss|tt|ff|ok|MISS|note|clock_report)'; \
+	done; \
+	! grep -qv '^0$$' $(BACKEND_LOGS)/clock_report_func.status $(BACKEND_LOGS)/clock_report_shift.status
+
+# the report must fail on a copy of the final design with a capture register's clock delayed
+clock-report-bad: $(BACKEND_DIR)/final.odb
+	mkdir -p $(BACKEND_DIR)/check_bad
+	BREAK_SOURCE=$(BACKEND_DIR)/final.odb BREAK_TARGET=$(BACKEND_DIR)/check_bad/final_late_capture.odb \
+		$(BACKEND_CHECK) scripts/delay_capture_clock.tcl > $(BACKEND_LOGS)/delay_capture_clock.log 2>&1 \
+		|| (tail -20 $(BACKEND_LOGS)/delay_capture_clock.log; exit 1)
+	CHECK_DB=$(BACKEND_DIR)/check_bad/final_late_capture.odb PARASITICS=placement MODE=func $(BACKEND_CHECK) \
+		scripts/clock_report.tcl > $(BACKEND_LOGS)/clock_report_bad.log 2>&1; \
+		status=$$?; grep -E '^MISS' $(BACKEND_LOGS)/clock_report_bad.log; \
+		if [ $$status -eq 0 ]; then echo "clock report passed a late capture register"; exit 1; fi; \
+		grep -q '^MISS .*port registers' $(BACKEND_LOGS)/clock_report_bad.log \
+		|| (echo "clock report failed, but not on the port registers"; exit 1)
+	@echo "clock report rejects the late capture register"
+
+own-checks: check-spares check-spares-bad scan-shift scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad
+
+# sign-off runs the whole build, the command and the own checks, and fails if any of them failed
+signoff: backend
+	mkdir -p $(BACKEND_LOGS)
+	status=0; \
+	taskset -c $(BACKEND_CPUS) signoff run signoff/silba_cci.toml -j $(BACKEND_CORES) --out build/signoff || status=1; \
+	for check in check-spares check-spares-bad scan-shift scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad; do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status

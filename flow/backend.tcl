@@ -1,0 +1,2 @@
+source flow/load.tcl
+source flow/backend_settings.tcl

@@ -1,0 +1,56 @@
+source flow/backend.tcl
+
+read_db $backend_dir/cts.odb
+set_layer_rules
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc flow/silba_cci.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# global route
+# the adjustments leave room on met1 and met2 for pin access beside the dense channels
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $report_dir/congestion_first.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary "global route"
+
+# electrical repair on global route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# antennas
+# the macro inputs carry a gate area in the run-time LEF, so nets into them are protected too. the diodes
+# go in ahead of timing repair, which then sees their load
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+check_placement
+global_connect
+
+# timing repair on global route parasitics
+estimate_parasitics -global_routing
+report_timing_summary "global route after electrical and antenna repair"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+global_connect
+
+# final global route
+# the incremental routes after repair may leave overflow, so the guides for detailed routing come from a full
+# route that must end without any
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+check_antennas -report_file $report_dir/groute_antennas.rpt
+estimate_parasitics -global_routing
+report_timing_summary "global route after repair"
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3 > $report_dir/groute_worst_setup.txt
+report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 3 > $report_dir/groute_worst_hold.txt
+
+write_db $backend_dir/groute.odb

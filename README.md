@@ -16,8 +16,11 @@ The picture is the global placement of run r04c (commit f54161b): the eight macr
 three by three grid around the hub, the logic in the hub and the channels.
 
 The design is **not signed off**. The RTL, the reference model, the bench
-and the flow through global placement are in place; clock tree, routing,
-GDS and the whole sign-off run are not yet done.
+and the flow through global placement are in place and checked in CI. The
+stages after placement (spares, scan stitching, clock tree, routing, GDS,
+hand-off views, `make signoff`) are written, and a first run reached
+detailed routing (runs/r05_first_route.rst); no final database, GDS or
+sign-off run exists yet.
 
 ## Targets and results
 
@@ -34,7 +37,12 @@ GDS and the whole sign-off run are not yet done.
 | utilization | about 45% | 42.0% | check_floorplan, run r04c |
 | outline aspect | about 1.5 | 1.502 (core 2316.1 by 1542.2 um) | check_floorplan, run r04c |
 | region densities | at most about 60% | hub 57.5, h1 49.5, h2 43.0, v1 53.8, v2 46.0% | check_floorplan, run r04c |
-| setup and hold at every corner, routed | no negative slack | not run | |
+| clock insertion delay, slow corner | at most 3 ns | 3.955 ns mean, open | runs/r05_first_route.rst |
+| clock skew | at most 0.3 ns | one branch 0.433 ns from the mean, open | runs/r05_first_route.rst |
+| port registers within their mean | 0.3 ns | 0.190 ns | runs/r05_first_route.rst |
+| spare cells | about 3% of cell area | 3.54%, 160 clusters | runs/r05_first_route.rst |
+| scan chains | one clock per chain, balanced | 15 of 455 or 456 flops on adc_clk, 1 of 109 on msg_clk | runs/r05_first_route.rst |
+| setup and hold at every corner, routed | no negative slack | not run; after global route -0.668 ns setup (ss), -0.087 ns hold (ff) | runs/r05_first_route.rst |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -59,8 +67,10 @@ Open, each listed in signoff/pending with its figure:
   figure;
 - chroma is cancelled by only 1.7 dB, a limit of the decimation filter at
   the plan's template rate;
-- scan stitching, spare cells, clock trees, routing, GDS, the hand-off
-  views, coverage, gate-level simulation and the whole sign-off run.
+- the clock tree's insertion delay and skew, setup after global route in
+  u_gain_lms, the last routing violations, GDS, the hand-off views,
+  coverage, gate-level simulation and the whole sign-off run
+  (`make signoff` has not been run to its end).
 
 The block is one flat level, so there is no hierarchy and no flat-timing
 check across levels.
@@ -85,6 +95,7 @@ the placed database. Other targets:
 |---|---|
 | `make bench` | lock, design and bench only |
 | `make place` | synthesis through global placement, into build/flow |
+| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (not yet run to its end) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make tables` | regenerates the sine and coefficient tables in rtl/ |
 
