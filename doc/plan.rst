@@ -221,29 +221,29 @@ Line classes
 A frame has 525 lines, numbered 1 to 525. A line's class selects its
 template and macro (bank N holds class N).
 
-==== ===================================== ==============================
-class name                                  frame lines
-==== ===================================== ==============================
-0    active, chroma phase 0                 22-262, 285-525 with cp = 0
-1    active, chroma phase 1                 22-262, 285-525 with cp = 1
-2    blanking, chroma phase 0               10-21, 273-284 with cp = 0
-3    blanking, chroma phase 1               10-21, 273-284 with cp = 1
-4    equalizing, field 1                    1-3, 7-9
-5    equalizing, field 2                    264, 265, 270, 271
-6    vertical sync, field 1                 4-6
-7    vertical sync, field 2                 267, 268
-==== ===================================== ==============================
+===== ======================== ===========================
+class name                     frame lines
+===== ======================== ===========================
+0     active, chroma phase 0   22-262, 285-525 with cp = 0
+1     active, chroma phase 1   22-262, 285-525 with cp = 1
+2     blanking, chroma phase 0 10-21, 273-284 with cp = 0
+3     blanking, chroma phase 1 10-21, 273-284 with cp = 1
+4     equalizing, field 1      1-3, 7-9
+5     equalizing, field 2      264, 265, 270, 271
+6     vertical sync, field 1   4-6
+7     vertical sync, field 2   267, 268
+===== ======================== ===========================
 
 Field 2 has four split lines, which are half one type and half another:
 
-===== ========================= =========================
-line  words 0 to 253            words 254 to 507
-===== ========================= =========================
-263   active (0 + cp)           equalizing, field 2 (5)
-266   equalizing, field 2 (5)   vertical sync, field 2 (7)
-269   vertical sync, field 2 (7) equalizing, field 2 (5)
-272   equalizing, field 2 (5)   blanking (2 + cp)
-===== ========================= =========================
+==== ========================== ==========================
+line words 0 to 253             words 254 to 507
+==== ========================== ==========================
+263  active (0 + cp)            equalizing, field 2 (5)
+266  equalizing, field 2 (5)    vertical sync, field 2 (7)
+269  vertical sync, field 2 (7) equalizing, field 2 (5)
+272  equalizing, field 2 (5)    blanking (2 + cp)
+==== ========================== ==========================
 
 On a split line every word is read from the template of its own half, and
 no template is written, so that no whole-line template averages two line
@@ -536,20 +536,20 @@ Both resets are active low, asserted asynchronously and released through
 a two-stage synchronizer in their own domain. With test_mode high the reset
 pins drive the flops directly.
 
-==================== ======================================================
-reset                effect
-==================== ======================================================
-adc_rst_n alone      The adc_clk domain returns to its defaults: register
-                     file, shadows, NCOs, loops, lock, pass counts (all
-                     templates empty), LMS gain and the sample path.
-                     Cancellation stops and out_data carries ``x * 4``. The
-                     link is reset as for msg_rst_n below, and the sticky
-                     bits adc_reset_seen and link_reset_seen read 1.
-msg_rst_n alone      The register file and the datapath keep running. Both
-                     message FIFOs are emptied, the packet parser restarts
-                     in its hunt state, and link_reset_seen sets.
-both                 Both of the above.
-==================== ======================================================
+=============== ======================================================
+reset           effect
+=============== ======================================================
+adc_rst_n alone The adc_clk domain returns to its defaults: register
+                file, shadows, NCOs, loops, lock, pass counts (all
+                templates empty), LMS gain and the sample path.
+                Cancellation stops and out_data carries ``x * 4``. The
+                link is reset as for msg_rst_n below, and the sticky
+                bits adc_reset_seen and link_reset_seen read 1.
+msg_rst_n alone The register file and the datapath keep running. Both
+                message FIFOs are emptied, the packet parser restarts
+                in its hunt state, and link_reset_seen sets.
+both            Both of the above.
+=============== ======================================================
 
 The link is reset as one unit. Either reset pin asserts, asynchronously
 and at once, the link reset in both clock domains: both FIFOs' pointers
@@ -582,12 +582,12 @@ that the link was reset (DR-12).
 Clocks, modes and test
 ----------------------
 
-====== ========= ===============================================
-clock  period     clocks
-====== ========= ===============================================
-adc_clk 12.5 ns   datapath, template store, parser, register file
-msg_clk 20 ns     link side of the two FIFOs and the link handshake
-====== ========= ===============================================
+======= ======= =================================================
+clock   period  clocks
+======= ======= =================================================
+adc_clk 12.5 ns datapath, template store, parser, register file
+msg_clk 20 ns   link side of the two FIFOs and the link handshake
+======= ======= =================================================
 
 The clocks are asynchronous. The only crossings are the Gray pointers and
 data words of the two FIFOs, the link-ready flag and the synchronized link
@@ -608,51 +608,58 @@ The macros fill most of the core, so the logic lives in the channels
 between them. They form a three by three grid with the centre slot empty as
 the hub. Each macro is 683.1 by 416.54 um.
 
-======================= ========================================= ========
-quantity                derivation                                value
-======================= ========================================= ========
-macro area              8 x 683.1 x 416.54 um2                     2.276 mm2
-cell area (estimate)    38,000 cells x 12.1 um2                    0.46 mm2
-free area at 45%        0.46 / 0.45                                1.02 mm2
-core area               2.276 + 1.02                               3.30 mm2
-core width              3 x 683.1 + 176 (channels and strips)      2,225 um
-core height             3 x 416.54 + 233 (channels and strips)     1,483 um
-aspect ratio            2,225 / 1,483                              1.50
-======================= ========================================= ========
+The plan sized the outline from an estimate of 38,000 cells of 12.1 um2
+(0.46 mm2), which at 45% gives a core of about 3.30 mm2, 2,225 by 1,483
+um. The first placement of the full RTL (at TAPS 4) put 0.60 mm2 of cells
+in it and every region was above 60%, so the channels were widened. The
+outline now in the flow (flow/settings.tcl) is provisional until RTL
+freeze:
+
+==================== ============================================ ===========
+quantity             derivation                                   value
+==================== ============================================ ===========
+macro area           8 x 683.1 x 416.54 um2                       2.276 mm2
+channels             v1, v2 115 um wide; h1, h2 128.6 um tall
+core width           3 x 683.1 + 2 x 115 + strips and halos       2,316.1 um
+core height          3 x 416.54 + 2 x 128.6 + strips and halos    1,542.2 um
+aspect ratio         2,316.1 / 1,542.2                            1.502
+placed cell area     TAPS 2, run r04c                             0.545 mm2
+utilization          0.545 / (3.572 - 2.276)                      42.0%
+==================== ============================================ ===========
 
 Utilization is standard-cell area (taps, tree and repair buffers and spare
 cells included, fill and decap excluded) over core area less macro area.
 
-========= ========================================================= ===========
-region    first placement of logic                                  size (um)
-========= ========================================================= ===========
-hub       read combine, interpolator, template updater, registers    683 x 417
-h2        ADC capture (west end), downconverter, carrier NCO,        2049 x 100
-          gain, remodulator, output stage (east end), four captures
-h1        slicer, sequencer, timing and carrier trackers, LMS,       2049 x 100
-          four captures
-v1, v2    packet port and FIFOs (north end of v1), scan ports         70 x 1483
-strips    routing and ties only, under a placement blockage          west, east,
-                                                                    south, north
-========= ========================================================= ===========
+====== ========================================================= ============
+region first placement of logic                                  size (um)
+====== ========================================================= ============
+hub    read combine, interpolator, template updater, registers   683 x 417
+h2     ADC capture (west end), downconverter, carrier NCO,       2049 x 129
+       gain, remodulator, output stage (east end), four captures
+h1     slicer, sequencer, timing and carrier trackers, LMS,      2049 x 129
+       four captures
+v1, v2 packet port and FIFOs (north end of v1), scan ports       115 x 1542
+strips routing and ties only, under a placement blockage         west, east,
+                                                                 south, north
+====== ========================================================= ============
 
 Macro orientations keep every port-0 data edge facing h1 or h2, which meet
 the hub, and every port-0 side edge facing v1 or v2.
 
-===== ============================ ==================================
-row   macros                       port-0 data edge faces
-===== ============================ ==================================
-R3    banks 0, 1, 2                h2 (R0, west column MY)
-R2    banks 3 (west), 4 (east)     west faces h1 (MY), east h2 (MX)
-R1    banks 5, 6, 7                h1 (MX, west column R180)
-===== ============================ ==================================
+=== ======================== ================================
+row macros                   port-0 data edge faces
+=== ======================== ================================
+R3  banks 0, 1, 2            h2 (R0, west column MY)
+R2  banks 3 (west), 4 (east) west faces h1 (MY), east h2 (MX)
+R1  banks 5, 6, 7            h1 (MX, west column R180)
+=== ======================== ================================
 
 Crossings per macro row and channel (DR-6). No unit's traffic crosses a
 macro row except through the hub and v1 and v2.
 
-========================= ============================================ =======
-boundary                  signals                                      count
-========================= ============================================ =======
+========================= ============================================= =====
+boundary                  signals                                       count
+========================= ============================================= =====
 hub to h2                 three banks' read data to the hub (96),       about
                           updater write data and address (41),          300
                           window to interpolator is inside the hub,
@@ -662,13 +669,16 @@ hub to h1                 three banks' read data (96), updater          about
                           write data and address (41), decimated        260
                           samples (34), trackers' template reads (32),
                           LMS gradient terms and gain (about 60)
-v1 and v2, through row R2 bank 3 and 4 captures (64), their addresses    about
+v1 and v2, through row R2 bank 3 and 4 captures (64), their addresses   about
                           and controls (2 x 14), clocks and resets      100
-========================= ============================================ =======
+========================= ============================================= =====
 
-A channel 100 um wide holds about 240 tracks on met2 and met4 together at
-the sky130hd pitches, so h1 and h2 carry their crossings with margin, and
-v1 and v2 carry theirs at under half their capacity.
+At the sky130hd pitches (met2 0.46 um, met3 0.68 um, met4 0.92 um), a
+horizontal channel 128.6 um tall holds about 190 met3 tracks along it, and
+a vertical channel 115 um wide about 250 met2 and 125 met4 tracks. The
+global-route overflow of each placement run (runs/README.rst) measures
+whether they suffice; the first placements at these sizes overflowed on
+334 to 691 of about a million global-route resources.
 
 Clock tree and power grid
 -------------------------
@@ -687,18 +697,18 @@ at the workload's power with 4 mW added for each macro.
 Timing budgets
 --------------
 
-========================================= =====================================
+========================================= ==================================
 path                                      budget at ss_100C_1v60
-========================================= =====================================
-adc_data, adc_ovr to the capture register  12.5 - 8.1 - 0.375 - 0.73 = 3.3 ns
-output register to out_data, out_lock      12.5 - 5.6 = 6.9 ns
-transport and subtract stages              1.5 ns of slack kept for A1
-template write enable                      1.5 ns of slack kept for A1
-macro dout0 to its capture flop            half a cycle, 2 ns of slack kept
-multiplier stage                           about seven full-adder levels
-message link                               20 - 9 = 11 ns
-crossings                                  set_max_delay 12.5 ns
-========================================= =====================================
+========================================= ==================================
+adc_data, adc_ovr to the capture register 12.5 - 8.1 - 0.375 - 0.73 = 3.3 ns
+output register to out_data, out_lock     12.5 - 5.6 = 6.9 ns
+transport and subtract stages             1.5 ns of slack kept for A1
+template write enable                     1.5 ns of slack kept for A1
+macro dout0 to its capture flop           half a cycle, 2 ns of slack kept
+multiplier stage                          about seven full-adder levels
+message link                              20 - 9 = 11 ns
+crossings                                 set_max_delay 12.5 ns
+========================================= ==================================
 
 Expected performance
 --------------------
@@ -711,25 +721,25 @@ and the bench holds the design to the model on every cycle, so they are
 also the design's on this stimulus. Cancellation is the interference power
 over the residual power on samples with out_lock high.
 
-============================================== ===========================
-figure                                         value
-============================================== ===========================
-active lines, classes 0 and 1                  21.2 dB
-blanking lines, classes 2 and 3                33.4, 33.6 dB
-equalizing lines, classes 4 and 5              33.0, 32.6 dB
-vertical-sync lines, classes 6 and 7           32.9, 33.1 dB
-split lines of field 2                         24.4 to 36.6 dB
-all locked samples, 1,100 lines                20.3 dB
-same, carrier 50 Hz off the NCO (DR-3)         20.3 dB, every class within
-                                               1.7 dB of the 0 Hz figure
-workload case, TAPS 2, 4 and 6                 19.9, 20.0, 20.1 dB
-chroma band 3.0 to 4.2 MHz, active lines       1.7 dB
-sync edge over 1,084 locked lines (DR-2)       mean 23.6 quarter words
-                                               (E0 24), drift 0.05 quarter
-                                               word per 1,000 lines
-line ends, words 0 to 2 and 504 to 507         30.9 to 37.1 dB
-time to timing lock, 32 start phases           9 to 98 lines, median 42
-============================================== ===========================
+======================================== ===========================
+figure                                   value
+======================================== ===========================
+active lines, classes 0 and 1            21.2 dB
+blanking lines, classes 2 and 3          33.4, 33.6 dB
+equalizing lines, classes 4 and 5        33.0, 32.6 dB
+vertical-sync lines, classes 6 and 7     32.9, 33.1 dB
+split lines of field 2                   24.4 to 36.6 dB
+all locked samples, 1,100 lines          20.3 dB
+same, carrier 50 Hz off the NCO (DR-3)   20.3 dB, every class within
+                                         1.7 dB of the 0 Hz figure
+workload case, TAPS 2, 4 and 6           19.9, 20.0, 20.1 dB
+chroma band 3.0 to 4.2 MHz, active lines 1.7 dB
+sync edge over 1,084 locked lines (DR-2) mean 23.6 quarter words
+                                         (E0 24), drift 0.05 quarter
+                                         word per 1,000 lines
+line ends, words 0 to 2 and 504 to 507   30.9 to 37.1 dB
+time to timing lock, 32 start phases     9 to 98 lines, median 42
+======================================== ===========================
 
 Chroma is cancelled by under 2 dB, and it limits the active lines to
 about 21 dB. The decimation filter passes 0.35 of the 3.58 MHz

@@ -11,13 +11,13 @@ gained a slow drain of a full outbound FIFO, a locked run at the default
 USE_PASSES, a STATUS read after a reset in field 2 and a locked run with
 the fine timing term active.
 
-=========================== ============= =============
-draw                        first run     commit 6e2560b
-=========================== ============= =============
-all modules (bar 26 of 30)  25 caught     29 caught
-control logic (bar 14 of 20) passed       16 caught
-verdict                     FAIL          PASS
-=========================== ============= =============
+============================ ========= ==============
+draw                         first run commit 6e2560b
+============================ ========= ==============
+all modules (bar 26 of 30)   25 caught 29 caught
+control logic (bar 14 of 20) passed    16 caught
+verdict                      FAIL      PASS
+============================ ========= ==============
 
 The mutants that survive on commit 6e2560b:
 
