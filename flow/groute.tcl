@@ -3,7 +3,6 @@ source flow/backend.tcl
 read_db $backend_dir/cts.odb
 set_layer_rules
 set_dont_use $dont_use
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc flow/silba_cci.sdc
 set_propagated_clock [all_clocks]
@@ -26,16 +25,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# antennas
-# the macro inputs carry a gate area in the run-time LEF, so nets into them are protected too. the diodes
-# go in ahead of timing repair, which then sees their load
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-check_placement
-global_connect
-
 # timing repair on global route parasitics
 estimate_parasitics -global_routing
-report_timing_summary "global route after electrical and antenna repair"
+report_timing_summary "global route after electrical repair"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
@@ -47,6 +39,13 @@ global_connect
 # the incremental routes after repair may leave overflow, so the guides for detailed routing come from a full
 # route that must end without any
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# antennas
+# diodes go in on the final routes. the macro inputs carry a gate area in the run-time LEF, so nets into them
+# are protected too
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+check_placement
+global_connect
 check_antennas -report_file $report_dir/groute_antennas.rpt
 estimate_parasitics -global_routing
 report_timing_summary "global route after repair"
