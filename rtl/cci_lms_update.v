@@ -37,7 +37,7 @@ module cci_lms_update (
 
     // step scheduling
     // the shared multiplier takes a new update every nine cycles, so an update that arrives sooner (the last frame of a cut line and the next line's first) waits in the held operands and starts later, still well before its commit.
-    reg [12:1] phase;
+    reg [13:1] phase;
     reg        waiting;
 
     wire engine_busy = |phase[8:1];
@@ -46,10 +46,10 @@ module cci_lms_update (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= 12'd0;
+            phase <= 13'd0;
             waiting <= 1'b0;
         end else begin
-            phase <= {phase[11:1], phase_0};
+            phase <= {phase[12:1], phase_0};
             waiting <= (waiting | arrival) & ~phase_0 | (waiting & arrival);
         end
     end
@@ -106,7 +106,10 @@ module cci_lms_update (
     end
 
     // shared multiplier
-    // phases 1 to 4 form a = tI*cos - tQ*sin and b = tI*sin + tQ*cos, phases 8 and 9 multiply the residual by a and b.
+    // phases 1 to 4 select the products of a = tI*cos - tQ*sin and b = tI*sin + tQ*cos, phases 8 and 9 those of the
+    // residual by a and b. The selected operands are registered, so each product reaches the rows register one
+    // phase after its selection and the result register two phases after it; the select logic and the product
+    // rows then take a clock period each (run r05 missed setup by 0.668 ns on the path through both).
     reg [WIDTH-1:0] result;
 
     wire [17:0] projection_q = result[28:11];
@@ -128,6 +131,14 @@ module cci_lms_update (
 
     wire [17:0] multiplier = phase[8] ? projection_i : (phase[9] ? projection_q : {{6{carrier_operand[11]}}, carrier_operand});
 
+    reg [18:0] multiplicand_held;
+    reg [17:0] multiplier_held;
+
+    always @(posedge clk) begin
+        multiplicand_held <= multiplicand;
+        multiplier_held <= multiplier;
+    end
+
     wire [WIDTH-1:0] product_sum;
     wire [WIDTH-1:0] product_carry;
 
@@ -136,8 +147,8 @@ module cci_lms_update (
         .B_WIDTH(18),
         .WIDTH(WIDTH)
     ) u_product (
-        .a(multiplicand),
-        .b(multiplier),
+        .a(multiplicand_held),
+        .b(multiplier_held),
         .sum(product_sum),
         .carry(product_carry)
     );
@@ -152,9 +163,9 @@ module cci_lms_update (
 
     // accumulate and round
     wire [WIDTH-1:0] step_rounding = (mu_step == 6'd0) ? {WIDTH{1'b0}} : ({{(WIDTH-1){1'b0}}, 1'b1} << (mu_step - 6'd1));
-    wire accumulate = phase[3] | phase[5];
-    wire rounding_step = phase[9] | phase[10];
-    wire load_result = phase[2] | phase[3] | phase[4] | phase[5] | phase[9] | phase[10];
+    wire accumulate = phase[4] | phase[6];
+    wire rounding_step = phase[10] | phase[11];
+    wire load_result = phase[3] | phase[4] | phase[5] | phase[6] | phase[10] | phase[11];
 
     reg [WIDTH-1:0] addend;
 
@@ -182,7 +193,7 @@ module cci_lms_update (
     always @(posedge clk) begin
         if (load_result)
             result <= total_sum + total_carry;
-        if (phase[4])
+        if (phase[5])
             projection_i <= result[28:11];
     end
 
@@ -198,14 +209,14 @@ module cci_lms_update (
     reg [24:0] delta_q_step;
 
     always @(posedge clk) begin
-        if (phase[10])
-            delta_i_step <= step_value;
         if (phase[11])
+            delta_i_step <= step_value;
+        if (phase[12])
             delta_q_step <= step_value;
     end
 
     // steps wait here until their commit
-    // six entries cover the 50 cycles from a step to its commit, with one short gap between updates at a line start
+    // six entries cover the 49 cycles from a step to its commit, with one short gap between updates at a line start
     reg [299:0] pending;
     reg [2:0]   write_index;
     reg [2:0]   read_index;
@@ -215,7 +226,7 @@ module cci_lms_update (
             write_index <= 3'd0;
             read_index <= 3'd0;
         end else begin
-            if (phase[12])
+            if (phase[13])
                 write_index <= (write_index == 3'd5) ? 3'd0 : write_index + 3'd1;
             if (commit)
                 read_index <= (read_index == 3'd5) ? 3'd0 : read_index + 3'd1;
@@ -226,11 +237,11 @@ module cci_lms_update (
 
     always @(posedge clk)
         for (entry = 0; entry < 6; entry = entry + 1)
-            if (phase[12] && write_index == entry[2:0])
+            if (phase[13] && write_index == entry[2:0])
                 pending[entry*50 +: 50] <= {delta_i_step, delta_q_step};
 
     // the entry due next is read a cycle ahead, so the commit starts from a register. It was written at least
-    // 40 cycles before its commit, and commits come at least five cycles apart, so the copy is current.
+    // 39 cycles before its commit, and commits come at least five cycles apart, so the copy is current.
     reg [24:0] delta_i_due;
     reg [24:0] delta_q_due;
 
