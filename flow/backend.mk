@@ -12,7 +12,8 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: spares stitch cts groute route final gds views backend check-spares check-spares-bad scan-shift \
-	scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad own-checks signoff
+	scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad clock-slew-bad check-final-floorplan \
+	own-checks signoff
 
 spares: $(BACKEND_DIR)/spares.odb
 stitch: $(BACKEND_DIR)/stitch.odb
@@ -134,14 +135,35 @@ clock-report-bad: $(BACKEND_DIR)/final.odb
 		|| (echo "clock report failed, but not on the port registers"; exit 1)
 	@echo "clock report rejects the late capture register"
 
-own-checks: check-spares check-spares-bad scan-shift scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad
+# the report must fail on slew on a copy of the final design with one clock leaf buffer downsized, at that buffer's net
+clock-slew-bad: $(BACKEND_DIR)/final.odb
+	mkdir -p $(BACKEND_DIR)/check_bad
+	BREAK_SOURCE=$(BACKEND_DIR)/final.odb BREAK_TARGET=$(BACKEND_DIR)/check_bad/final_weak_leaf.odb \
+		$(BACKEND_CHECK) scripts/downsize_clock_leaf.tcl > $(BACKEND_LOGS)/downsize_clock_leaf.log 2>&1 \
+		|| (tail -20 $(BACKEND_LOGS)/downsize_clock_leaf.log; exit 1)
+	CHECK_DB=$(BACKEND_DIR)/check_bad/final_weak_leaf.odb PARASITICS=placement MODE=func $(BACKEND_CHECK) \
+		scripts/clock_report.tcl > $(BACKEND_LOGS)/clock_slew_bad.log 2>&1; \
+		status=$$?; grep -E '^MISS .* slew ' $(BACKEND_LOGS)/clock_slew_bad.log; \
+		if [ $$status -eq 0 ]; then echo "clock report passed a downsized clock leaf buffer"; exit 1; fi; \
+		net=$$(sed -n 's/^output net //p' $(BACKEND_LOGS)/downsize_clock_leaf.log); \
+		grep -E '^MISS .* slew ' $(BACKEND_LOGS)/clock_slew_bad.log | grep -qF " of net $$net," \
+		|| (echo "clock report failed, but not on the slew behind the downsized buffer"; exit 1)
+	@echo "clock report rejects the downsized clock leaf buffer"
+
+check-final-floorplan: $(BACKEND_DIR)/final.odb
+	CHECK_DB=$(BACKEND_DIR)/final.odb $(BACKEND_CHECK) scripts/check_floorplan.tcl > $(BACKEND_LOGS)/check_final_floorplan.log 2>&1; \
+		status=$$?; grep -E '^(ok|MISS|check_floorplan)' $(BACKEND_LOGS)/check_final_floorplan.log; exit $$status
+
+own-checks: check-spares check-spares-bad scan-shift scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad \
+	clock-slew-bad check-final-floorplan
 
 # sign-off runs the whole build, the command and the own checks, and fails if any of them failed
 signoff: backend
 	mkdir -p $(BACKEND_LOGS)
 	status=0; \
 	taskset -c $(BACKEND_CPUS) signoff run signoff/silba_cci.toml -j $(BACKEND_CORES) --out build/signoff || status=1; \
-	for check in check-spares check-spares-bad scan-shift scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad; do \
+	for check in check-spares check-spares-bad scan-shift scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad \
+		clock-slew-bad check-final-floorplan; do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status

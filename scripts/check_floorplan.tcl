@@ -109,11 +109,12 @@ set gaps [list [expr {$column_2 - $column_1 - $macro_width}] [expr {$column_3 - 
 verdict [expr {[tcl::mathfunc::min {*}$gaps] >= $macro_spacing_floor}] \
     "channels v1 v2 h1 h2 of [join [lmap gap $gaps {format %.1f $gap}] { }] um, at least $macro_spacing_floor"
 
-# cells
+# cells, without fill and decap
 set cell_area 0.0
 set cells {}
 foreach inst [$block getInsts] {
-    if {[$inst isBlock]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match *decap* [$master getName]]} continue
     set box [$inst getBBox]
     set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
     set cell_area [expr {$cell_area + $area}]
@@ -222,6 +223,9 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set decoder [odb::dbWireDecoder]
+set branch_starts [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -232,11 +236,30 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach layer_name [lsort -unique [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}]] {
-            if {$layer_name ni $routing_layers} {
-                lappend off_layers "[$net getName] $layer_name"
+    if {$wire eq "NULL"} continue
+
+    # routed segments and patches
+    # vias are left out, because the pin access vias land on li1 at every cell pin
+    $decoder begin $wire
+    set wire_layers {}
+    set started 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_PATH} {
+            set started 0
+        } elseif {$opcode in $branch_starts} {
+            set started 1
+        } elseif {$opcode in $points} {
+            if {$started} {
+                lappend wire_layers [[$decoder getLayer] getName]
             }
+            set started 1
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            lappend wire_layers [[$decoder getLayer] getName]
+        }
+    }
+    foreach layer_name [lsort -unique $wire_layers] {
+        if {$layer_name ni $routing_layers} {
+            lappend off_layers "[$net getName] $layer_name"
         }
     }
 }

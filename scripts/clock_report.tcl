@@ -163,6 +163,66 @@ if {![dict size $port_registers]} {
     verdict 0 "no port registers found"
 }
 
+# clock tree slew
+# the design's max transition in the mode's constraints holds on the clock paths too
+set sdc [open constraints/silba_cci_$mode.sdc]
+set slew_limit [lindex [regexp -inline -line {^set_max_transition (\S+) \[current_design\]$} [read $sdc]] 1]
+close $sdc
+if {$slew_limit eq ""} {
+    verdict 0 "$mode constraints set no max transition on the design"
+    set slew_limit 0.0
+}
+
+# every pin that carries a clock: ports, tree buffers and inverters, clock gates, register and macro clock pins
+set clock_pins {}
+foreach port [get_ports *] {
+    set pin [sta::get_port_pin $port]
+    if {[sta::is_clock $pin]} {
+        lappend clock_pins $pin
+    }
+}
+foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin]} {
+        lappend clock_pins $pin
+    }
+}
+set slews {}
+foreach pin $clock_pins {
+    set vertex [lindex [$pin vertices] end]
+    foreach clock [get_property $pin clocks] {
+        foreach corner [dict keys $corners] {
+            set slew [expr {max([$vertex slew_scenes_string rise $corner max 0 6], [$vertex slew_scenes_string fall $corner max 0 6])}]
+            dict lappend slews [list [get_name $clock] $corner] [list $slew $pin]
+        }
+    }
+}
+foreach clock [all_clocks] {
+    set clock [get_name $clock]
+    foreach corner [dict keys $corners] {
+        set key [list $clock $corner]
+        if {![dict exists $slews $key]} {
+            verdict 0 "$mode $clock slew at $corner: no clock pins found"
+            continue
+        }
+        set entries [dict get $slews $key]
+        lassign [lindex $entries 0] worst worst_pin
+        set over 0
+        foreach entry $entries {
+            lassign $entry slew pin
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $pin
+            }
+            if {$slew > $slew_limit} {
+                incr over
+            }
+        }
+        verdict [expr {$over == 0}] [format "%s %s slew %.3f ns at %s (at most %.2f) on %s of net %s, %d clock pins checked, %d above" \
+            $mode $clock $worst $corner $slew_limit [get_full_name $worst_pin] [get_full_name [get_nets -of_objects $worst_pin]] \
+            [llength $entries] $over]
+    }
+}
+
 if {$misses} {
     puts "clock_report: $misses misses in $mode mode on $database"
     exit 1
