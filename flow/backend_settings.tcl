@@ -207,3 +207,45 @@ proc clock_arrival {pin corner} {
     }
     return $found
 }
+
+# legalization with the routing strips closed
+# the strip blockages are soft so that the fixed taps and ties in them count as legal, which lets the detailed
+# placer push cells into the strips. they turn hard for each legalization and soft again afterwards
+proc legalize {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set strips {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMin] == [$core xMin] || [$box xMax] == [$core xMax] || [$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]} {
+            lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    set hard {}
+    foreach strip $strips {
+        lappend hard [odb::dbBlockage_create $block {*}$strip]
+    }
+
+    # a locked spare flop that repair has resized would overlap the taps beside it, so it leaves the strip
+    global spare_prefix spare_cells
+    set flop_master [lindex $spare_cells [expr {[lsearch -exact $spare_cells flop] + 1}]]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [string match $spare_prefix* [$inst getName]] && [is_scan_flop $inst]
+            && [[$inst getMaster] getName] ne $flop_master} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    # buffers that repair drops over a macro may lie more than the default 500 sites from the nearest channel
+    set failed [catch {detailed_placement -max_displacement {1600 200}} message]
+    foreach blockage $hard {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach strip $strips {
+        [odb::dbBlockage_create $block {*}$strip] setSoft
+    }
+    if {$failed} {
+        error $message
+    }
+}
+

@@ -45,7 +45,20 @@ foreach port $clock_ports {
 }
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
+
+# clock gates
+# each gate drives the root buffer of its own subtree, and an sdlclkp_1 there gave 1.48 ns of slew at the slow
+# corner against the 0.75 ns limit, so every gate takes the strongest size
+set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+        $inst swapMaster $gate_master
+        incr resized
+    }
+}
+puts "clock gates resized: $resized"
 
 # tree
 # sink clustering stays off, since at this size it hung some registers a level above the rest
@@ -324,7 +337,7 @@ foreach round {1 2} {
 }
 
 # legalization
-detailed_placement
+legalize
 check_placement
 global_connect
 

@@ -22,7 +22,7 @@ report_timing_summary "after the tree, budgets at the mean arrival"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 check_placement
 global_connect
 estimate_parasitics -placement

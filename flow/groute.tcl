@@ -22,7 +22,7 @@ report_timing_summary "global route"
 # electrical repair on global route parasitics
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -allow_congestion
 
 # timing repair on global route parasitics
@@ -31,7 +31,7 @@ report_timing_summary "global route after electrical repair"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -allow_congestion
 global_connect
 

@@ -278,10 +278,10 @@ foreach inst [dict keys $second_of] {
 # long chain nets
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 check_placement
 global_connect
 

@@ -325,6 +325,19 @@ if {[catch {detailed_placement} message]} {
     write_db $backend_dir/spares-failed.odb
     error $message
 }
+
+# the clusters in the routing strips serve the ties there and stay locked in place, while the cells that the
+# first legalization pushed into the strips go back to the channels
+set locked 0
+foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]]} continue
+    if {[region_of $regions {*}[cell_center $inst]] eq "strip"} {
+        $inst setPlacementStatus LOCKED
+        incr locked
+    }
+}
+puts "spare cells locked in the routing strips: $locked"
+legalize
 check_placement
 
 # share of cell area
