@@ -38,7 +38,7 @@ set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 
 # routing
 set clock_min_layer met3
-set layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1 met5 0.1}
+set layer_adjustments {met1 0.1 met2 0.1 met3 0.05 met4 0.05 met5 0.05}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_rounds 3
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
@@ -177,6 +177,8 @@ proc set_layer_rules {} {
     global platform_dir min_routing_layer max_routing_layer clock_min_layer
     source $platform_dir/setRC.tcl
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+    # clock nets are routed on met3 across and met4 up and down, which has two thirds of met3's capacitance
+    set_wire_rc -clock -layers {met3 met4}
 }
 
 proc report_timing_summary {label} {

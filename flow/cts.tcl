@@ -61,21 +61,224 @@ foreach inst [$block getInsts] {
 puts "clock gates resized: $resized"
 
 # tree
-# sink clustering stays off, since at this size it hung some registers a level above the rest
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -repair_clock_nets
+# clusters of up to 40 registers within 120 um leave about 230 leaves. dummy loads stay off, since the leaves
+# are balanced below by sharing out the last tree level
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -repair_clock_nets \
+    -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 120 -dont_use_dummy_load
 
-# macro clock pins on the nearest ungated register leaf of their clock
-set leaves {}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+# a leaf counts as gated when any clock gate lies between it and the port, since the tree builder puts
+# buffers below the gates
+proc is_gated {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match *dlclkp* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# register root
+# the tree builder counts the clock gates as macros and gives the registers a tree of their own behind one
+# more buffer beside that tree's root, so the register tree is joined straight to the root net
+foreach port $clock_ports {
+    set net [$block findNet ${port}_root_regs]
+    if {$net eq "NULL"} continue
+    set buffer [[driver_of $net] getInst]
+    set root [[$buffer findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $root
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# gated roots
+# the tree builder puts a root buffer in series below each clock gate. where the subtree behind it is small,
+# the gate drives that subtree itself, since the extra stage left the gated registers up to 0.48 ns late
+set bypassed 0
+foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    set buffer [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match *clkbuf* [[$buffer getMaster] getName]]} continue
+    set output [[$buffer findITerm X] getNet]
+    set box [$output getTermBBox]
+    lassign [cell_center $inst] x y
+    set width [expr {max([um [$box xMax]], $x) - min([um [$box xMin]], $x)}]
+    set height [expr {max([um [$box yMax]], $y) - min([um [$box yMin]], $y)}]
+    set count 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    if {$count > 4 || $width + $height > 500.0} continue
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr bypassed
+}
+puts "gated root buffers bypassed: $bypassed"
+
+# last tree level
+# each buffer of the last tree level drives up to twenty leaf buffers spread over several hundred microns,
+# the slowest stage of the tree, so its leaves are shared out in groups of six along the net's longer side
+# between it and copies of it beside it
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm X] getNet] eq "NULL"} continue
+        lappend loads $inst
+    }
+    return $loads
+}
+proc drives_registers {inst} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [is_scan_flop [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set split 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+    set loads {}
+    foreach load [clock_loads $net] {
+        if {[drives_registers $load]} {
+            lappend loads $load
+        }
+    }
+    set box [$net getTermBBox]
+    set groups [expr {([llength $loads] + 5) / 6}]
+    if {[um [$box dx]] + [um [$box dy]] >= 500.0 && [llength $loads] >= 4} {
+        set groups [expr {max($groups, 2)}]
+    }
+    if {$groups < 2 || [is_gated $net]} continue
+    set buffer [$driver getInst]
+    set axis [expr {[$box dx] > [$box dy] ? 0 : 1}]
+    set sorted {}
+    foreach load $loads {
+        lappend sorted [list $load [lindex [cell_center $load] $axis]]
+    }
+    set sorted [lsort -real -index 1 $sorted]
+    lassign [$buffer getLocation] x y
+    for {set group 1} {$group < $groups} {incr group} {
+        set first [expr {$group * [llength $sorted] / $groups}]
+        set last [expr {($group + 1) * [llength $sorted] / $groups - 1}]
+        set clone [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_$group]
+        set clone_net [odb::dbNet_create $block [$net getName]_$group]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect [[$buffer findITerm A] getNet]
+        [$clone findITerm X] connect $clone_net
+        foreach entry [lrange $sorted $first $last] {
+            set iterm [[lindex $entry 0] findITerm A]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr split
+    }
+}
+puts "last-level buffers added: $split"
+
+# registers above the leaves
+# a cluster of one register is hung straight on the last tree level, ahead of the leaves, so such a register
+# moves to the nearest ungated leaf net of its clock
+set leaf_nets {}
+set above {}
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
     set net [[$inst findITerm CLK] getNet]
-    set gated 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
-            set gated 1
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength [clock_loads $net]]} {
+        if {![is_gated $net]} {
+            lappend above $inst
+        }
+    } elseif {![dict exists $leaf_nets $net] && ![is_gated $net]} {
+        dict set leaf_nets $net [list {*}[cell_center [$driver getInst]] [lindex [clock_root [[$driver getInst] findITerm A]] 0]]
+    }
+}
+foreach inst $above {
+    set iterm [$inst findITerm CLK]
+    set port [lindex [clock_root $iterm] 0]
+    lassign [cell_center $inst] x y
+    set best {}
+    set best_distance 1e30
+    dict for {net place} $leaf_nets {
+        lassign $place net_x net_y net_port
+        if {$net_port ne $port} continue
+        set distance [expr {hypot($net_x - $x, $net_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
         }
     }
-    if {$gated} continue
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect $best
+}
+puts "registers above the leaves moved: [llength $above]"
+
+# macro clock pins on the nearest ungated register leaf of their clock
+set leaves {}
+set leaf_gated {}
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $leaf_gated $net]} {
+        dict set leaf_gated $net [is_gated $net]
+    }
+    if {[dict get $leaf_gated $net]} continue
     lappend leaves [list {*}[cell_center $inst] [lindex [clock_root [$inst findITerm CLK]] 0] $net]
 }
 foreach entry $macro_pins {
@@ -103,14 +306,6 @@ foreach entry $macro_pins {
 # each gate moves its input to the inner tree net nearby whose arrival brings its registers nearest the clock's
 # mean at the slow corner. leaf buffers stay where they are, since moving hundreds of them loads the inner nets
 # and the mean runs away. port registers move one by one instead, further below
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return {}
-}
 proc input_of {inst} {
     foreach pin {CLK A} {
         set iterm [$inst findITerm $pin]
@@ -120,7 +315,7 @@ proc input_of {inst} {
     }
     return {}
 }
-proc balance_branches {block clock} {
+proc balance_branches {block clock {move 1}} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     sta::worst_slack -max
@@ -151,9 +346,7 @@ proc balance_branches {block clock} {
             if {[string match *dlclkp* [[$cell getMaster] getName]]} {
                 set gate $cell
             }
-            if {$gate eq ""} {
-                dict set tree $net 1
-            }
+            dict set tree $net 1
             set input [input_of $cell]
             if {$input eq "" || [$input getNet] eq "NULL"} break
             set net [$input getNet]
@@ -165,10 +358,11 @@ proc balance_branches {block clock} {
     }
     set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 
-    # inner nets of the ungated tree, with the arrival at their driver
+    # inner nets of the ungated tree, with the arrival at their driver. the nets of the delay chains that the
+    # tree builder puts ahead of the gates count too, so a late gate can take an earlier point of its own chain
     set candidates {}
     foreach net [dict keys $tree] {
-        if {[dict exists $leaves $net] || [llength [$net getBTerms]]} continue
+        if {[dict exists $leaves $net] || [llength [$net getBTerms]] || [is_gated $net]} continue
         set driver [driver_of $net]
         if {$driver eq ""} continue
         set arrival [clock_arrival [dict get $pin_of $driver] slow]
@@ -181,7 +375,7 @@ proc balance_branches {block clock} {
     dict for {head arrivals} $heads {
         set error [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
         set worst_before [expr {max($worst_before, abs($error))}]
-        if {abs($error) < 0.08} continue
+        if {!$move || abs($error) < 0.08} continue
         if {![string match *dlclkp* [[$head getMaster] getName]]} continue
         set input [input_of $head]
         set input_arrival [clock_arrival [dict get $pin_of $input] slow]
@@ -279,7 +473,7 @@ puts "idle clock cells removed: $removed"
 # port registers
 # the port budgets count from the mean arrival, so each ungated port register more than 0.2 ns from the mean
 # moves to the ungated leaf net within 100 um whose registers, plus the longer wire, arrive nearest the mean
-proc balance_port_registers {block clock port_registers} {
+proc balance_port_registers {block clock port_registers {move 1}} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     sta::worst_slack -max
@@ -297,7 +491,7 @@ proc balance_port_registers {block clock port_registers} {
         lappend all $arrival
         set net [[$inst findITerm CLK] getNet]
         set driver [[driver_of $net] getInst]
-        if {[string match *dlclkp* [[$driver getMaster] getName]]} continue
+        if {[is_gated $net]} continue
         dict lappend leaves $net $arrival
         dict set leaf_place $net [cell_center $driver]
     }
@@ -310,7 +504,7 @@ proc balance_port_registers {block clock port_registers} {
         set arrival [clock_arrival [dict get $pin_of $iterm] slow]
         if {$arrival eq ""} continue
         set worst [expr {max($worst, abs($arrival - $mean))}]
-        if {abs($arrival - $mean) < 0.2} continue
+        if {!$move || abs($arrival - $mean) < 0.2} continue
         lassign [cell_center $inst] x y
         set best {}
         set best_error [expr {abs($arrival - $mean) - 0.05}]
@@ -340,5 +534,35 @@ foreach round {1 2} {
 legalize
 check_placement
 global_connect
+
+# tree at the slow corner
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack -max
+set pin_of {}
+foreach pin [get_pins -hierarchical *] {
+    dict set pin_of [sta::sta_to_db_pin $pin] $pin
+}
+set buffers 0
+set worst_slew 0.0
+set worst_pin {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *clkbuf* $master]} {
+        incr buffers
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+        set pin [dict get $pin_of $iterm]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew ne "" && $slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+puts [format "clock buffers %d, worst clock pin slew %.3f ns at %s" $buffers $worst_slew $worst_pin]
+balance_branches $block adc_clk 0
+balance_port_registers $block adc_clk $port_registers 0
 
 write_db $backend_dir/cts_tree.odb

@@ -4,7 +4,7 @@ read_db $backend_dir/groute.odb
 set_layer_rules
 
 # detailed route
-set route_args [list -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log -verbose 1]
+set route_args [list -droute_end_iter 15 -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log -verbose 1]
 detailed_route {*}$route_args
 
 # antennas left after routing
