@@ -56,10 +56,10 @@ $(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/final.odb
 		$(CURDIR)/$(FLOW_DIR)/views/$(SRAM).lef
 	klayout -zz -rd design_name=silba_cci -rd in_def=$(BACKEND_DIR)/final.def \
 		-rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds" \
-		-rd seal_file="" -rd layer_map="" -rd out_file=$@.part -rd tech_file=$(BACKEND_DIR)/klayout.lyt \
+		-rd seal_file="" -rd layer_map="" -rd out_file=$(BACKEND_DIR)/final_part.gds -rd tech_file=$(BACKEND_DIR)/klayout.lyt \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_LOGS)/gds.log 2>&1 || (tail -20 $(BACKEND_LOGS)/gds.log; exit 1)
 	@! grep -E '^\[ERROR\]' $(BACKEND_LOGS)/gds.log
-	mv $@.part $@
+	mv $(BACKEND_DIR)/final_part.gds $@
 
 # hand-off views, one session a corner
 $(HANDOFF)/views.done: $(BACKEND_DIR)/final.odb flow/views.tcl constraints/silba_cci_func.sdc constraints/silba_cci_shift.sdc

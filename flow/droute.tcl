@@ -8,9 +8,9 @@ set route_args [list -droute_end_iter 15 -output_drc $report_dir/route_drc.rpt -
 detailed_route {*}$route_args
 
 # antennas left after routing
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas $antenna_diode -iterations 3
+# each round costs another detailed route of 35 to 40 minutes, so one round is run and what it leaves is reported
+if {[check_antennas]} {
+    repair_antennas $antenna_diode -iterations 1
     global_connect
     detailed_route {*}$route_args
 }

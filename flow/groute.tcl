@@ -9,6 +9,30 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# spare flops in the routing strips
+# repair may not move a locked cell, so these flops are locked only while cells are legalized. one that repair
+# has resized no longer fits beside the taps and leaves the strip
+set strip_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [string match $spare_prefix* [$inst getName]] && [is_scan_flop $inst]} {
+        lappend strip_flops [list $inst [[$inst getMaster] getName]]
+        $inst setPlacementStatus PLACED
+    }
+}
+proc legalize_around_strip_flops {} {
+    global strip_flops
+    foreach entry $strip_flops {
+        lassign $entry inst master
+        if {[[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    legalize
+    foreach entry $strip_flops {
+        [lindex $entry 0] setPlacementStatus PLACED
+    }
+}
+
 # global route
 # the adjustments leave room on met1 and met2 for pin access beside the dense channels
 foreach {layer adjustment} $layer_adjustments {
@@ -23,7 +47,7 @@ report_timing_summary "global route"
 # electrical repair on global route parasitics
 repair_design
 global_route -start_incremental
-legalize
+legalize_around_strip_flops
 global_route -end_incremental -allow_congestion
 
 # timing repair on global route parasitics
@@ -32,7 +56,7 @@ report_timing_summary "global route after electrical repair"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-legalize
+legalize_around_strip_flops
 global_route -end_incremental -allow_congestion
 global_connect
 
