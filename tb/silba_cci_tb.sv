@@ -14,14 +14,15 @@ module silba_cci_tb;
   localparam realtime MSG_HALF_PERIOD = 10.0;
 
   // design ports
-  logic adc_clk;
-  logic adc_rst_n;
+  // idle levels set before any process runs, so that a random power-up value adds no clock edge at time 0 and the first reset falls from high
+  logic adc_clk = 1'b0;
+  logic adc_rst_n = 1'b1;
   logic [9:0] adc_data;
   logic adc_ovr;
   wire [11:0] out_data;
   wire out_lock;
-  logic msg_clk;
-  logic msg_rst_n;
+  logic msg_clk = 1'b0;
+  logic msg_rst_n = 1'b1;
   logic [7:0] msg_in_data;
   logic msg_in_valid;
   wire msg_in_ready;
