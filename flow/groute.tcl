@@ -76,8 +76,8 @@ puts "final global route overflow: $overflow"
 
 # antennas
 # diodes go in on the final routes. the macro inputs carry a gate area in the run-time LEF, so nets into them
-# are protected too
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+# are protected too. one pass only, since on run r08 the second pass had not ended after 30 minutes
+repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
 check_placement
 global_connect
 check_antennas -report_file $report_dir/groute_antennas.rpt
