@@ -611,9 +611,14 @@ the hub. Each macro is 683.1 by 416.54 um.
 The plan sized the outline from an estimate of 38,000 cells of 12.1 um2
 (0.46 mm2), which at 45% gives a core of about 3.30 mm2, 2,225 by 1,483
 um. The first placement of the full RTL (at TAPS 4) put 0.60 mm2 of cells
-in it and every region was above 60%, so the channels were widened. The
-outline now in the flow (flow/settings.tcl) is provisional until RTL
-freeze:
+in it and every region was above 60%, so the channels were widened.
+
+The RTL is frozen at commit a855993. Its placement (run r07) holds
+0.557 mm2 of standard cells. At 45% utilization and an aspect of 1.5 that
+area gives a core of 2,295.7 by 1,530.5 um. The flow keeps the slightly
+larger outline below, at 43.0%, because the hub, whose size the macro grid
+fixes, already holds 56.6% against its 60% limit and narrower channels
+would only raise the other regions:
 
 ==================== ============================================ ===========
 quantity             derivation                                   value
@@ -623,8 +628,9 @@ channels             v1, v2 115 um wide; h1, h2 128.6 um tall
 core width           3 x 683.1 + 2 x 115 + strips and halos       2,316.1 um
 core height          3 x 416.54 + 2 x 128.6 + strips and halos    1,542.2 um
 aspect ratio         2,316.1 / 1,542.2                            1.502
-placed cell area     TAPS 2, run r04c                             0.545 mm2
-utilization          0.545 / (3.572 - 2.276)                      42.0%
+placed cell area     frozen RTL, run r07                          0.557 mm2
+utilization          0.557 / (3.572 - 2.276)                      43.0%
+core at 45%          2.276 + 0.557 / 0.45, aspect 1.5             3.514 mm2
 ==================== ============================================ ===========
 
 Utilization is standard-cell area (taps, tree and repair buffers and spare

@@ -4,7 +4,9 @@ Runs
 One line for each run of the flow that reached placement or beyond. Slack
 is setup at ss_100C_1v60 with the func SDC, with placement parasitics and
 then with global-route parasitics, and hold is at ff_n40C_1v95 after
-global route. No DRC deck has run yet. Area is standard-cell area without macros.
+global route. Routed runs give the sign-off figures instead: setup and hold
+(or removal) at the worst corner with extracted parasitics, and the DRC
+deck's count. Area is standard-cell area without macros.
 
 ==== ======= ========= =============== ============== ========= ======== =========== ==========
 run  commit  stage     WNS (ns)        TNS (ns)       hold (ns) overflow DRC         area (um2)
@@ -13,6 +15,8 @@ r04a a500123 placement -0.872 / -2.203 -5.34 / -36.9  --        32       --     
 r04b df4e699 placement -1.746 / -3.310 -2.21 / -14.81 --        691      --          540,233
 r04c f54161b placement +0.859 / -0.472 0 / -1.34      --        334      --          544,769
 r05  f54161b routing   -- / -0.668     -- / -1.92     -0.087    --       45 (router) --
+r06  71e70af sign-off  -1.200 (routed) --             -0.260    0        0 (deck)    590,360
+r07  a855993 placement +1.474 / -3.817 0 / -6.56      --        1,049    --          556,802
 ==== ======= ========= =============== ============== ========= ======== =========== ==========
 
 Records
@@ -26,3 +30,7 @@ Records
 * r05_first_route.rst: spares, scan chains, clock tree, global and
   detailed route (still running when recorded; 45 is the router's
   violation count at its last iteration, not a DRC deck's).
+* r06_first_signoff.rst: the r05 placement routed to GDS and the first
+  whole sign-off run.
+* r07_frozen_placement.rst: the LMS operand registers, placement of the
+  frozen RTL, a global route that overflowed, and the clock-tree rework.
