@@ -90,3 +90,28 @@ Diagnosis
   report holds at every corner.
 * The gate-level failures in block 0 from random starts are examined in
   run r08's record.
+
+Own checks on the r06 database
+------------------------------
+
+The scripts ran by hand on build/backend, since `make` would have rebuilt
+the stages there with the newer flow:
+
+.. code-block:: text
+
+   SCAN PASS: 4447 bits compared over 712 cycles            (16 chains)
+   SCAN FAIL: 117 of 4447 bits differ                        (one chain cut)
+   RESET PASS: out_lock, msg_in_ready and msg_out_valid known through reset and 400 cycles after
+   RESET FAIL: control outputs unknown in 402 sampled cycles (out_lock unreset)
+   MISS  strip farthest cell over 80.0 um from a cluster (wire18550 at 466.0 34.0)
+   MISS  97 cells beyond 75.0 um
+   ok    utilization 47.1% (610850 um2 of cells over 1295674 um2 free), target 45%
+   MISS  region hub density 61.3% of 284538 um2, limit 60%
+   MISS  region v1  density 60.4% of 130294 um2, limit 60%
+   MISS  routing strips hold only taps and ties (553 other cells, first u_downconverter/first_delay_i\[0\]\[3\]$_DFF_P_)
+
+The spare and strip misses come from legalization after placement, which
+let cells into the routing strips and moved spare flops away from their
+clusters; the flow now closes the strips for every legalization. No
+hand-off views were written for this run, so the clock report did not run
+on it.

@@ -12,9 +12,10 @@ revision A1 follows.
 
 ![routed silba_cci, run r06](doc/images/route_r06.png)
 
-The picture is the routed design of run r06, on the placement of commit
-f54161b from before RTL freeze: the eight macros in a three by three grid
-around the hub, the logic in the hub and the channels.
+The picture (drawn by scripts/layout_image.tcl) is the routed design of
+run r06, on the placement of commit f54161b from before RTL freeze: the
+eight macros in a three by three grid around the hub, the logic in the hub
+and the channels.
 
 The design is **not signed off**. The RTL is frozen at commit a855993.
 The first whole sign-off run (run r06, runs/r06_first_signoff.rst) was made
@@ -70,8 +71,13 @@ and vertical-interval lines, but only 1.7 dB on chroma.
 Closed: the specification and interface, the design review table, the
 full-size RTL (frozen), the bit-exact reference model and its eight test
 cases, the self-checking bench, coverage and mutants in CI, the constraints
-of both modes, the crossing schemes, the flow to GDS with its own checks,
-and one whole sign-off run (r06, before the freeze) in which design,
+of both modes, the crossing schemes, the flow to GDS, the own checks
+with a bad-input case each (on the final netlist of run r06 the scan shift
+passes all 16 chains and fails on a cut chain, and the four-state reset
+simulation passes and fails on an unreset out_lock; the spare and floorplan
+checks ran on the r06 database; the clock report's slew case ran on a
+tree-stage database, and the clock report itself awaits the views of run
+r08), and one whole sign-off run (r06, before the freeze) in which design,
 bench, coverage, mutants, size, structure, crossings, placement, routing,
 grid, DRC, LVS, parasitics, corners, macros, sdc, constrained, exceptions
 and goals pass.
