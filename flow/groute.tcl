@@ -75,11 +75,8 @@ close $file
 puts "final global route overflow: $overflow"
 
 # antennas
-# diodes go in on the final routes. the macro inputs carry a gate area in the run-time LEF, so nets into them
-# are protected too. one pass only, since on run r08 the second pass had not ended after 30 minutes
-repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
-check_placement
-global_connect
+# no diodes go in here. on run r08 the reroute after 2,011 diodes had not ended after an hour, so the router's
+# antenna violations are reported after detailed routing for an ECO round
 check_antennas -report_file $report_dir/groute_antennas.rpt
 estimate_parasitics -global_routing
 report_timing_summary "global route after repair"
