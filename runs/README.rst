@@ -34,3 +34,5 @@ Records
   whole sign-off run.
 * r07_frozen_placement.rst: the LMS operand registers, placement of the
   frozen RTL, a global route that overflowed, and the clock-tree rework.
+* r08_frozen_route.rst: the frozen RTL through the tree and global route,
+  with the stops that shaped the antenna strategy.

@@ -1,0 +1,50 @@
+R08: the frozen RTL through routing
+====================================
+
+Run: the stages after placement on the run r07 placement (RTL of commit
+a855993), with 6 threads, in build/flow and then build/r08b.
+
+Spares, scan and clock tree
+---------------------------
+
+.. code-block:: text
+
+   spare grid: reach 68 um, 154 clusters (h1 33 h2 33 v1 16 v2 16 hub 32 strip 24)
+   spare clusters: 158
+   spare area 18978 um2 of 555290 um2 cell area (3.42%)
+   clock gates resized: 10
+   clock buffers 421, worst clock pin slew 0.478 ns at clkbuf_0_adc_clk_root_regs/A
+   adc_clk: mean arrival 3.333 ns at the slow corner, 242 branches, worst branch +0.247 ns off
+   adc_clk port registers: mean arrival 3.333 ns at the slow corner, worst 0.225 ns off
+
+Fifteen chains of 458 flops carry adc_clk and one of 109 msg_clk. After
+the tree and its repair, setup at ss is +0.052 ns and hold at ff +0.080 ns
+with placement parasitics.
+
+Global route
+------------
+
+The first global route overflowed on 85 resources with the lowered layer
+adjustments, and repair of slew and capacitance left setup at ss at
+-4.184 ns:
+
+.. code-block:: text
+
+   global route: setup ss worst -6.957 ns tns -100.834 ns, hold ff worst -0.080 ns tns -0.087 ns
+   global route after electrical repair: setup ss worst -4.184 ns tns -72.094 ns, hold ff worst -0.080 ns tns -0.087 ns
+   final global route overflow: 66
+
+The worst nets at the global-route estimate are placement buffers in
+u_gain_lms driving 0.4 to 0.9 pF (buf_2 and buf_4 with 3 to 5.5 ns of
+slew), on the LMS step queue's routes between v2 and the east end of h2.
+
+Two attempts stopped in this stage:
+
+* Repair moved a spare flop that the spare stage had locked in a routing
+  strip (ODB-0359). Those flops are now locked only while cells are
+  legalized.
+* Antenna repair on the global routes found 1,256 violations, then 608
+  after a pass, and inserted 2,011 diodes. The reroute that follows had
+  not ended after an hour in either attempt (a single thread, with the
+  log still printing net degrees). The stage now inserts no diodes, and
+  the router's antenna violations are reported after detailed routing.
