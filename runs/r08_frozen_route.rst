@@ -48,3 +48,18 @@ Two attempts stopped in this stage:
   not ended after an hour in either attempt (a single thread, with the
   log still printing net degrees). The stage now inserts no diodes, and
   the router's antenna violations are reported after detailed routing.
+
+The third attempt (build/r08b) ended the stage:
+
+.. code-block:: text
+
+   final global route overflow: 66
+   global route after repair: setup ss worst -1.321 ns tns -3.259 ns, hold ff worst -0.005 ns tns -0.005 ns
+   [INFO ANT-0002] Found 742 net violations.
+
+The worst setup path ends on u_gain_lms/scaled_i[17] behind place11099, a
+buf_2 at (1551, 590) um in v2 whose only load sits at (1821, 568) um in h1,
+270 um away. Its global route carries 0.795 pF, several millimetres of
+wire: the net detours around the junction of v2 and h1, where most of the
+overflow of runs r07 and r08 lies. Repair cannot buffer a detour away, so
+the congestion at the channel junctions is the cause to remove next.
