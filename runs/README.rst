@@ -8,16 +8,17 @@ global route. Routed runs give the sign-off figures instead: setup and hold
 (or removal) at the worst corner with extracted parasitics, and the DRC
 deck's count. Area is standard-cell area without macros.
 
-==== ======= ========= =============== ============== ========= ======== =========== ==========
-run  commit  stage     WNS (ns)        TNS (ns)       hold (ns) overflow DRC         area (um2)
-==== ======= ========= =============== ============== ========= ======== =========== ==========
-r04a a500123 placement -0.872 / -2.203 -5.34 / -36.9  --        32       --          532,605
-r04b df4e699 placement -1.746 / -3.310 -2.21 / -14.81 --        691      --          540,233
-r04c f54161b placement +0.859 / -0.472 0 / -1.34      --        334      --          544,769
-r05  f54161b routing   -- / -0.668     -- / -1.92     -0.087    --       45 (router) --
-r06  71e70af sign-off  -1.200 (routed) --             -0.260    0        0 (deck)    590,360
-r07  a855993 placement +1.474 / -3.817 0 / -6.56      --        1,049    --          556,802
-==== ======= ========= =============== ============== ========= ======== =========== ==========
+==== ======= ========= =============== ============== ========= ======== ============== ==========
+run  commit  stage     WNS (ns)        TNS (ns)       hold (ns) overflow DRC            area (um2)
+==== ======= ========= =============== ============== ========= ======== ============== ==========
+r04a a500123 placement -0.872 / -2.203 -5.34 / -36.9  --        32       --             532,605
+r04b df4e699 placement -1.746 / -3.310 -2.21 / -14.81 --        691      --             540,233
+r04c f54161b placement +0.859 / -0.472 0 / -1.34      --        334      --             544,769
+r05  f54161b routing   -- / -0.668     -- / -1.92     -0.087    --       45 (router)    --
+r06  71e70af sign-off  -1.200 (routed) --             -0.260    0        0 (deck)       590,360
+r07  a855993 placement +1.474 / -3.817 0 / -6.56      --        1,049    --             556,802
+r08  a855993 routing   -- / -1.321     -- / -3.26     -0.005    66       1,880 (router) --
+==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Records
 -------
@@ -34,5 +35,5 @@ Records
   whole sign-off run.
 * r07_frozen_placement.rst: the LMS operand registers, placement of the
   frozen RTL, a global route that overflowed, and the clock-tree rework.
-* r08_frozen_route.rst: the frozen RTL through the tree and global route,
+* r08_frozen_route.rst: the frozen RTL through the tree, global route and ten iterations of detailed routing,
   with the stops that shaped the antenna strategy.

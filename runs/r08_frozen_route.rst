@@ -63,3 +63,21 @@ buf_2 at (1551, 590) um in v2 whose only load sits at (1821, 568) um in h1,
 wire: the net detours around the junction of v2 and h1, where most of the
 overflow of runs r07 and r08 lies. Repair cannot buffer a detour away, so
 the congestion at the channel junctions is the cause to remove next.
+
+Detailed routing
+----------------
+
+The router converged far more slowly than on run r06 (in brackets), at
+about 10 minutes an iteration:
+
+.. code-block:: text
+
+   iteration   0      1      2      3      4     5     6     7     8     9
+   r08         95678  71513  66872  22550  9647  5723  4099  3188  2458  1880
+   (r06)       70289  50357  46958  10837  2861  1056  502   279   206   101
+
+It was stopped at the tenth iteration, when the session's time ran out, so
+this run has no final database, GDS, hand-off views or sign-off run. The
+violations gather where the global route overflowed, at the channel
+junctions, which is the same congestion that lengthened the worst setup
+path.

@@ -20,9 +20,12 @@ and the channels.
 The design is **not signed off**. The RTL is frozen at commit a855993.
 The first whole sign-off run (run r06, runs/r06_first_signoff.rst) was made
 on a routed design from before the freeze and ended SIGNOFF FAIL; the fixes
-that it called for are in the flow. The run of the frozen RTL through
-routing (run r08) had not reached its sign-off run when these figures were
-written, so the pending list still holds the misses of run r06.
+that it called for are in the flow. The run of the frozen RTL (run
+r08) ended global route with setup at -1.321 ns (ss) and 66 overflows, and
+its detailed routing was still at 1,880 violations after ten iterations
+when it was stopped; it has no sign-off run, so the pending list holds the
+misses of run r06. Congestion at the channel junctions is the cause to
+remove next (runs/r08_frozen_route.rst).
 
 ## RTL freeze
 
@@ -96,8 +99,11 @@ Open, each listed in signoff/pending with its figure:
 - from sign-off run r06: setup, hold and removal slack, slew and
   capacitance, clock pin slew at the typical corner, three antenna nets,
   and the run record;
-- the whole sign-off run at the frozen RTL (run r08), the own checks on its
-  final database, and the hand-off views.
+- the whole sign-off run at the frozen RTL: run r08 did not finish
+  detailed routing (1,880 violations after ten iterations), so there is
+  no final database, GDS, hand-off views or own-check run at the frozen
+  RTL yet; the channel junctions overflow in global route and slow the
+  router.
 
 Gate-level simulation, equivalence and the RTL match failed in run r06 on
 two macro clock pins that the tree stage had hung behind clock gates, and
