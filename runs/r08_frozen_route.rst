@@ -76,8 +76,10 @@ about 10 minutes an iteration:
    r08         95678  71513  66872  22550  9647  5723  4099  3188  2458  1880
    (r06)       70289  50357  46958  10837  2861  1056  502   279   206   101
 
-It was stopped at the tenth iteration, when the session's time ran out, so
-this run has no final database, GDS, hand-off views or sign-off run. The
-violations gather where the global route overflowed, at the channel
-junctions, which is the same congestion that lengthened the worst setup
-path.
+It was stopped after the tenth iteration, since the ten left would not have
+left time for a sign-off run in the same session, so this run has no final database, GDS, hand-off views or sign-off run. The
+violations were not located by script before the run was stopped. The
+final global route's 66 overflows lie at x 1,600 to 1,700 um, 54 of them
+at the junction of v2 and h2 (y 1,000 to 1,200 um) and 12 at that of v2
+and h1 (y 400 to 600 um), which is the same congestion that lengthened the
+worst setup path.
