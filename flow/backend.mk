@@ -1,7 +1,7 @@
 BACKEND_DIR ?= $(FLOW_DIR)
 PLACE_DB ?= $(FLOW_DIR)/place.odb
-BACKEND_CORES := 6
-BACKEND_CPUS ?= 9-14
+BACKEND_CORES := 12
+BACKEND_CPUS ?= 2-13
 BACKEND_LOGS := $(BACKEND_DIR)/logs
 HANDOFF := $(BACKEND_DIR)/handoff
 BACKEND_RUN := BACKEND_DIR=$(BACKEND_DIR) PLACE_DB=$(PLACE_DB) /usr/bin/time -f 'elapsed %e s, peak %M KB' \
@@ -11,7 +11,7 @@ BACKEND_COMMON := flow/backend.tcl flow/backend_settings.tcl $(FLOW_COMMON)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
-.PHONY: spares stitch cts groute route final gds views backend check-spares check-spares-bad scan-shift \
+.PHONY: spares stitch cts groute route route-repair final gds views backend check-spares check-spares-bad scan-shift \
 	scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad clock-slew-bad check-final-floorplan \
 	own-checks signoff
 
@@ -20,6 +20,7 @@ stitch: $(BACKEND_DIR)/stitch.odb
 cts: $(BACKEND_DIR)/cts.odb
 groute: $(BACKEND_DIR)/groute.odb
 route: $(BACKEND_DIR)/route.odb
+route-repair: $(BACKEND_DIR)/route_repaired.odb
 final: $(BACKEND_DIR)/final.odb
 gds: $(BACKEND_DIR)/final.gds
 views: $(HANDOFF)/views.done
@@ -33,7 +34,7 @@ $(BACKEND_DIR)/$(1).hash: FORCE $(2)
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).hash
 	mkdir -p $(BACKEND_LOGS)
 	$(BACKEND_RUN) flow/$(3).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 || (grep -v '^\[INFO' $(BACKEND_LOGS)/$(1).log | tail -40; exit 1)
-	@grep -E '^(spare|chain|[0-9]+ +(adc|msg)_clk|after|global route|ungated|adc_clk|port registers|idle)' $(BACKEND_LOGS)/$(1).log || true
+	@grep -E '^(spare|chain|[0-9]+ +(adc|msg)_clk|after|global route|ungated|adc_clk|port registers|idle|detailed route|repair|electrical|antenna round|antenna nets)' $(BACKEND_LOGS)/$(1).log || true
 	@tail -1 $(BACKEND_LOGS)/$(1).log
 endef
 
@@ -43,7 +44,8 @@ $(eval $(call backend_stage,cts_tree,$(BACKEND_DIR)/stitch.odb,cts,$(FLOW_SDC)))
 $(eval $(call backend_stage,cts,$(BACKEND_DIR)/cts_tree.odb,cts_repair,$(FLOW_SDC)))
 $(eval $(call backend_stage,groute,$(BACKEND_DIR)/cts.odb,groute,$(FLOW_SDC)))
 $(eval $(call backend_stage,route,$(BACKEND_DIR)/groute.odb,droute,))
-$(eval $(call backend_stage,final,$(BACKEND_DIR)/route.odb,finish,))
+$(eval $(call backend_stage,route_repaired,$(BACKEND_DIR)/route.odb,route_repair,$(FLOW_SDC)))
+$(eval $(call backend_stage,final,$(BACKEND_DIR)/route_repaired.odb,finish,))
 
 $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v: $(BACKEND_DIR)/final.odb
 

@@ -27,6 +27,7 @@ set scan_port_buffer sky130_fd_sc_hd__buf_4
 set clock_ports {adc_clk msg_clk}
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_gate_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_insertion_limit 3.0
 set clock_skew_limit 0.3
 set port_register_window 0.3
@@ -34,6 +35,12 @@ set port_register_window 0.3
 # repair
 set setup_margin 0.05
 set hold_margin 0.08
+# repair at global route keeps this many percent of each slew and capacitance limit spare
+set groute_slew_margin 15
+set groute_cap_margin 15
+# repair after detailed routing keeps this many percent of each slew and capacitance limit spare
+set route_repair_slew_margin 20
+set route_repair_cap_margin 20
 set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # routing

@@ -61,10 +61,11 @@ foreach inst [$block getInsts] {
 puts "clock gates resized: $resized"
 
 # tree
-# clusters of up to 40 registers within 120 um leave about 230 leaves. dummy loads stay off, since the leaves
+# clusters of up to 20 registers within 80 um leave about 440 leaves. with 40 within 120 um, 2,400 register clock
+# pins had more than sign-off's 150 ps of slew at the typical corner (run r08 tree). dummy loads stay off, since the leaves
 # are balanced below by sharing out the last tree level
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -repair_clock_nets \
-    -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 120 -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 80 -dont_use_dummy_load
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -301,6 +302,32 @@ foreach entry $macro_pins {
     puts [format "%s/%s on %s, %.0f um from its nearest register" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
 }
 
+# clock gate buffers
+# the balancing below hangs each clock gate on an inner tree net of several hundred microns, whose slew at the
+# gate's clock pin was 0.29 ns at the typical corner against sign-off's 150 ps. each gate gets a clock buffer of
+# its own beside it, whose input the balancing moves in the gate's place
+set gate_buffer_master [$db findMaster $clock_gate_buffer]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} continue
+    set buffer [odb::dbInst_create $block $gate_buffer_master gate_buffer_$gate_buffers]
+    set output [odb::dbNet_create $block gate_buffer_${gate_buffers}_clock]
+    $output setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr gate_buffers
+}
+global_connect
+puts "clock gate buffers: $gate_buffers"
+
 # branch balancing
 # the tree builder hangs the clock gates on a short tree of their own, so the registers behind them arrive late.
 # each gate moves its input to the inner tree net nearby whose arrival brings its registers nearest the clock's
@@ -364,7 +391,7 @@ proc balance_branches {block clock {move 1}} {
     foreach net [dict keys $tree] {
         if {[dict exists $leaves $net] || [llength [$net getBTerms]] || [is_gated $net]} continue
         set driver [driver_of $net]
-        if {$driver eq ""} continue
+        if {$driver eq "" || [string match gate_buffer_* [[$driver getInst] getName]]} continue
         set arrival [clock_arrival [dict get $pin_of $driver] slow]
         if {$arrival eq ""} continue
         lappend candidates [list $net {*}[cell_center [$driver getInst]] $arrival]
@@ -378,6 +405,10 @@ proc balance_branches {block clock {move 1}} {
         if {!$move || abs($error) < 0.08} continue
         if {![string match *dlclkp* [[$head getMaster] getName]]} continue
         set input [input_of $head]
+        set feeder [driver_of [$input getNet]]
+        if {$feeder ne "" && [string match gate_buffer_* [[$feeder getInst] getName]]} {
+            set input [input_of [$feeder getInst]]
+        }
         set input_arrival [clock_arrival [dict get $pin_of $input] slow]
         if {$input_arrival eq ""} continue
         set target [expr {$input_arrival - $error}]

@@ -45,7 +45,8 @@ estimate_parasitics -global_routing
 report_timing_summary "global route"
 
 # electrical repair on global route parasitics
-repair_design
+# with margins, since the extracted wires of run r06 left 1,988 pins over the slew limit after a repair without
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 global_route -start_incremental
 legalize_around_strip_flops
 global_route -end_incremental -allow_congestion
@@ -75,8 +76,13 @@ close $file
 puts "final global route overflow: $overflow"
 
 # antennas
-# no diodes go in here. on run r08 the reroute after 2,011 diodes had not ended after an hour, so the router's
-# antenna violations are reported after detailed routing for an ECO round
+# layer jumpers only: they lift a long low segment to a higher layer and add no cell. on run r08 the reroute
+# after 2,011 diodes had not ended after an hour, so diodes wait for the repair after detailed routing
+set violations [check_antennas]
+puts "antenna nets at global route: $violations"
+if {$violations} {
+    repair_antennas $antenna_diode -jumper_only -iterations 3 -ratio_margin 10 -allow_congestion
+}
 check_antennas -report_file $report_dir/groute_antennas.rpt
 estimate_parasitics -global_routing
 report_timing_summary "global route after repair"

@@ -1,5 +1,7 @@
 source flow/backend.tcl
 
+# repair on the routed design: slew, capacitance, setup and hold on extracted parasitics, then the antennas that
+# the routes left, each change routed again by the detailed router
 read_db $backend_dir/route.odb
 set_layer_rules
 set_dont_use $dont_use
@@ -10,28 +12,55 @@ set block [ord::get_db_block]
 
 # parasitics of the routed wires, one extraction for each corner
 set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner extraction} {slow max fast min} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rc_rules/rules.openrcx.sky130A.$extraction.calibre
-    write_spef $backend_dir/route_$corner.spef
+proc extract_corners {label} {
+    global rc_rules backend_dir
+    foreach {corner extraction} {slow max fast min} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rc_rules/rules.openrcx.sky130A.$extraction.calibre
+        write_spef $backend_dir/${label}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $backend_dir/${label}_$corner.spef
+    }
 }
-foreach corner {slow fast} {
-    read_spef -corner $corner $backend_dir/route_$corner.spef
-}
+extract_corners route
 report_timing_summary "detailed route"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/route_electrical.rpt
+puts "electrical violations after detailed route: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
 
-# cells and connections before repair
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# cells before repair, by name: location and master
+proc cell_state {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $state
 }
+set before [cell_state $block]
 
 # repair on extracted parasitics
+# the margins keep the repaired nets off the limits, since the new routes differ from the estimate that repair
+# sizes them by
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
+repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+
+# only new and resized cells move: every cell that repair left alone is locked while cells are legalized
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 legalize
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 
 # nets of every new, moved or resized cell lose their wires and are routed again
@@ -46,22 +75,38 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# nets whose driver or loads were removed by repair
+set after [cell_state $block]
+set removed 0
+dict for {name state} $before {
+    if {![dict exists $after $name]} {
+        incr removed
+    }
+}
 foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "nets routed again: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
-detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1
+puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, nets routed again: [dict size $touched]"
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_route_repair.rpt
+detailed_route -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1
 
-# antennas of the new routes
+# antennas of the routes
 for {set round 0} {$round < $antenna_rounds} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas $antenna_diode -iterations 3
+    set violations [check_antennas]
+    puts "antenna round $round: $violations nets"
+    if {!$violations} break
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
     global_connect
-    detailed_route -output_drc $report_dir/route_repair_drc.rpt -verbose 1
+    detailed_route -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1
 }
 check_antennas -report_file $report_dir/route_repair_antennas.rpt
+
+extract_corners route_repaired
+report_timing_summary "after repair"
+puts "electrical violations after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_setup.txt
+report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_hold.txt
 
 write_db $backend_dir/route_repaired.odb
