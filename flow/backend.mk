@@ -34,7 +34,7 @@ $(BACKEND_DIR)/$(1).hash: FORCE $(2)
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).hash
 	mkdir -p $(BACKEND_LOGS)
 	$(BACKEND_RUN) flow/$(3).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 || (grep -v '^\[INFO' $(BACKEND_LOGS)/$(1).log | tail -40; exit 1)
-	@grep -E '^(spare|chain|[0-9]+ +(adc|msg)_clk|after|global route|ungated|adc_clk|port registers|idle|detailed route|repair|electrical|antenna round|antenna nets)' $(BACKEND_LOGS)/$(1).log || true
+	@grep -E '^(spare|chain|[0-9]+ +(adc|msg)_clk|after|global route|ungated|adc_clk|port registers|idle|detailed route|repair|electrical|antenna round|antenna nets|router violations)' $(BACKEND_LOGS)/$(1).log || true
 	@tail -1 $(BACKEND_LOGS)/$(1).log
 endef
 

@@ -1,7 +1,7 @@
 source flow/backend.tcl
 
-# repair on the routed design: slew, capacitance, setup and hold on extracted parasitics, then the antennas that
-# the routes left, each change routed again by the detailed router
+# repair on the routed design: the violations and antennas that the routes left, then slew, capacitance, setup
+# and hold on extracted parasitics, each change routed again by the detailed router
 read_db $backend_dir/route.odb
 set_layer_rules
 set_dont_use $dont_use
@@ -28,7 +28,48 @@ report_timing_summary "detailed route"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/route_electrical.rpt
 puts "electrical violations after detailed route: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
 
-# cells before repair, by name: location and master
+# violations that the detailed route left, from its report
+set leftover 0
+set file [open $report_dir/route_drc.rpt]
+foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr leftover
+    }
+}
+close $file
+puts "router violations left by detailed route: $leftover"
+set rerouted 0
+
+# antennas of the routes
+# diodes beside the gates, and the detailed router joins them, as in the stage's own rounds of run r06
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+    set violations [check_antennas]
+    puts "antenna round $round: $violations nets"
+    if {!$violations && (!$leftover || $round > 0)} break
+    if {$violations} {
+        repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+        global_connect
+    }
+    detailed_route -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1
+    set leftover 0
+    set rerouted 1
+}
+check_antennas -report_file $report_dir/route_repair_antennas.rpt
+write_db $backend_dir/route_antennas.odb
+
+# repair on extracted parasitics
+# each detailed route of the whole block takes about 15 minutes on 12 threads, so this round runs only for
+# misses that the extraction shows
+if {$rerouted} {
+    extract_corners route_antennas
+}
+report_timing_summary "after the antenna rounds"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "electrical violations after the antenna rounds: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
+set repair [expr {$electrical > 0 || [sta::worst_slack -max -corner slow] < 0.0 || [sta::worst_slack -min -corner fast] < 0.0}]
+puts "repair round: [expr {$repair ? {run} : {not needed}}]"
+
+# cells by name: location and master
 proc cell_state {block} {
     set state {}
     foreach inst [$block getInsts] {
@@ -36,76 +77,72 @@ proc cell_state {block} {
     }
     return $state
 }
-set before [cell_state $block]
+if {$repair} {
+    set before [cell_state $block]
 
-# repair on extracted parasitics
-# the margins keep the repaired nets off the limits, since the new routes differ from the estimate that repair
-# sizes them by
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
-repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+    # the margins keep the repaired nets off the limits, since the new routes differ from the estimate that
+    # repair sizes them by
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    global_route -start_incremental
+    repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
 
-# only new and resized cells move: every cell that repair left alone is locked while cells are legalized
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-legalize
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-global_connect
-
-# nets of every new, moved or resized cell lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched $net 1
+    # only new and resized cells move: every cell that repair left alone is locked while cells are legalized
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-# nets whose driver or loads were removed by repair
-set after [cell_state $block]
-set removed 0
-dict for {name state} $before {
-    if {![dict exists $after $name]} {
-        incr removed
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, nets routed again: [dict size $touched]"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_route_repair.rpt
-detailed_route -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1
-
-# antennas of the routes
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-    set violations [check_antennas]
-    puts "antenna round $round: $violations nets"
-    if {!$violations} break
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
     global_connect
-    detailed_route -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1
-}
-check_antennas -report_file $report_dir/route_repair_antennas.rpt
 
-extract_corners route_repaired
-report_timing_summary "after repair"
-puts "electrical violations after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
+    # nets of every new, moved or resized cell lose their wires and are routed again
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched $net 1
+            }
+        }
+    }
+    set after [cell_state $block]
+    set removed 0
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            incr removed
+        }
+    }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, nets routed again: [dict size $touched]"
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_route_repair.rpt
+
+    # on the routed database of run r06 this detailed route stopped with DRT-1010 (a non-orthogonal wire) on
+    # 86 nets that repair had not touched. the stage then keeps the database of the antenna rounds and says so
+    if {[catch {detailed_route -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1} message]} {
+        puts "repair round failed, the database of the antenna rounds stands: $message"
+        file copy -force $backend_dir/route_antennas.odb $backend_dir/route_repaired.odb
+        exit 0
+    }
+    check_antennas -report_file $report_dir/route_repair_antennas.rpt
+    extract_corners route_repaired
+    report_timing_summary "after repair"
+    puts "electrical violations after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
+}
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_setup.txt
 report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_hold.txt
 
