@@ -47,7 +47,7 @@ set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 set clock_min_layer met3
 set layer_adjustments {met1 0.1 met2 0.1 met3 0.05 met4 0.05 met5 0.05}
 set antenna_diode sky130_fd_sc_hd__diode_2
-set antenna_rounds 2
+set antenna_rounds 3
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 proc um {value} {

@@ -10,6 +10,10 @@ read_sdc flow/silba_cci.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# rounds of diodes, and restarts of a detailed route that stops on a pin or wire of the routed database
+set repair_antenna_rounds 2
+set route_restarts 4
+
 # parasitics of the routed wires, one extraction for each corner
 set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 proc extract_corners {label} {
@@ -28,6 +32,56 @@ report_timing_summary "detailed route"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/route_electrical.rpt
 puts "electrical violations after detailed route: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
 
+# detailed route with restarts
+# in a session of its own the router can stop on a routed database with DRT-1231 (a pin without access point) or
+# DRT-1010 (a non-orthogonal wire) on nets that nothing here touched: on run r06's database it stopped so after
+# 8 and 13 minutes. the nets that the errors name lose their wires, and the router runs again. the errors are
+# read from this stage's own log, where make sends its output
+set stage_log $backend_dir/logs/route_repaired.log
+proc detailed_route_restarting {args} {
+    global stage_log route_restarts
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < $route_restarts} {incr attempt} {
+        if {![file exists $stage_log]} {
+            error "the stage log $stage_log is missing, so the router's errors cannot be read"
+        }
+        set start [file size $stage_log]
+        if {![catch {detailed_route {*}$args} message]} {
+            return
+        }
+        set file [open $stage_log]
+        seek $file $start
+        set text [read $file]
+        close $file
+        set nets {}
+        foreach {all pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set nets [$iterm getNet] 1
+            }
+        }
+        foreach {all name} [regexp -all -inline {\[ERROR DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)} $text] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                dict set nets $net 1
+            }
+        }
+        if {![dict size $nets]} {
+            error "detailed route stopped with $message, and the log names no net to route again"
+        }
+        foreach net [dict keys $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "detailed route stopped with $message; [dict size $nets] nets that the errors name lose their wires and are routed again"
+    }
+    error "detailed route stopped $route_restarts times"
+}
+
 # violations that the detailed route left, from its report
 set leftover 0
 set file [open $report_dir/route_drc.rpt]
@@ -42,7 +96,7 @@ set rerouted 0
 
 # antennas of the routes
 # diodes beside the gates, and the detailed router joins them, as in the stage's own rounds of run r06
-for {set round 0} {$round < $antenna_rounds} {incr round} {
+for {set round 0} {$round < $repair_antenna_rounds} {incr round} {
     set violations [check_antennas]
     puts "antenna round $round: $violations nets"
     if {!$violations && (!$leftover || $round > 0)} break
@@ -50,7 +104,12 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
         repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
         global_connect
     }
-    detailed_route -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1
+    # should the router still stop, the routed database stands unrepaired and the stage says so
+    if {[catch {detailed_route_restarting -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1} message]} {
+        puts "antenna round failed, the database of detailed route stands: $message"
+        file copy -force $backend_dir/route.odb $backend_dir/route_repaired.odb
+        exit 0
+    }
     set leftover 0
     set rerouted 1
 }
@@ -131,9 +190,8 @@ if {$repair} {
     puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, nets routed again: [dict size $touched]"
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_route_repair.rpt
 
-    # on the routed database of run r06 this detailed route stopped with DRT-1010 (a non-orthogonal wire) on
-    # 86 nets that repair had not touched. the stage then keeps the database of the antenna rounds and says so
-    if {[catch {detailed_route -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1} message]} {
+    # should the router still stop, the stage keeps the database of the antenna rounds and says so
+    if {[catch {detailed_route_restarting -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1} message]} {
         puts "repair round failed, the database of the antenna rounds stands: $message"
         file copy -force $backend_dir/route_antennas.odb $backend_dir/route_repaired.odb
         exit 0
