@@ -1,7 +1,7 @@
 source flow/backend.tcl
 
-# repair on the routed design: the violations and antennas that the routes left, then slew, capacitance, setup
-# and hold on extracted parasitics, each change routed again by the detailed router
+# repair on the routed design: slew, capacitance, setup and hold on extracted parasitics, routed again by the
+# detailed router together with the violations that the routes left; antennas are reported
 read_db $backend_dir/route.odb
 set_layer_rules
 set_dont_use $dont_use
@@ -10,8 +10,7 @@ read_sdc flow/silba_cci.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# rounds of diodes, and restarts of a detailed route that stops on a pin or wire of the routed database
-set repair_antenna_rounds 2
+# restarts of a detailed route that stops on a pin or wire of the routed database
 set route_restarts 4
 
 # parasitics of the routed wires, one extraction for each corner
@@ -63,7 +62,7 @@ proc detailed_route_restarting {args} {
                 dict set nets [$iterm getNet] 1
             }
         }
-        foreach {all name} [regexp -all -inline {\[ERROR DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)} $text] {
+        foreach {all name} [regexp -all -inline {\[ERROR DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $text] {
             set net [$block findNet $name]
             if {$net ne "NULL"} {
                 dict set nets $net 1
@@ -92,39 +91,16 @@ foreach line [split [read $file] \n] {
 }
 close $file
 puts "router violations left by detailed route: $leftover"
-set rerouted 0
 
 # antennas of the routes
-# diodes beside the gates, and the detailed router joins them, as in the stage's own rounds of run r06
-for {set round 0} {$round < $repair_antenna_rounds} {incr round} {
-    set violations [check_antennas]
-    puts "antenna round $round: $violations nets"
-    if {!$violations && (!$leftover || $round > 0)} break
-    if {$violations} {
-        repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
-        global_connect
-    }
-    # should the router still stop, the routed database stands unrepaired and the stage says so
-    if {[catch {detailed_route_restarting -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1} message]} {
-        puts "antenna round failed, the database of detailed route stands: $message"
-        file copy -force $backend_dir/route.odb $backend_dir/route_repaired.odb
-        exit 0
-    }
-    set leftover 0
-    set rerouted 1
-}
+# reported, not repaired: on run r09, 1,901 diodes went in for 726 violations, and the global route of their nets
+# then stopped with GRT-0183 (heap underflow) beside the clock nets' non-default rules
 check_antennas -report_file $report_dir/route_repair_antennas.rpt
-write_db $backend_dir/route_antennas.odb
 
 # repair on extracted parasitics
 # each detailed route of the whole block takes about 15 minutes on 12 threads, so this round runs only for
 # misses that the extraction shows
-if {$rerouted} {
-    extract_corners route_antennas
-}
-report_timing_summary "after the antenna rounds"
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "electrical violations after the antenna rounds: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
 set repair [expr {$electrical > 0 || [sta::worst_slack -max -corner slow] < 0.0 || [sta::worst_slack -min -corner fast] < 0.0}]
 puts "repair round: [expr {$repair ? {run} : {not needed}}]"
 
@@ -142,6 +118,12 @@ if {$repair} {
     # the margins keep the repaired nets off the limits, since the new routes differ from the estimate that
     # repair sizes them by
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    # the clock nets' non-default rules stop the incremental global route with GRT-0183 (heap underflow)
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
     global_route -start_incremental
     repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -189,11 +171,14 @@ if {$repair} {
     }
     puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, nets routed again: [dict size $touched]"
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_route_repair.rpt
-
-    # should the router still stop, the stage keeps the database of the antenna rounds and says so
+}
+if {$repair || $leftover} {
+    # should the router still stop, the routed database stands unrepaired and the stage says so
     if {[catch {detailed_route_restarting -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1} message]} {
-        puts "repair round failed, the database of the antenna rounds stands: $message"
-        file copy -force $backend_dir/route_antennas.odb $backend_dir/route_repaired.odb
+        puts "repair round failed, the database of detailed route stands: $message"
+        file copy -force $backend_dir/route.odb $backend_dir/route_repaired.odb
+        # file copy keeps the source's date, which would leave the result older than its stamp for make
+        file mtime $backend_dir/route_repaired.odb [clock seconds]
         exit 0
     }
     check_antennas -report_file $report_dir/route_repair_antennas.rpt
