@@ -18,6 +18,7 @@ r05  f54161b routing   -- / -0.668     -- / -1.92     -0.087    --       45 (rou
 r06  71e70af sign-off  -1.200 (routed) --             -0.260    0        0 (deck)       590,360
 r07  a855993 placement +1.474 / -3.817 0 / -6.56      --        1,049    --             556,802
 r08  a855993 routing   -- / -1.321     -- / -3.26     -0.005    66       1,880 (router) --
+r09  7a590b6 sign-off  -3.296 (routed) -11.67         -0.044    75       8 (deck)       586,783
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Records
@@ -37,3 +38,6 @@ Records
   frozen RTL, a global route that overflowed, and the clock-tree rework.
 * r08_frozen_route.rst: the frozen RTL through the tree, global route and ten iterations of detailed routing,
   with the stops that shaped the antenna strategy.
+* r09_frozen_signoff.rst: the frozen RTL to GDS with the reworked clock tree, the
+  repair stage's attempts after detailed routing, and the whole sign-off run that
+  wrote runs/signoff.csv.

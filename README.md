@@ -10,22 +10,20 @@ level, silba_cci, on sky130hd at 80 MHz at the slow corner, with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros (revision A0). A metal-only
 revision A1 follows.
 
-![routed silba_cci, run r06](doc/images/route_r06.png)
+![routed silba_cci, run r09](doc/images/route_r09.png)
 
-The picture (drawn by scripts/layout_image.tcl) is the routed design of
-run r06, on the placement of commit f54161b from before RTL freeze: the
-eight macros in a three by three grid around the hub, the logic in the hub
-and the channels.
+The picture (drawn from the GDS by scripts/gds_image.py) is the routed
+design of run r09, at the frozen RTL: the eight macros in a three by three
+grid around the hub, the logic in the hub and the channels.
 
 The design is **not signed off**. The RTL is frozen at commit a855993.
-The first whole sign-off run (run r06, runs/r06_first_signoff.rst) was made
-on a routed design from before the freeze and ended SIGNOFF FAIL; the fixes
-that it called for are in the flow. The run of the frozen RTL (run
-r08) ended global route with setup at -1.321 ns (ss) and 66 overflows, and
-its detailed routing was still at 1,880 violations after ten iterations
-when it was stopped; it has no sign-off run, so the pending list holds the
-misses of run r06. Congestion at the channel junctions is the cause to
-remove next (runs/r08_frozen_route.rst).
+The whole sign-off run of the frozen RTL (run r09, flow of commit
+7a590b6, runs/r09_frozen_signoff.rst) ended SIGNOFF FAIL. Its figures
+are in runs/signoff.csv. Routing, DRC and LVS fail on the detailed
+router's 48 leftover violations. Antennas, slack, slew and clocks are
+open. The repair stage after detailed routing did not complete: its
+detailed route stopped four times on nets that it had not touched, and
+the stage kept the routed database.
 
 ## RTL freeze
 
@@ -46,23 +44,23 @@ section Floorplan) gives the derivation.
 | bench (eight runs against the model) | pass | pass, 23 s | `signoff run --only lock,design,bench`, commit 5f91a06 |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | CI run on commit a27fe7a |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | CI run on commit a27fe7a, runs/r03_mutants.rst |
-| cells | about 38,000 | 67,864 synthesized, open | run r07, commit a855993 |
-| standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.557 mm2 placed | run r07 |
-| utilization | about 45% | 43.0% placed | check_floorplan, run r07 |
+| cells | about 38,000 | 67,856 in the synthesized netlist, open | sign-off run r09 |
+| standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.557 mm2 placed, 0.587 mm2 routed | runs r07 and r09 |
+| utilization | about 45% | 43.0% placed, 46.9% routed | check_floorplan, runs r07 and r09 |
 | outline aspect | about 1.5 | 1.502 (core 2316.1 by 1542.2 um) | check_floorplan, run r07 |
-| region densities | at most 60% | placed: hub 56.6, h1 51.9, h2 44.9, v1 53.6, v2 48.7%; routed r06: hub 61.3, v1 60.4% | check_floorplan, runs r07 and r06 |
+| region densities | at most 60% | placed: hub 56.6, h1 51.9, h2 44.9, v1 53.6, v2 48.7%; routed: hub 60.0, h1 56.1, h2 49.1, v1 58.9, v2 55.5% | check_floorplan, runs r07 and r09 |
 | placed setup slack at ss_100C_1v60 | at least -0.63 ns | +1.474 ns (placement parasitics), -3.817 ns (global-route estimate, one long net) | run r07 |
-| clock insertion delay, slow corner | at most 3 ns | 3.333 ns mean after the tree, open | run r08 tree stage |
-| clock skew | at most 0.3 ns | worst branch 0.247 ns from the mean | run r08 tree stage |
-| port registers within their mean | 0.3 ns | 0.225 ns | run r08 tree stage |
-| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | 0.478 ns at ss after the tree (r08); 280 ps at tt routed (r06), open | runs r08 and r06 |
-| spare cells | about 3% of cell area, within 75 um | 3.42%, 158 clusters (r08); 97 cells beyond 75 um on r06 | runs r08 and r06 |
-| scan chains | one clock per chain, balanced | 15 of 458 flops on adc_clk, 1 of 109 on msg_clk | run r08 |
-| setup and hold, routed | no negative slack | r06: setup -1.200 ns (ss, the pre-freeze LMS path), hold -0.081 ns and removal -0.260 ns (ss) | sign-off run r06 |
-| slew and capacitance | Liberty and SDC limits | r06: 1,988 pins over 0.75 ns at ss, 25 over capacitance | sign-off run r06 |
-| antennas | none | r06: 3 nets into SRAM inputs | sign-off run r06 |
-| DRC, LVS | clean | r06: both pass | sign-off run r06 |
-| static IR drop, power | 3% per rail | not measured: the workload failed on the r06 netlist | sign-off run r06 |
+| clock insertion delay, slow corner | at most 3 ns | 3.353 ns mean after the tree; routed 3.573 mean, 4.691 latest, open | run r09 tree stage and clock report |
+| clock skew | at most 0.3 ns | worst branch 0.254 ns from the mean after the tree; routed 1.412 ns, open | run r09 tree stage and clock report |
+| port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | 0.185 ns after the tree; routed 0.430 ns (own report), 0.631 ns for out_data (sign-off), open | run r09 |
+| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | 139 ps at tt after the tree; routed 417 ps at tt on 26 of 6,979 pins (strip spare flops), 1.024 ns at ss on 11 tree pins, open | run r09 |
+| spare cells | about 3% of cell area, within 75 um | 3.25% routed, 158 clusters; 44 strip cells beyond 75 um | run r09 |
+| scan chains | one clock per chain, balanced | 15 of 458 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 | run r09 |
+| setup and hold, routed | no negative slack | setup -3.296 ns at ss (16 endpoints), hold -0.044 ns at tt and ff (one path), open | sign-off run r09 |
+| slew and capacitance | Liberty and SDC limits | 955 pins over 0.75 ns at ss, 19 over capacitance, open | sign-off run r09 |
+| antennas | none | 632 nets, open | sign-off run r09 |
+| routing, DRC, LVS | clean | 48 router violations left; DRC 8 spacing violations; LVS 15 shorts, open | sign-off run r09 |
+| static IR drop, power | 3% per rail | VDD 0.365%, VSS 0.340% (ideal supplies at the 40 source points); 139.4 mW at tt on the workload | sign-off run r09 |
 
 Cancellation figures from the reference model, which the bench holds the
 RTL to on every cycle, are in the specification (doc/plan.rst, section
@@ -74,41 +72,47 @@ and vertical-interval lines, but only 1.7 dB on chroma.
 Closed: the specification and interface, the design review table, the
 full-size RTL (frozen), the bit-exact reference model and its eight test
 cases, the self-checking bench, coverage and mutants in CI, the constraints
-of both modes, the crossing schemes, the flow to GDS, the own checks
-with a bad-input case each (on the final netlist of run r06 the scan shift
-passes all 16 chains and fails on a cut chain, and the four-state reset
-simulation passes and fails on an unreset out_lock; the spare and floorplan
-checks ran on the r06 database; the clock report's slew case ran on a
-tree-stage database, and the clock report itself awaits the views of run
-r08), and one whole sign-off run (r06, before the freeze) in which design,
-bench, coverage, mutants, size, structure, crossings, placement, routing,
-grid, DRC, LVS, parasitics, corners, macros, sdc, constrained, exceptions
-and goals pass.
+of both modes, the crossing schemes, and the flow to GDS and hand-off
+views. In the whole sign-off run of the frozen RTL (run r09) these checks
+pass: lock, design, size, bench, coverage, mutants, structure, crossings,
+placement, grid, macros, parasitics, corners, sdc, constrained,
+exceptions and goals. Equivalence, the RTL match, gate-level simulation,
+power and IR drop passed every item of their own. They failed only
+because the run r06 rows under them were still pending, and those rows
+are now removed. The own checks ran on the final database of run r09,
+and each one fails on its bad input. Scan shift passes all 16 chains,
+and the four-state reset simulation passes. The spare, clock and
+floorplan figures are in the open items below.
 
 Open, each listed in signoff/pending with its figure:
 
-- the cell count is 67,864 against about 38,000 planned, at the smallest
+- the cell count is 67,856 against about 38,000 planned, at the smallest
   accepted TAPS; the area matches the plan, the count is high because the
   adders are mapped without ABC for speed;
 - the locked limits state cells = 76000, twice the specification's planned
   figure;
 - chroma is cancelled by only 1.7 dB, a limit of the decimation filter at
   the plan's template rate;
-- the clock tree's insertion delay (3.333 ns against 3 ns) after three
-  different trees;
-- from sign-off run r06: setup, hold and removal slack, slew and
-  capacitance, clock pin slew at the typical corner, three antenna nets,
-  and the run record;
-- the whole sign-off run at the frozen RTL: run r08 did not finish
-  detailed routing (1,880 violations after ten iterations), so there is
-  no final database, GDS, hand-off views or own-check run at the frozen
-  RTL yet; the channel junctions overflow in global route and slow the
-  router.
+- routing, DRC and LVS: the detailed route left 48 violations after
+  twenty iterations, which become 8 spacing violations and 15 shorts;
+- the repair stage after detailed routing did not complete. Its detailed
+  route stopped four times, with DRT-1010 on nets that it had not touched,
+  so slew (955 pins at ss), setup (-3.296 ns at ss) and hold (-0.044 ns)
+  are as routed;
+- antennas: 632 nets, since the diodes after detailed routing stopped the
+  global route of their nets;
+- the clock tree as routed: insertion 4.691 ns and skew 1.412 ns at ss,
+  against 3.353 ns and 0.254 ns at the tree stage; port registers 0.631 ns
+  from the mean at ss in sign-off; clock pin slew 417 ps at tt on 26
+  strip spare flops;
+- region densities: the hub is at its 60% limit, with 244 spare cells in
+  the routing strips and 44 strip cells beyond 75 um from a spare cluster.
 
-Gate-level simulation, equivalence and the RTL match failed in run r06 on
-two macro clock pins that the tree stage had hung behind clock gates, and
-on a bench start-up artefact; both causes are fixed (runs/r06_first_signoff.rst,
-runs/r07_frozen_placement.rst) and await run r08.
+The causes found so far are in runs/r09_frozen_signoff.rst, section
+Causes and next steps. The routes carry 2.5 m of wire on met1 and met2,
+and the global router overflows at the junctions of v2 if those layers
+are given less capacity. A detailed route in a session of its own stops
+on this flow's routed databases.
 
 The block is one flat level, so there is no hierarchy and no flat-timing
 check across levels.
