@@ -229,8 +229,17 @@ Causes and next steps
   has to go first, for instance by a floorplan with wider h channels on
   the east side.
 * The routed clock tree (insertion 4.691 ns, skew 1.412 ns at ss) is far
-  from the tree stage's estimate (3.353 ns, 0.254 ns): the clock nets'
-  routes are to be read, layer by layer, before the next tree.
+  from the tree stage's estimate (3.353 ns, 0.254 ns). The clock path of
+  the worst setup path's launch register, read with the ss view's
+  parasitics, loses 0.85 ns in clkbuf_3_7_0, which drives 0.630 pF over
+  nine loads at 0.946 ns of slew, and 0.70 ns in the level-5 buffer after
+  it. The level-5 buffers are the copies that the tree stage adds when it
+  shares out the last level, and it leaves every copy at its original's
+  spot. The copies belong at their groups' centres, and the level above
+  needs a bounded load. Of the 122 mm of clock wire, 37 mm lie on met1 and
+  36 mm on met2. That is about 10 um for each of the 7,000 sinks, the
+  order of a drop from the met3 guides to a pin. It was not read net by
+  net.
 * A detailed route in a session of its own stops on routed databases of
   this flow (DRT-1231 and DRT-1010 on untouched nets). Repairs after
   detailed routing therefore belong in the detailed-route stage's own
