@@ -231,15 +231,19 @@ Causes and next steps
 * The routed clock tree (insertion 4.691 ns, skew 1.412 ns at ss) is far
   from the tree stage's estimate (3.353 ns, 0.254 ns). The clock path of
   the worst setup path's launch register, read with the ss view's
-  parasitics, loses 0.85 ns in clkbuf_3_7_0, which drives 0.630 pF over
-  nine loads at 0.946 ns of slew, and 0.70 ns in the level-5 buffer after
-  it. The level-5 buffers are the copies that the tree stage adds when it
-  shares out the last level, and it leaves every copy at its original's
-  spot. The copies belong at their groups' centres, and the level above
-  needs a bounded load. Of the 122 mm of clock wire, 37 mm lie on met1 and
-  36 mm on met2. That is about 10 um for each of the 7,000 sinks, the
-  order of a drop from the met3 guides to a pin. It was not read net by
-  net.
+  parasitics, loses 0.85 ns in clkbuf_3_7_0, which drives 0.630 pF at
+  0.946 ns of slew, and 0.70 ns in the level-5 buffer after it.
+  clkbuf_3_7_0 stands at (1,581, 1,093) um in the mouth of v2 and h2. Its
+  nine loads are level-5 buffers and their copies in two groups, at about
+  (1,610, 1,240) and (1,880, 1,082) um. Their pins take about 0.04 pF, so
+  the wire is about 0.59 pF, some 3 mm for two branches of 150 and 300
+  um. The clock net detours around the congested junction as the data
+  nets do. The copies that the tree stage adds when it shares out the
+  last level stay at their original's spot, which doubles the pins at
+  each group but not the wire. Of the 122 mm of clock wire, 37 mm lie on
+  met1 and 36 mm on met2. That is about 10 um for each of the 7,000
+  sinks, the order of a drop from the met3 guides to a pin. It was not
+  read net by net.
 * A detailed route in a session of its own stops on routed databases of
   this flow (DRT-1231 and DRT-1010 on untouched nets). Repairs after
   detailed routing therefore belong in the detailed-route stage's own
