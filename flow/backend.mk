@@ -11,7 +11,7 @@ BACKEND_COMMON := flow/backend.tcl flow/backend_settings.tcl $(FLOW_COMMON)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
-.PHONY: spares stitch cts groute route route-repair final gds views backend check-spares check-spares-bad scan-shift \
+.PHONY: spares stitch cts groute route final gds views backend check-spares check-spares-bad scan-shift \
 	scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad clock-slew-bad check-final-floorplan \
 	own-checks signoff
 
@@ -20,7 +20,6 @@ stitch: $(BACKEND_DIR)/stitch.odb
 cts: $(BACKEND_DIR)/cts.odb
 groute: $(BACKEND_DIR)/groute.odb
 route: $(BACKEND_DIR)/route.odb
-route-repair: $(BACKEND_DIR)/route_repaired.odb
 final: $(BACKEND_DIR)/final.odb
 gds: $(BACKEND_DIR)/final.gds
 views: $(HANDOFF)/views.done
@@ -43,9 +42,8 @@ $(eval $(call backend_stage,stitch,$(BACKEND_DIR)/spares.odb,scan_stitch,$(FLOW_
 $(eval $(call backend_stage,cts_tree,$(BACKEND_DIR)/stitch.odb,cts,$(FLOW_SDC)))
 $(eval $(call backend_stage,cts,$(BACKEND_DIR)/cts_tree.odb,cts_repair,$(FLOW_SDC)))
 $(eval $(call backend_stage,groute,$(BACKEND_DIR)/cts.odb,groute,$(FLOW_SDC)))
-$(eval $(call backend_stage,route,$(BACKEND_DIR)/groute.odb,droute,))
-$(eval $(call backend_stage,route_repaired,$(BACKEND_DIR)/route.odb,route_repair,$(FLOW_SDC)))
-$(eval $(call backend_stage,final,$(BACKEND_DIR)/route_repaired.odb,finish,))
+$(eval $(call backend_stage,route,$(BACKEND_DIR)/groute.odb,droute,flow/route_repair.tcl $(FLOW_SDC)))
+$(eval $(call backend_stage,final,$(BACKEND_DIR)/route.odb,finish,))
 
 $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v: $(BACKEND_DIR)/final.odb
 

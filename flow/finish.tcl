@@ -1,6 +1,6 @@
 source flow/backend.tcl
 
-read_db $backend_dir/route_repaired.odb
+read_db $backend_dir/route.odb
 
 # fill
 # plain fill only, since decap placed after routing can break spacing to the wires

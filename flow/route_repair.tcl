@@ -1,42 +1,10 @@
-source flow/backend.tcl
+# repair round of the detailed-route stage, read by flow/droute.tcl in the session of its first detailed route:
+# antenna diodes, and slew, capacitance, setup and hold repair on extracted parasitics, routed again by the same
+# router
 
-# repair on the routed design: slew, capacitance, setup and hold on extracted parasitics, routed again by the
-# detailed router together with the violations that the routes left; antennas are reported
-read_db $backend_dir/route.odb
-set_layer_rules
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_sdc flow/silba_cci.sdc
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
-# restarts of a detailed route that stops on a pin or wire of the routed database
-set route_restarts 4
-
-# parasitics of the routed wires, one extraction for each corner
-set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-proc extract_corners {label} {
-    global rc_rules backend_dir
-    foreach {corner extraction} {slow max fast min} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rc_rules/rules.openrcx.sky130A.$extraction.calibre
-        write_spef $backend_dir/${label}_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $backend_dir/${label}_$corner.spef
-    }
-}
-extract_corners route
-report_timing_summary "detailed route"
-report_check_types -max_slew -max_capacitance -violators > $report_dir/route_electrical.rpt
-puts "electrical violations after detailed route: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
-
-# detailed route with restarts
-# in a session of its own the router can stop on a routed database with DRT-1231 (a pin without access point) or
-# DRT-1010 (a non-orthogonal wire) on nets that nothing here touched: on run r06's database it stopped so after
-# 8 and 13 minutes. the nets that the errors name lose their wires, and the router runs again. the errors are
-# read from this stage's own log, where make sends its output
-set stage_log $backend_dir/logs/route_repaired.log
+# detailed route that starts again when it stops on a pin without access point (DRT-1231) or a non-orthogonal
+# wire (DRT-1010): the nets that the errors name lose their wires, up to route_restarts times. the errors are read
+# from this stage's own log, where make sends its output
 proc detailed_route_restarting {args} {
     global stage_log route_restarts
     set block [ord::get_db_block]
@@ -81,28 +49,19 @@ proc detailed_route_restarting {args} {
     error "detailed route stopped $route_restarts times"
 }
 
-# violations that the detailed route left, from its report
-set leftover 0
-set file [open $report_dir/route_drc.rpt]
-foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr leftover
+# parasitics of the routed wires, one extraction for each corner
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+proc extract_corners {label} {
+    global rc_rules backend_dir
+    foreach {corner extraction} {slow max fast min} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rc_rules/rules.openrcx.sky130A.$extraction.calibre
+        write_spef $backend_dir/${label}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $backend_dir/${label}_$corner.spef
     }
 }
-close $file
-puts "router violations left by detailed route: $leftover"
-
-# antennas of the routes
-# reported, not repaired: on run r09, 1,901 diodes went in for 726 violations, and the global route of their nets
-# then stopped with GRT-0183 (heap underflow) beside the clock nets' non-default rules
-check_antennas -report_file $report_dir/route_repair_antennas.rpt
-
-# repair on extracted parasitics
-# each detailed route of the whole block takes about 15 minutes on 12 threads, so this round runs only for
-# misses that the extraction shows
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set repair [expr {$electrical > 0 || [sta::worst_slack -max -corner slow] < 0.0 || [sta::worst_slack -min -corner fast] < 0.0}]
-puts "repair round: [expr {$repair ? {run} : {not needed}}]"
 
 # cells by name: location and master
 proc cell_state {block} {
@@ -112,18 +71,50 @@ proc cell_state {block} {
     }
     return $state
 }
-if {$repair} {
-    set before [cell_state $block]
 
-    # the margins keep the repaired nets off the limits, since the new routes differ from the estimate that
-    # repair sizes them by
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    # the clock nets' non-default rules stop the incremental global route with GRT-0183 (heap underflow)
+extract_corners route
+report_timing_summary "detailed route"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/route_electrical.rpt
+puts "electrical violations after detailed route: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
+set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
+puts "antenna nets after detailed route: $antennas"
+
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set repair [expr {$electrical > 0 || [sta::worst_slack -max -corner slow] < 0.0 || [sta::worst_slack -min -corner fast] < 0.0}]
+puts "repair round: [expr {$repair || $antennas || $leftover ? {run} : {not needed}}]"
+
+# the clock nets' non-default rules stopped an incremental global route with GRT-0183 (heap underflow) on run
+# r09; their routed wires keep their widths and spacings, and nets routed again here take the default rule
+if {$repair || $antennas} {
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL"} {
             $net setNonDefaultRule NULL
         }
     }
+}
+
+# antenna diodes on the routed wires. the spare clusters' tie nets are dont_touch, and repair_antennas refuses a
+# diode on such a net (ODB-0373), so the flag is lifted while diodes go in
+if {$antennas} {
+    set untouchable {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend untouchable $net
+        }
+    }
+    repair_antennas $antenna_diode -iterations 1
+    foreach net $untouchable {
+        $net setDoNotTouch 1
+    }
+    global_connect
+}
+
+# repair on the parasitics extracted above. the margins keep the repaired nets off the limits, since the new
+# routes differ from the estimate that repair sizes them by
+if {$repair} {
+    set before [cell_state $block]
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     global_route -start_incremental
     repair_design -slew_margin $route_repair_slew_margin -cap_margin $route_repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -172,21 +163,25 @@ if {$repair} {
     puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, nets routed again: [dict size $touched]"
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_route_repair.rpt
 }
-if {$repair || $leftover} {
-    # should the router still stop, the routed database stands unrepaired and the stage says so
-    if {[catch {detailed_route_restarting -droute_end_iter 20 -output_drc $report_dir/route_repair_drc.rpt -verbose 1} message]} {
-        puts "repair round failed, the database of detailed route stands: $message"
-        file copy -force $backend_dir/route.odb $backend_dir/route_repaired.odb
+
+if {$repair || $antennas || $leftover} {
+    # should the router still stop, the database of the first detailed route stands unrepaired and the stage
+    # says so
+    if {[catch {detailed_route_restarting -droute_end_iter $route_iterations -output_drc $report_dir/route_repair_drc.rpt \
+            -verbose 1} message]} {
+        puts "repair round failed, the database of the first detailed route stands: $message"
+        file copy -force $backend_dir/route_unrepaired.odb $backend_dir/route.odb
         # file copy keeps the source's date, which would leave the result older than its stamp for make
-        file mtime $backend_dir/route_repaired.odb [clock seconds]
+        file mtime $backend_dir/route.odb [clock seconds]
         exit 0
     }
-    check_antennas -report_file $report_dir/route_repair_antennas.rpt
+    puts "router violations left after the repair round: [router_leftover $report_dir/route_repair_drc.rpt]"
     extract_corners route_repaired
     report_timing_summary "after repair"
     puts "electrical violations after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
+    puts "antenna nets after repair: [check_antennas -report_file $report_dir/route_repair_antennas.rpt]"
 }
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_setup.txt
 report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_hold.txt
 
-write_db $backend_dir/route_repaired.odb
+write_db $backend_dir/route.odb

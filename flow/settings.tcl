@@ -9,7 +9,11 @@ set strip_north 16.0
 set channel_v1 115.0
 set channel_v2 115.0
 set channel_h1 125.0
-set channel_h2 125.0
+# h2 is four macro pin pitches wider than h1: the global routes of runs r08 and r09 overflowed only where h2
+# meets v2 (55 of 75 overflows in run r09, all but 14 horizontal), where the data edges of the two east banks
+# and the output stage send their nets west through h2, and run r09's routed utilization (46.9%) was over the
+# plan's 45%
+set channel_h2 150.0
 set macro_halo 6.0
 
 # sram tops sit this far above a multiple of the pitch, where their pin rows routed clean
