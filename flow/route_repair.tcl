@@ -49,6 +49,31 @@ proc detailed_route_restarting {args} {
     error "detailed route stopped $route_restarts times"
 }
 
+# the router reads a routed wire wrongly where a path starts or ends on a point with an extension (the wires
+# that it ends flush on a macro or cell pin): it joins that point to the end of the next path and stops with
+# DRT-1010 (non-orthogonal wire). every one of the 70 nets that it so named on run r09's routed database had such
+# a point, against 1,199 of its 76,928 nets, so these nets lose their wires before the router runs again
+proc unroute_extension_nets {} {
+    set block [ord::get_db_block]
+    set decoder [odb::dbWireDecoder]
+    set count 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        while {1} {
+            set opcode [$decoder next]
+            if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+            if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                odb::dbWire_destroy $wire
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
 # parasitics of the routed wires, one extraction for each corner
 set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 proc extract_corners {label} {
@@ -167,6 +192,7 @@ if {$repair} {
 if {$repair || $antennas || $leftover} {
     # should the router still stop, the database of the first detailed route stands unrepaired and the stage
     # says so
+    puts "nets whose wires end on an extension point, routed again: [unroute_extension_nets]"
     if {[catch {detailed_route_restarting -droute_end_iter $route_iterations -output_drc $report_dir/route_repair_drc.rpt \
             -verbose 1} message]} {
         puts "repair round failed, the database of the first detailed route stands: $message"
