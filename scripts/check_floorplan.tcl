@@ -239,15 +239,14 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} continue
 
     # routed segments and patches
-    # vias are left out, because the pin access vias land on li1 at every cell pin
+    # vias are left out, because the pin access vias land on li1 at every cell pin. a path and a branch both
+    # begin with a point of their own (a branch at its junction's point), so a segment ends only at a later one
     $decoder begin $wire
     set wire_layers {}
     set started 0
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_PATH} {
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode in $branch_starts} {
             set started 0
-        } elseif {$opcode in $branch_starts} {
-            set started 1
         } elseif {$opcode in $points} {
             if {$started} {
                 lappend wire_layers [[$decoder getLayer] getName]
