@@ -202,6 +202,9 @@ if {$repair || $antennas || $leftover} {
         exit 0
     }
     puts "router violations left after the repair round: [router_leftover $report_dir/route_repair_drc.rpt]"
+    # the database is written ahead of the extraction, which drops the router's patches: run r10's database,
+    # written after it, held none of them, and sign-off found 1,166 met3 minimum-area violations
+    write_db $backend_dir/route.odb
     extract_corners route_repaired
     report_timing_summary "after repair"
     puts "electrical violations after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
@@ -210,4 +213,8 @@ if {$repair || $antennas || $leftover} {
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_setup.txt
 report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_hold.txt
 
-write_db $backend_dir/route.odb
+# without a round, the first routed database stands: it was written before the first extraction
+if {!($repair || $antennas || $leftover)} {
+    file copy -force $backend_dir/route_unrepaired.odb $backend_dir/route.odb
+    file mtime $backend_dir/route.odb [clock seconds]
+}
