@@ -201,7 +201,21 @@ if {$repair || $antennas || $leftover} {
         file mtime $backend_dir/route.odb [clock seconds]
         exit 0
     }
-    puts "router violations left after the repair round: [router_leftover $report_dir/route_repair_drc.rpt]"
+    set left [router_leftover $report_dir/route_repair_drc.rpt]
+    puts "router violations left after the repair round: $left"
+    # one more route in the same session where violations are left, starting from the routes as they stand, as
+    # the flow scripts' antenna loop routes again after each round: run r10's round ended at 16 after its last
+    # six iterations had stayed between 60 and 16
+    if {$left} {
+        if {[catch {detailed_route_restarting -droute_end_iter $route_iterations \
+                -output_drc $report_dir/route_repair_drc.rpt -verbose 1} message]} {
+            puts "the further route failed, the database of the first detailed route stands: $message"
+            file copy -force $backend_dir/route_unrepaired.odb $backend_dir/route.odb
+            file mtime $backend_dir/route.odb [clock seconds]
+            exit 0
+        }
+        puts "router violations left after a further route: [router_leftover $report_dir/route_repair_drc.rpt]"
+    }
     # the database is written ahead of the extraction, which drops the router's patches: run r10's database,
     # written after it, held none of them, and sign-off found 1,166 met3 minimum-area violations
     write_db $backend_dir/route.odb
