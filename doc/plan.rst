@@ -615,21 +615,26 @@ in it and every region was above 60%, so the channels were widened.
 
 The RTL is frozen at commit a855993. Its placement (run r07) holds
 0.557 mm2 of standard cells. At 45% utilization and an aspect of 1.5 that
-area gives a core of 2,295.7 by 1,530.5 um. The flow keeps the slightly
-larger outline below, at 43.0%, because the hub, whose size the macro grid
-fixes, already holds 56.6% against its 60% limit and narrower channels
-would only raise the other regions:
+area gives a core of 2,295.7 by 1,530.5 um. The flow kept a slightly
+larger outline, 2,316.1 by 1,542.2 um at 43.0%, because the hub, whose
+size the macro grid fixes, already held 56.6% against its 60% limit and
+narrower channels would only raise the other regions. The routed design
+of run r09 then held 46.9%, over the 45% target, and its global route
+overflowed only where h2 meets v2 (55 of 75 overflows), where the data
+edges of the two east banks and the output stage send their nets west.
+From run r10, h2 is four macro pin pitches (27.6 um) taller than h1,
+which leaves the outline below:
 
 ==================== ============================================ ===========
 quantity             derivation                                   value
 ==================== ============================================ ===========
 macro area           8 x 683.1 x 416.54 um2                       2.276 mm2
-channels             v1, v2 115 um wide; h1, h2 128.6 um tall
+channels             v1, v2 115 um wide; h1 128.6, h2 156.2 um
 core width           3 x 683.1 + 2 x 115 + strips and halos       2,316.1 um
-core height          3 x 416.54 + 2 x 128.6 + strips and halos    1,542.2 um
-aspect ratio         2,316.1 / 1,542.2                            1.502
-placed cell area     frozen RTL, run r07                          0.557 mm2
-utilization          0.557 / (3.572 - 2.276)                      43.0%
+core height          3 x 416.54 + 128.6 + 156.2 + strips, halos   1,569.4 um
+aspect ratio         2,316.1 / 1,569.4                            1.476
+placed cell area     frozen RTL, run r10                          0.557 mm2
+utilization          0.557 / (3.635 - 2.276)                      41.0%
 core at 45%          2.276 + 0.557 / 0.45, aspect 1.5             3.514 mm2
 ==================== ============================================ ===========
 
@@ -640,11 +645,11 @@ cells included, fill and decap excluded) over core area less macro area.
 region first placement of logic                                  size (um)
 ====== ========================================================= ============
 hub    read combine, interpolator, template updater, registers   683 x 417
-h2     ADC capture (west end), downconverter, carrier NCO,       2049 x 129
+h2     ADC capture (west end), downconverter, carrier NCO,       2049 x 156
        gain, remodulator, output stage (east end), four captures
 h1     slicer, sequencer, timing and carrier trackers, LMS,      2049 x 129
        four captures
-v1, v2 packet port and FIFOs (north end of v1), scan ports       115 x 1542
+v1, v2 packet port and FIFOs (north end of v1), scan ports       115 x 1569
 strips routing and ties only, under a placement blockage         west, east,
                                                                  south, north
 ====== ========================================================= ============
@@ -680,8 +685,9 @@ v1 and v2, through row R2 bank 3 and 4 captures (64), their addresses   about
 ========================= ============================================= =====
 
 At the sky130hd pitches (met2 0.46 um, met3 0.68 um, met4 0.92 um), a
-horizontal channel 128.6 um tall holds about 190 met3 tracks along it, and
-a vertical channel 115 um wide about 250 met2 and 125 met4 tracks. The
+horizontal channel 128.6 um tall (h1) holds about 190 met3 tracks along it
+and h2, 156.2 um tall, about 230, and a vertical channel 115 um wide about
+250 met2 and 125 met4 tracks. The
 global-route overflow of each placement run (runs/README.rst) measures
 whether they suffice; the first placements at these sizes overflowed on
 334 to 691 of about a million global-route resources.

@@ -19,6 +19,7 @@ r06  71e70af sign-off  -1.200 (routed) --             -0.260    0        0 (deck
 r07  a855993 placement +1.474 / -3.817 0 / -6.56      --        1,049    --             556,802
 r08  a855993 routing   -- / -1.321     -- / -3.26     -0.005    66       1,880 (router) --
 r09  7a590b6 sign-off  -3.296 (routed) -11.67         -0.044    75       8 (deck)       586,783
+r10  4865b5f sign-off  -2.011 (routed) -26.98         +0.078    1        1,172 (deck)   590,588
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Records
@@ -40,4 +41,7 @@ Records
   with the stops that shaped the antenna strategy.
 * r09_frozen_signoff.rst: the frozen RTL to GDS with the reworked clock tree, the
   repair stage's attempts after detailed routing, and the whole sign-off run that
-  wrote runs/signoff.csv.
+  first wrote runs/signoff.csv.
+* r10_h2_widened.rst: h2 widened at the v2 junction, the repair round in the
+  detailed route's own session, the ECO routes tried after it, and the whole
+  sign-off run that wrote runs/signoff.csv.

@@ -10,28 +10,37 @@ level, silba_cci, on sky130hd at 80 MHz at the slow corner, with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros (revision A0). A metal-only
 revision A1 follows.
 
-![routed silba_cci, run r09](doc/images/route_r09.png)
+![routed silba_cci, run r10](doc/images/route_r10.png)
 
 The picture (drawn from the GDS by scripts/gds_image.py) is the routed
-design of run r09, at the frozen RTL: the eight macros in a three by three
-grid around the hub, the logic in the hub and the channels.
+design of run r10, at the frozen RTL: the eight macros in a three by three
+grid around the hub, the logic in the hub and the channels, with h2 (the
+upper channel) 27.6 um taller than h1.
 
 The design is **not signed off**. The RTL is frozen at commit a855993.
-The whole sign-off run of the frozen RTL (run r09, flow of commit
-7a590b6, runs/r09_frozen_signoff.rst) ended SIGNOFF FAIL. Its figures
-are in runs/signoff.csv. Routing, DRC and LVS fail on the detailed
-router's 48 leftover violations. Antennas, slack, slew and clocks are
-open. The repair stage after detailed routing did not complete: its
-detailed route stopped four times on nets that it had not touched, and
-the stage kept the routed database.
+The latest whole sign-off run of the frozen RTL (run r10, flow of commit
+4865b5f, runs/r10_h2_widened.rst) ended SIGNOFF FAIL; its figures are in
+runs/signoff.csv. With h2 widened, the global route ended without
+overflow and the first detailed route with no violation. The repair
+round then ran in the detailed route's own session and took setup at ss
+from -5.307 to -2.011 ns and the antenna nets from 459 to 146, with hold
+met. Its route left 16 violations (5 shorts at LVS), and the stage wrote
+its database after an extraction that dropped the router's patches,
+which gave 1,166 met3 minimum-area violations at DRC. Commit ff276d6
+moves the write ahead of that extraction, and commit 746d91c routes once
+more in the same session where the repair round leaves violations;
+neither has been run to the end yet.
 
 ## RTL freeze
 
 The RTL is frozen at commit a855993. Its placement (run r07) holds
 0.557 mm2 of standard cells. At 45% utilization and an aspect of 1.5 that
-area gives a core of 2,295.7 by 1,530.5 um (3.514 mm2). The flow keeps its
-core of 2,316.1 by 1,542.2 um (aspect 1.502, utilization 43.0%), since the
-hub already holds 56.6% of its 60% limit; the specification (doc/plan.rst,
+area gives a core of 2,295.7 by 1,530.5 um (3.514 mm2). The flow first
+kept a core of 2,316.1 by 1,542.2 um (43.0% placed), since the hub
+already held 56.6% of its 60% limit. From run r10, h2 is 27.6 um taller
+than h1, where the global routes of runs r08 and r09 overflowed and run
+r09's routed utilization reached 46.9%: the core is 2,316.1 by 1,569.4 um
+(aspect 1.476, utilization 41.0% placed). The specification (doc/plan.rst,
 section Floorplan) gives the derivation.
 
 ## Targets and results
@@ -42,25 +51,25 @@ section Floorplan) gives the derivation.
 | bench_sample_interval_clocks | at most 1 | 1 | bench, commit 5f91a06 |
 | bench_update_interval_clocks | at most 10 | 10 | bench, commit 5f91a06 |
 | bench (eight runs against the model) | pass | pass, 23 s | `signoff run --only lock,design,bench`, commit 5f91a06 |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | CI run on commit a27fe7a |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | CI run on commit a27fe7a, runs/r03_mutants.rst |
-| cells | about 38,000 | 67,856 in the synthesized netlist, open | sign-off run r09 |
-| standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.557 mm2 placed, 0.587 mm2 routed | runs r07 and r09 |
-| utilization | about 45% | 43.0% placed, 46.9% routed | check_floorplan, runs r07 and r09 |
-| outline aspect | about 1.5 | 1.502 (core 2316.1 by 1542.2 um) | check_floorplan, run r07 |
-| region densities | at most 60% | placed: hub 56.6, h1 51.9, h2 44.9, v1 53.6, v2 48.7%; routed: hub 60.0, h1 56.1, h2 49.1, v1 58.9, v2 55.5% | check_floorplan, runs r07 and r09 |
-| placed setup slack at ss_100C_1v60 | at least -0.63 ns | +1.474 ns (placement parasitics), -3.817 ns (global-route estimate, one long net) | run r07 |
-| clock insertion delay, slow corner | at most 3 ns | 3.353 ns mean after the tree; routed 3.573 mean, 4.691 latest, open | run r09 tree stage and clock report |
-| clock skew | at most 0.3 ns | worst branch 0.254 ns from the mean after the tree; routed 1.412 ns, open | run r09 tree stage and clock report |
-| port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | 0.185 ns after the tree; routed 0.430 ns (own report), 0.631 ns for out_data (sign-off), open | run r09 |
-| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | 139 ps at tt after the tree; routed 417 ps at tt on 26 of 6,979 pins (strip spare flops), 1.024 ns at ss on 11 tree pins, open | run r09 |
-| spare cells | about 3% of cell area, within 75 um | 3.25% routed, 158 clusters; 44 strip cells beyond 75 um | run r09 |
-| scan chains | one clock per chain, balanced | 15 of 458 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 | run r09 |
-| setup and hold, routed | no negative slack | setup -3.296 ns at ss (16 endpoints), hold -0.044 ns at tt and ff (one path), open | sign-off run r09 |
-| slew and capacitance | Liberty and SDC limits | 955 pins over 0.75 ns at ss, 19 over capacitance, open | sign-off run r09 |
-| antennas | none | 632 nets, open | sign-off run r09 |
-| routing, DRC, LVS | clean | 48 router violations left; DRC 8 spacing violations; LVS 15 shorts, open | sign-off run r09 |
-| static IR drop, power | 3% per rail | VDD 0.365%, VSS 0.340% (ideal supplies at the 40 source points); 139.4 mW at tt on the workload | sign-off run r09 |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off run r10 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off run r10, runs/r03_mutants.rst |
+| cells | about 38,000 | 67,856 in the synthesized netlist, open | sign-off runs r09 and r10 |
+| standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.557 mm2 placed, 0.591 mm2 routed | run r10 |
+| utilization | about 45% | 41.0% placed, 45.3% routed | check_floorplan, run r10 |
+| outline aspect | about 1.5 | 1.476 (core 2316.1 by 1569.4 um) | check_floorplan, run r10 |
+| region densities | at most 60% | placed: hub 53.4, h1 49.8, h2 41.2, v1 56.0, v2 45.3%; routed: hub 56.6, h1 54.3, h2 46.5, v1 62.7, v2 52.1%, v1 open | check_floorplan, run r10 |
+| placed setup slack at ss_100C_1v60 | at least -0.63 ns | +0.822 ns (placement parasitics), -4.143 ns (global-route estimate, u_line_sequencer) | run r10 placement report |
+| clock insertion delay, slow corner | at most 3 ns | 3.493 ns mean after the tree; routed 3.617 mean, 4.506 latest, open | run r10 tree stage and clock report |
+| clock skew | at most 0.3 ns | worst branch 0.534 ns from the mean after the tree; routed 1.192 ns, open | run r10 tree stage and clock report |
+| port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | 0.205 ns after the tree; routed 0.243 ns at ss (own report), 0.231 ns (sign-off) | run r10 |
+| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | routed 0.746 ns at ss (own report); 313 ps at tt on 36 of 6,999 pins (strip spare flops), open | run r10 |
+| spare cells | about 3% of cell area, within 75 um | 3.43% routed, 168 clusters; 33 strip cells beyond 75 um, open | run r10 |
+| scan chains | one clock per chain, balanced | 15 of 459 or 460 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 | run r10 |
+| setup and hold, routed | no negative slack | setup -2.011 ns at ss (38 endpoints, -26.98 ns in all), scan_out[9] -1.145 ns, open; hold met (+0.078 ns at ff) | sign-off run r10 |
+| slew and capacitance | Liberty and SDC limits | 219 pins over 0.75 ns at ss, 26 over capacitance, open | sign-off run r10 |
+| antennas | none | 146 nets, open | sign-off run r10 |
+| routing, DRC, LVS | clean | 16 router violations left; DRC 1,166 met3 minimum-area (lost patches) and 6 met1; LVS 5 shorts, open | sign-off run r10 |
+| static IR drop, power | 3% per rail | VDD 0.349%, VSS 0.327% (ideal supplies at the 40 source points); 137.7 mW at tt on the workload | `signoff run --only ir` and sign-off run r10 |
 
 Cancellation figures from the reference model, which the bench holds the
 RTL to on every cycle, are in the specification (doc/plan.rst, section
@@ -73,16 +82,15 @@ Closed: the specification and interface, the design review table, the
 full-size RTL (frozen), the bit-exact reference model and its eight test
 cases, the self-checking bench, coverage and mutants in CI, the constraints
 of both modes, the crossing schemes, and the flow to GDS and hand-off
-views. In the whole sign-off run of the frozen RTL (run r09) these checks
+views. In the whole sign-off run of the frozen RTL (run r10) these checks
 pass: lock, design, size, bench, coverage, mutants, structure, crossings,
-placement, grid, macros, parasitics, corners, sdc, constrained,
-exceptions and goals. Equivalence, the RTL match, gate-level simulation,
-power and IR drop passed every item of their own. They failed only
-because the run r06 rows under them were still pending, and those rows
-are now removed. The own checks ran on the final database of run r09,
-and each one fails on its bad input. Scan shift passes all 16 chains,
-and the four-state reset simulation passes. The spare, clock and
-floorplan figures are in the open items below.
+placement, grid, equiv, macros, parasitics, corners, sdc, constrained,
+exceptions, gatesim, rtl, power and goals. Its IR check stopped on feed
+points of the old outline; with the points of the new one (commit
+ea4927a), `signoff run --only ir` passes. The own checks ran on the final
+database of run r10, and each one fails on its bad input. Scan shift
+passes all 16 chains, and the four-state reset simulation passes. The
+spare, clock and floorplan figures are in the open items below.
 
 Open, each listed in signoff/pending with its figure:
 
@@ -93,26 +101,27 @@ Open, each listed in signoff/pending with its figure:
   figure;
 - chroma is cancelled by only 1.7 dB, a limit of the decimation filter at
   the plan's template rate;
-- routing, DRC and LVS: the detailed route left 48 violations after
-  twenty iterations, which become 8 spacing violations and 15 shorts;
-- the repair stage after detailed routing did not complete. Its detailed
-  route stopped four times, with DRT-1010 on nets that it had not touched,
-  so slew (955 pins at ss), setup (-3.296 ns at ss) and hold (-0.044 ns)
-  are as routed;
-- antennas: 632 nets, since the diodes after detailed routing stopped the
-  global route of their nets;
-- the clock tree as routed: insertion 4.691 ns and skew 1.412 ns at ss,
-  against 3.353 ns and 0.254 ns at the tree stage; port registers 0.631 ns
-  from the mean at ss in sign-off; clock pin slew 417 ps at tt on 26
-  strip spare flops;
-- region densities: the hub is at its 60% limit, with 244 spare cells in
-  the routing strips and 44 strip cells beyond 75 um from a spare cluster.
+- routing, DRC and LVS: the repair round's route left 16 violations at
+  the corners of banks 4 and 7 beside v2 (5 shorts at LVS), and the
+  router's patches were lost to an extraction before the database was
+  written (1,166 met3 minimum-area violations; the fix, commit ff276d6,
+  is not yet run);
+- setup -2.011 ns at ss on 38 endpoints and scan_out[9] -1.145 ns, and
+  219 slew and 26 capacitance misses, mostly on buffers that the repair
+  round put on long routes; hold is met;
+- antennas: 146 nets after the repair round's 1,264 diodes;
+- the clock tree as routed: insertion 4.506 ns and skew 1.192 ns at ss,
+  against 3.493 ns and 0.534 ns at the tree stage; clock pin slew 313 ps
+  at tt on 36 strip spare flops;
+- region densities: v1 at 62.7% routed against 60%, 285 spare cells in
+  the routing strips and 33 strip cells beyond 75 um from a spare cluster.
 
-The causes found so far are in runs/r09_frozen_signoff.rst, section
-Causes and next steps. The routes carry 2.5 m of wire on met1 and met2,
-and the global router overflows at the junctions of v2 if those layers
-are given less capacity. A detailed route in a session of its own stops
-on this flow's routed databases.
+The causes found so far are in runs/r10_h2_widened.rst, section Causes
+and next steps. A detailed route in a new session sees hundreds of
+thousands of violations on a routed database that an extraction has
+touched (a trial with and without one, on the same database, counted
+192,874 against 1,269 partway through its first iteration), so the
+repairs stay in the detailed route's own session.
 
 The block is one flat level, so there is no hierarchy and no flat-timing
 check across levels.
