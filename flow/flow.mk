@@ -82,28 +82,25 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	CHECK_DB=$(FLOW_DIR)/place.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(ok|MISS|check_floorplan)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
 
+# one bad input of check_floorplan: $(1) is the script that breaks a copy of the placed design, $(2) the copy's
+# name, $(3) the miss that the check must report on it, $(4) what the copy holds
+define floorplan_bad_case
+	BREAK_SOURCE=$(FLOW_DIR)/place.odb BREAK_TARGET=$(FLOW_DIR)/check_bad/$(2).odb \
+		openroad -no_init -exit scripts/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+		|| (tail -20 $(FLOW_LOGS)/$(1).log; exit 1)
+	CHECK_DB=$(FLOW_DIR)/check_bad/$(2).odb openroad -no_init -exit scripts/check_floorplan.tcl \
+		> $(FLOW_LOGS)/check_floorplan_$(2).log 2>&1; \
+		status=$$?; grep -E '^MISS' $(FLOW_LOGS)/check_floorplan_$(2).log; \
+		if [ $$status -eq 0 ]; then echo "check_floorplan passed $(4)"; exit 1; fi; \
+		grep -q '$(3)' $(FLOW_LOGS)/check_floorplan_$(2).log \
+		|| (echo "check_floorplan failed, but not on $(4)"; exit 1)
+	@echo "check_floorplan rejects $(4)"
+endef
+
 # the check must fail on a copy of the placed design with bank 0 flipped, and on one with an li1 wire
 check-floorplan-bad: $(FLOW_DIR)/place.odb
-	FLIP_SOURCE=$(FLOW_DIR)/place.odb FLIP_TARGET=$(FLOW_DIR)/check_bad/place_flipped.odb \
-		openroad -no_init -exit scripts/flip_macro.tcl > $(FLOW_LOGS)/flip_macro.log 2>&1 \
-		|| (tail -20 $(FLOW_LOGS)/flip_macro.log; exit 1)
-	CHECK_DB=$(FLOW_DIR)/check_bad/place_flipped.odb openroad -no_init -exit scripts/check_floorplan.tcl \
-		> $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; \
-		status=$$?; grep -E '^MISS' $(FLOW_LOGS)/check_floorplan_bad.log; \
-		if [ $$status -eq 0 ]; then echo "check_floorplan passed a flipped macro"; exit 1; fi; \
-		grep -q '^MISS  bank 0 orientation' $(FLOW_LOGS)/check_floorplan_bad.log \
-		|| (echo "check_floorplan failed, but not on the flipped macro"; exit 1)
-	@echo "check_floorplan rejects the flipped macro"
-	BREAK_SOURCE=$(FLOW_DIR)/place.odb BREAK_TARGET=$(FLOW_DIR)/check_bad/place_li1.odb \
-		openroad -no_init -exit scripts/add_li1_wire.tcl > $(FLOW_LOGS)/add_li1_wire.log 2>&1 \
-		|| (tail -20 $(FLOW_LOGS)/add_li1_wire.log; exit 1)
-	CHECK_DB=$(FLOW_DIR)/check_bad/place_li1.odb openroad -no_init -exit scripts/check_floorplan.tcl \
-		> $(FLOW_LOGS)/check_floorplan_li1.log 2>&1; \
-		status=$$?; grep -E '^MISS' $(FLOW_LOGS)/check_floorplan_li1.log; \
-		if [ $$status -eq 0 ]; then echo "check_floorplan passed an li1 wire"; exit 1; fi; \
-		grep -q '^MISS  pins and wires on met1 to met5 only' $(FLOW_LOGS)/check_floorplan_li1.log \
-		|| (echo "check_floorplan failed, but not on the li1 wire"; exit 1)
-	@echo "check_floorplan rejects the li1 wire"
+	$(call floorplan_bad_case,flip_macro,place_flipped,^MISS  bank 0 orientation,the flipped macro)
+	$(call floorplan_bad_case,add_li1_wire,place_li1,^MISS  pins and wires on met1 to met5 only,the li1 wire)
 
 early: $(FLOW_DIR)/place.odb
 	signoff run signoff/silba_cci.toml -j $(FLOW_CORES) --early $(FLOW_DIR)/place.odb --out build/signoff-early

@@ -1,5 +1,5 @@
-set source $::env(FLIP_SOURCE)
-set target $::env(FLIP_TARGET)
+set source $::env(BREAK_SOURCE)
+set target $::env(BREAK_TARGET)
 
 read_db $source
 set block [ord::get_db_block]
