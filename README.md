@@ -139,8 +139,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/silba_cci.toml --only lock,design,bench,coverage,mutants`,
 then the flow through global placement, the placement report, the
-floorplan check and its check on a bad input, and `signoff run --early` on
-the placed database. Other targets:
+floorplan check and its checks on two bad inputs (a flipped macro and an
+li1 wire), and `signoff run --early` on the placed database. Other
+targets:
 
 | target | what it does |
 |---|---|
