@@ -33,7 +33,7 @@ $(BACKEND_DIR)/$(1).hash: FORCE $(2)
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).hash
 	mkdir -p $(BACKEND_LOGS)
 	$(BACKEND_RUN) flow/$(3).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 || (grep -v '^\[INFO' $(BACKEND_LOGS)/$(1).log | tail -40; exit 1)
-	@grep -E '^(spare|chain|[0-9]+ +(adc|msg)_clk|after|global route|ungated|adc_clk|port registers|idle|detailed route|repair|electrical|antenna round|antenna nets|router violations)' $(BACKEND_LOGS)/$(1).log || true
+	@grep -E '^(spare|chain|[0-9]+ +(adc|msg)_clk|after|global route|ungated|adc_clk|port registers|idle|detailed route|repair|electrical|antenna round|antenna nets|router violations|routing round|nets with new)' $(BACKEND_LOGS)/$(1).log || true
 	@tail -1 $(BACKEND_LOGS)/$(1).log
 endef
 
@@ -42,10 +42,14 @@ $(eval $(call backend_stage,stitch,$(BACKEND_DIR)/spares.odb,scan_stitch,$(FLOW_
 $(eval $(call backend_stage,cts_tree,$(BACKEND_DIR)/stitch.odb,cts,$(FLOW_SDC)))
 $(eval $(call backend_stage,cts,$(BACKEND_DIR)/cts_tree.odb,cts_repair,$(FLOW_SDC)))
 $(eval $(call backend_stage,groute,$(BACKEND_DIR)/cts.odb,groute,$(FLOW_SDC)))
-$(eval $(call backend_stage,route,$(BACKEND_DIR)/groute.odb,droute,flow/route_repair.tcl $(FLOW_SDC)))
+# the first detailed route, then its repair in a session of its own on the parasitics that the first extracted
+$(eval $(call backend_stage,route_unrepaired,$(BACKEND_DIR)/groute.odb,droute,flow/route_common.tcl $(FLOW_SDC)))
+$(eval $(call backend_stage,route,$(BACKEND_DIR)/route_unrepaired.odb,route_repair,flow/route_common.tcl $(FLOW_SDC) \
+	$(BACKEND_DIR)/route_slow.spef $(BACKEND_DIR)/route_fast.spef))
 $(eval $(call backend_stage,final,$(BACKEND_DIR)/route.odb,finish,))
 
 $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v: $(BACKEND_DIR)/final.odb
+$(BACKEND_DIR)/route_slow.spef $(BACKEND_DIR)/route_fast.spef: $(BACKEND_DIR)/route_unrepaired.odb
 
 # GDS
 # klayout reads the LEF paths relative to the DEF's folder, so the layer file is written for that folder
