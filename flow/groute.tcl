@@ -34,13 +34,19 @@ proc legalize_around_strip_flops {} {
 }
 
 # global route
+# the nets of the worst slack route first and keep their routes while congestion is negotiated: on run r10, the
+# 0.436 pF net u_line_sequencer/_02189_ on the worst path ran 2.2 mm through v1 and the north strip round the
+# congested junction of v2 and h2, for loads 300 um from its driver, and lost 3.6 ns there
+set groute_critical_nets 1
+
 # the adjustments leave room on met1 and met2 for pin access beside the dense channels
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
 # the first route only gives repair its parasitics, so it may end with overflow
-global_route -congestion_report_file $report_dir/congestion_first.rpt -verbose -allow_congestion
+global_route -congestion_report_file $report_dir/congestion_first.rpt -verbose -allow_congestion \
+    -critical_nets_percentage $groute_critical_nets
 estimate_parasitics -global_routing
 report_timing_summary "global route"
 
@@ -64,7 +70,8 @@ global_connect
 # final global route
 # the incremental routes after repair may leave overflow, so the guides for detailed routing come from a full
 # route. what overflow it leaves is counted here and left to the detailed router
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose -allow_congestion
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose -allow_congestion \
+    -critical_nets_percentage $groute_critical_nets
 set overflow 0
 set file [open $report_dir/congestion.rpt]
 foreach line [split [read $file] \n] {
