@@ -161,11 +161,13 @@ check-final-floorplan: $(BACKEND_DIR)/final.odb
 own-checks: check-spares check-spares-bad scan-shift scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad \
 	clock-slew-bad check-final-floorplan
 
-# sign-off runs the whole build, the command and the own checks, and fails if any of them failed
+# sign-off runs the whole build, the command and the own checks, and fails if any of them failed.
+# SIGNOFF_FLAGS passes more options to the command, such as --record
+SIGNOFF_FLAGS ?=
 signoff: backend
 	mkdir -p $(BACKEND_LOGS)
 	status=0; \
-	taskset -c $(BACKEND_CPUS) signoff run signoff/silba_cci.toml -j $(BACKEND_CORES) --out build/signoff || status=1; \
+	taskset -c $(BACKEND_CPUS) signoff run signoff/silba_cci.toml -j $(BACKEND_CORES) --out build/signoff $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-spares check-spares-bad scan-shift scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad \
 		clock-slew-bad check-final-floorplan; do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
