@@ -42,14 +42,19 @@ $(eval $(call backend_stage,stitch,$(BACKEND_DIR)/spares.odb,scan_stitch,$(FLOW_
 $(eval $(call backend_stage,cts_tree,$(BACKEND_DIR)/stitch.odb,cts,$(FLOW_SDC)))
 $(eval $(call backend_stage,cts,$(BACKEND_DIR)/cts_tree.odb,cts_repair,$(FLOW_SDC)))
 $(eval $(call backend_stage,groute,$(BACKEND_DIR)/cts.odb,groute,$(FLOW_SDC)))
-# the first detailed route, then its repair in a session of its own on the parasitics that the first extracted
+# the first detailed route, then two repair rounds, each in a session of its own on the parasitics that the
+# stage before extracted
+REPAIR_COMMON := flow/route_repair.tcl flow/route_common.tcl $(FLOW_SDC)
 $(eval $(call backend_stage,route_unrepaired,$(BACKEND_DIR)/groute.odb,droute,flow/route_common.tcl $(FLOW_SDC)))
-$(eval $(call backend_stage,route,$(BACKEND_DIR)/route_unrepaired.odb,route_repair,flow/route_common.tcl $(FLOW_SDC) \
+$(eval $(call backend_stage,route_repaired,$(BACKEND_DIR)/route_unrepaired.odb,route_repair_1,$(REPAIR_COMMON) \
 	$(BACKEND_DIR)/route_slow.spef $(BACKEND_DIR)/route_fast.spef))
+$(eval $(call backend_stage,route,$(BACKEND_DIR)/route_repaired.odb,route_repair_2,$(REPAIR_COMMON) \
+	$(BACKEND_DIR)/route_repaired_slow.spef $(BACKEND_DIR)/route_repaired_fast.spef))
 $(eval $(call backend_stage,final,$(BACKEND_DIR)/route.odb,finish,))
 
 $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v: $(BACKEND_DIR)/final.odb
 $(BACKEND_DIR)/route_slow.spef $(BACKEND_DIR)/route_fast.spef: $(BACKEND_DIR)/route_unrepaired.odb
+$(BACKEND_DIR)/route_repaired_slow.spef $(BACKEND_DIR)/route_repaired_fast.spef: $(BACKEND_DIR)/route_repaired.odb
 
 # GDS
 # klayout reads the LEF paths relative to the DEF's folder, so the layer file is written for that folder

@@ -1,23 +1,31 @@
 source flow/backend.tcl
 source flow/route_common.tcl
 
-# repair stage after the first detailed route, in a session of its own: antenna diodes, slew, capacitance, setup
-# and hold repair, the nets that repair touched routed again, then antenna rounds routed by the same router.
-# the parasitics are those that flow/droute.tcl extracted after it wrote the routed database; no extraction runs
-# in this session before its last route, since an extraction rewrites the wires without the router's patches
-# and a router that reads them afterwards sees violations everywhere (run r10)
-read_db $backend_dir/route_unrepaired.odb
+# repair round on a routed database, in a session of its own: antenna diodes, slew, capacitance, setup and hold
+# repair, and the nets that repair touched routed again. flow/route_repair_1.tcl and flow/route_repair_2.tcl set
+# the names of the database and parasitics that a round reads and writes, and source this file. the parasitics
+# are those that the stage before extracted after it wrote its database; no extraction runs in this session
+# before the route, since an extraction rewrites the wires without the router's patches and a router that reads
+# them afterwards sees violations everywhere (run r10)
+foreach name {repair_input repair_input_spef repair_input_drc repair_output repair_output_spef} {
+    if {![info exists $name]} {
+        error "$name is not set: this file is sourced by flow/route_repair_1.tcl or flow/route_repair_2.tcl"
+    }
+}
+read_db $backend_dir/$repair_input.odb
 set_layer_rules
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_sdc flow/silba_cci.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set stage_log $backend_dir/logs/route.log
+set stage_log $backend_dir/logs/$repair_output.log
 
-# routing rounds after the repair: each routes again what the round before left, diodes first where antenna
-# rules are broken
-set antenna_route_rounds 2
+# routing rounds after the repair's route in the same session: none. run r11's second round, diodes on the
+# 149 nets that the first left broken, stopped at the router's start with DRT-0352 (input route guides are
+# congested), while the same diodes and route in a session of their own went through; the next repair round,
+# in a stage of its own, takes what this one leaves
+set antenna_route_rounds 0
 
 # buffers that repair may not insert or size to here. the parasitics that repair reads are the extracted
 # ones, and a net that repair makes has none: it counts as an ideal wire. on run r10, 62 of the 89 buffers that
@@ -28,26 +36,36 @@ set route_repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_
     sky130_fd_sc_hd__clkbuf_2}
 
 foreach corner {slow fast} {
-    read_spef -corner $corner $backend_dir/route_$corner.spef
+    read_spef -corner $corner $backend_dir/${repair_input_spef}_$corner.spef
 }
 report_timing_summary "detailed route"
 puts "electrical violations after detailed route: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
 set antennas [check_antennas]
 puts "antenna nets after detailed route: $antennas"
-set leftover [router_leftover $report_dir/route_drc.rpt]
+set leftover [router_leftover $report_dir/$repair_input_drc]
 puts "router violations left by detailed route: $leftover"
 
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set repair [expr {$electrical > 0 || [sta::worst_slack -max -corner slow] < 0.0 || [sta::worst_slack -min -corner fast] < 0.0}]
 puts "repair round: [expr {$repair || $antennas || $leftover ? {run} : {not needed}}]"
 
-# without a round, the first routed database stands
+# the database that this round reads stands as its result, with its parasitics and router report. file copy keeps
+# the source's date, which would leave the result older than its stamp for make
+proc keep_input {} {
+    global backend_dir report_dir repair_input repair_input_spef repair_input_drc repair_output repair_output_spef
+    foreach corner {slow fast} {
+        file copy -force $backend_dir/${repair_input_spef}_$corner.spef $backend_dir/${repair_output_spef}_$corner.spef
+    }
+    file copy -force $report_dir/$repair_input_drc $report_dir/${repair_output}_drc.rpt
+    file copy -force $backend_dir/$repair_input.odb $backend_dir/$repair_output.odb
+    file mtime $backend_dir/$repair_output.odb [clock seconds]
+}
+
+# without a round, the database read stands
 if {!($repair || $antennas || $leftover)} {
-    report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_setup.txt
-    report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_hold.txt
-    file copy -force $backend_dir/route_unrepaired.odb $backend_dir/route.odb
-    # file copy keeps the source's date, which would leave the result older than its stamp for make
-    file mtime $backend_dir/route.odb [clock seconds]
+    report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3 > $report_dir/${repair_output}_worst_setup.txt
+    report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 3 > $report_dir/${repair_output}_worst_hold.txt
+    keep_input
     exit 0
 }
 
@@ -191,30 +209,30 @@ if {$repair} {
     }
     unroute [dict keys $touched]
     puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added ($masters), $removed removed, nets routed again: [dict size $touched]"
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_route_repair.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_$repair_output.rpt
 }
 
 # routing rounds. each round's database is written as soon as it is routed, ahead of any extraction, which drops
-# the router's patches, and becomes the stage's result once the rounds are over. should the router stop, the database of the round before stands (for the first round,
-# that of the first detailed route, unrepaired), and the stage says so
+# the router's patches, and becomes the stage's result once the rounds are over. should the router stop, the
+# database of the round before stands (for the first round, the database that this round read), and the stage
+# says so
 for {set round 1} {1} {incr round} {
     puts "nets whose wires end on an extension point, routed again: [unroute_extension_nets]"
-    if {[catch {detailed_route_restarting -droute_end_iter $route_iterations -output_drc $report_dir/route_repair_drc.rpt \
+    if {[catch {detailed_route_restarting -droute_end_iter $route_iterations -output_drc $report_dir/${repair_output}_drc.rpt \
             -verbose 1} message]} {
         if {$round == 1} {
-            puts "repair round failed, the database of the first detailed route stands: $message"
-            file copy -force $backend_dir/route_unrepaired.odb $backend_dir/route.odb
-            file mtime $backend_dir/route.odb [clock seconds]
+            puts "repair round failed, the database that it read stands: $message"
+            keep_input
         } else {
             puts "routing round $round failed, the database of round [expr {$round - 1}] stands: $message"
-            file copy -force $backend_dir/route_round.odb $backend_dir/route.odb
-            file mtime $backend_dir/route.odb [clock seconds]
+            file copy -force $backend_dir/${repair_output}_round.odb $backend_dir/$repair_output.odb
+            file mtime $backend_dir/$repair_output.odb [clock seconds]
         }
         exit 0
     }
-    write_db $backend_dir/route_round.odb
-    set left [router_leftover $report_dir/route_repair_drc.rpt]
-    set antennas [check_antennas -report_file $report_dir/route_repair_antennas.rpt]
+    write_db $backend_dir/${repair_output}_round.odb
+    set left [router_leftover $report_dir/${repair_output}_drc.rpt]
+    set antennas [check_antennas -report_file $report_dir/${repair_output}_antennas.rpt]
     puts "routing round $round: router violations left $left, antenna nets $antennas"
     if {(!$left && !$antennas) || $round > $antenna_route_rounds} break
     # the round after: diodes where rules are broken, their nets routed again, and the router starting from
@@ -227,14 +245,14 @@ for {set round 1} {1} {incr round} {
 }
 puts "router violations left after the repair round: $left"
 
-extract_corners route_repaired
+extract_corners $repair_output_spef
 report_timing_summary "after repair"
-report_check_types -max_slew -max_capacitance -violators > $report_dir/route_repair_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${repair_output}_electrical.rpt
 puts "electrical violations after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
 puts "antenna nets after repair: $antennas"
-report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_setup.txt
-report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 3 > $report_dir/route_worst_hold.txt
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3 > $report_dir/${repair_output}_worst_setup.txt
+report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 3 > $report_dir/${repair_output}_worst_hold.txt
 
 # the result, once the figures are out
-file copy -force $backend_dir/route_round.odb $backend_dir/route.odb
-file mtime $backend_dir/route.odb [clock seconds]
+file copy -force $backend_dir/${repair_output}_round.odb $backend_dir/$repair_output.odb
+file mtime $backend_dir/$repair_output.odb [clock seconds]
