@@ -20,6 +20,7 @@ r07  a855993 placement +1.474 / -3.817 0 / -6.56      --        1,049    --     
 r08  a855993 routing   -- / -1.321     -- / -3.26     -0.005    66       1,880 (router) --
 r09  7a590b6 sign-off  -3.296 (routed) -11.67         -0.044    75       8 (deck)       586,783
 r10  4865b5f sign-off  -2.011 (routed) -26.98         +0.078    1        1,172 (deck)   590,588
+r11  0fe9d67 sign-off  -0.772 (routed) -6.203         +0.087    2        0 (deck)       591,544
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Records
@@ -45,3 +46,7 @@ Records
 * r10_h2_widened.rst: h2 widened at the v2 junction, the repair round in the
   detailed route's own session, the ECO routes tried after it, and the whole
   sign-off run that wrote runs/signoff.csv.
+* r11_clean_rebuild.rst: the detailed route split into its first route and
+  a repair stage in a session of its own, repair that keeps out buffers
+  sized for an ideal wire, critical nets first at global route, and the
+  whole rebuild from a clean checkout with ``make signoff``.
