@@ -21,6 +21,7 @@ r08  a855993 routing   -- / -1.321     -- / -3.26     -0.005    66       1,880 (
 r09  7a590b6 sign-off  -3.296 (routed) -11.67         -0.044    75       8 (deck)       586,783
 r10  4865b5f sign-off  -2.011 (routed) -26.98         +0.078    1        1,172 (deck)   590,588
 r11  0fe9d67 sign-off  -0.772 (routed) -6.203         +0.087    2        0 (deck)       591,544
+r12  1deff97 sign-off  -0.652 (routed) -2.674         +0.080    2        0 (deck)       592,401
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Records
@@ -50,3 +51,6 @@ Records
   a repair stage in a session of its own, repair that keeps out buffers
   sized for an ideal wire, critical nets first at global route, and the
   whole rebuild from a clean checkout with ``make signoff``.
+* r12_two_repair_rounds.rst: two repair rounds after the first detailed
+  route, each a stage of its own, from run r11's first route; the first
+  sign-off run with routing, DRC and LVS passing and no check failed.

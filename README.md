@@ -10,29 +10,28 @@ level, silba_cci, on sky130hd at 80 MHz at the slow corner, with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros (revision A0). A metal-only
 revision A1 follows.
 
-![routed silba_cci, run r11](doc/images/route_r11.png)
+![routed silba_cci, run r12](doc/images/route_r12.png)
 
 The picture (drawn from the GDS by scripts/gds_image.py) is the routed
-design of run r11, at the frozen RTL: the eight macros in a three by three
+design of run r12, at the frozen RTL: the eight macros in a three by three
 grid around the hub, the logic in the hub and the channels, with h2 (the
 upper channel) 27.6 um taller than h1.
 
 The design is **not signed off**. The RTL is frozen at commit a855993.
-The latest whole sign-off run of the frozen RTL is run r11
-(runs/r11_clean_rebuild.rst): `make signoff` on a clean checkout of
-commit 0fe9d67 rebuilt the design from synthesis to GDS and views, ran
-the sign-off command and the own checks in 1 h 58 min, and ended
-SIGNOFF FAIL. Routing, DRC and LVS find nothing: no open, short or
-router violation, no DRC marker, and LVS matches 218,932 instances and
-78,800 nets (those checks fail only because their pending rows, now
-removed, had nothing under them). Open: setup -0.772 ns at ss on 21
-endpoints, 185 slew and 15 capacitance misses, 149 antenna nets, clock
-pin slew on 41 pins, and the clock tree's insertion delay and skew. In
-that clean folder no locked limits stood beside the checkout, so the
-command's lock check did not apply; the figures in runs/signoff.csv are
-that run's. Commit 1deff97, after the run, splits the repair into two
-rounds, each a stage and session of its own; it has not yet been through
-a whole run.
+The latest whole sign-off run of the frozen RTL is run r12
+(runs/r12_two_repair_rounds.rst, flow of commit 1deff97): it ended
+SIGNOFF OPEN, with no check failed and 25 passing, among them lock,
+routing, DRC (236 rules, no marker), LVS (219,287 instances and 78,823
+nets matched) and IR drop. Open: setup -0.652 ns at ss on 12 endpoints,
+149 slew and 7 capacitance misses, 45 antenna nets, clock pin slew on 33
+pins, and the own checks' clock insertion, skew, v1 density and routing
+strips. Its figures are in runs/signoff.csv. The run before, r11
+(runs/r11_clean_rebuild.rst), showed that `make signoff` rebuilds the
+design from a clean checkout (commit 0fe9d67) to GDS, views, the
+sign-off command and the own checks in 1 h 58 min; run r12 took its
+stages up to the first detailed route from that rebuild, whose stamps
+match, and ran the two repair rounds, the final stages and the whole
+sign-off from there.
 
 ## RTL freeze
 
@@ -54,25 +53,25 @@ section Floorplan) gives the derivation.
 | bench_sample_interval_clocks | at most 1 | 1 | bench, commit 5f91a06 |
 | bench_update_interval_clocks | at most 10 | 10 | bench, commit 5f91a06 |
 | bench (eight runs against the model) | pass | pass, 23 s | `signoff run --only lock,design,bench`, commit 5f91a06 |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off run r11 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off run r11, runs/r03_mutants.rst |
-| cells | about 38,000 | 67,856 in the synthesized netlist, open | sign-off runs r09 to r11 |
-| standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.557 mm2 placed, 0.592 mm2 routed | run r11 |
-| utilization | about 45% | 41.0% placed, 45.4% routed | check_floorplan, runs r10 and r11 |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off runs r11 and r12 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off runs r11 and r12, runs/r03_mutants.rst |
+| cells | about 38,000 | 67,856 in the synthesized netlist, open | sign-off runs r09 to r12 |
+| standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.557 mm2 placed, 0.592 mm2 routed | run r12 |
+| utilization | about 45% | 41.0% placed, 45.5% routed | check_floorplan, runs r10 and r12 |
 | outline aspect | about 1.5 | 1.476 (core 2316.1 by 1569.4 um) | check_floorplan, run r10 |
-| region densities | at most 60% | placed: hub 53.4, h1 49.8, h2 41.2, v1 56.0, v2 45.3%; routed: hub 56.5, h1 54.3, h2 46.8, v1 62.6, v2 52.2%, v1 open | check_floorplan, runs r10 (placed) and r11 (routed) |
-| placed setup slack at ss_100C_1v60 | at least -0.63 ns | +0.82 ns (placement parasitics); -0.547 ns after the global route's repair (r10: -3.797 ns) | run r11 |
-| clock insertion delay, slow corner | at most 3 ns | 3.493 ns mean after the tree; routed 3.753 mean, 4.575 latest, open | run r11 tree stage and clock report |
-| clock skew | at most 0.3 ns | worst branch 0.534 ns from the mean after the tree; routed 1.126 ns, open | run r11 tree stage and clock report |
-| port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | 0.205 ns after the tree; routed 0.219 ns at ss (own report), 0.209 ns (sign-off) | run r11 |
-| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | routed 0.809 ns at ss on a macro clock pin, 2 of 8,276 pins over (own report); 439.62 ps at tt on 41 of 6,999 register pins (strip spare flops and gated u_registers flops), open | run r11 |
-| spare cells | about 3% of cell area, within 75 um | 3.42% routed, 168 clusters; 33 strip cells beyond 75 um, open | run r11 |
-| scan chains | one clock per chain, balanced | 15 of 459 or 460 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 | run r11 |
-| setup and hold, routed | no negative slack | setup -0.772 ns at ss (21 endpoints, -6.203 ns in all), open; scan_out[9] +2.930 ns; hold met (+0.087 ns at ff) | sign-off run r11 |
-| slew and capacitance | Liberty and SDC limits | 185 pins over 0.75 ns at ss, 15 over capacitance, open | sign-off run r11 |
-| antennas | none | 149 nets, open | sign-off run r11 |
-| routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 router violations; 0 DRC markers (236 rules); LVS 218,932 instances and 78,800 nets matched | sign-off run r11 |
-| static IR drop, power | 3% per rail | VDD 0.351%, VSS 0.328% (ideal supplies at the 40 source points); 138.2 mW at tt on the workload | sign-off run r11 |
+| region densities | at most 60% | placed: hub 53.4, h1 49.8, h2 41.2, v1 56.0, v2 45.3%; routed: hub 56.6, h1 54.5, h2 47.1, v1 62.8, v2 52.6%, v1 open | check_floorplan, runs r10 (placed) and r12 (routed) |
+| placed setup slack at ss_100C_1v60 | at least -0.63 ns | +0.82 ns (placement parasitics); -0.547 ns after the global route's repair (r10: -3.797 ns) | runs r11 and r12 |
+| clock insertion delay, slow corner | at most 3 ns | 3.493 ns mean after the tree; routed 3.752 mean, 4.592 latest, open | run r12 tree stage and clock report |
+| clock skew | at most 0.3 ns | worst branch 0.534 ns from the mean after the tree; routed 1.148 ns, open | run r12 tree stage and clock report |
+| port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | 0.205 ns after the tree; routed 0.237 ns at ss (own report) | run r12 |
+| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | routed 0.776 ns at ss on a leaf buffer's input, 1 of 8,277 pins over (own report); 383.41 ps at tt on 33 of 6,999 register pins (spare flops in or moved out of the routing strips, gated u_registers flops), open | run r12 |
+| spare cells | about 3% of cell area, within 75 um | 3.42% routed, 168 clusters; 44 strip cells beyond 75 um, open | run r12 |
+| scan chains | one clock per chain, balanced | 15 of 459 or 460 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 | run r12 |
+| setup and hold, routed | no negative slack | setup -0.652 ns at ss (12 endpoints, -2.674 ns in all), open; hold met (+0.080 ns at ff) | sign-off run r12 |
+| slew and capacitance | Liberty and SDC limits | 149 pins over 0.75 ns at ss, 7 over capacitance, open | sign-off run r12 |
+| antennas | none | 45 nets, open | sign-off run r12 |
+| routing, DRC, LVS | clean | pass: 0 opens, 0 shorts, 0 router violations; 0 DRC markers (236 rules); LVS 219,287 instances and 78,823 nets matched | sign-off run r12 |
+| static IR drop, power | 3% per rail | VDD 0.350%, VSS 0.328% (ideal supplies at the 40 source points); 138.0 mW at tt on the workload | sign-off run r12 |
 
 Cancellation figures from the reference model, which the bench holds the
 RTL to on every cycle, are in the specification (doc/plan.rst, section
@@ -86,15 +85,13 @@ full-size RTL (frozen), the bit-exact reference model and its eight test
 cases, the self-checking bench, coverage and mutants in CI, the constraints
 of both modes, the crossing schemes, and the flow to GDS and hand-off
 views, which `make signoff` rebuilds from a clean checkout (run r11). In
-run r11 these checks pass: design, size, bench, structure, grid,
-placement, crossings, macros, equiv, parasitics, corners, coverage,
-exceptions, constrained, sdc, gatesim, rtl, mutants, power, ir and goals;
-routing, DRC and LVS find nothing. The lock check passed in run r10; in
-run r11's clean folder it did not apply (no locked limits beside the
-checkout). The own checks ran on the final database of run r11, and each
-one fails on its bad input. Scan shift passes all 16 chains, and the
-four-state reset simulation passes. The spare, clock and floorplan
-figures are in the open items below.
+run r12 these checks pass: lock, design, size, bench, structure, grid,
+crossings, macros, placement, equiv, parasitics, corners, coverage,
+constrained, sdc, exceptions, gatesim, routing, rtl, mutants, power,
+lvs, ir, drc and goals. The own checks ran on the final database of run
+r12, and each one fails on its bad input. Scan shift passes all 16
+chains, and the four-state reset simulation passes. The spare, clock and
+floorplan figures are in the open items below.
 
 Open, each listed in signoff/pending with its figure:
 
@@ -105,25 +102,26 @@ Open, each listed in signoff/pending with its figure:
   figure;
 - chroma is cancelled by only 1.7 dB, a limit of the decimation filter at
   the plan's template rate;
-- setup -0.772 ns at ss on 21 endpoints, and 185 slew and 15 capacitance
-  misses, on nets that the repair round routed again round the junctions
-  of v2 with h1 and h2; hold is met;
-- antennas: 149 nets after the repair round's 1,261 diodes (its second
-  routing round, for their diodes, stopped with DRT-0352);
-- the clock tree as routed: insertion 4.575 ns and skew 1.126 ns at ss,
-  against 3.493 ns and 0.534 ns at the tree stage; clock pin slew 439.62
-  ps at tt on 41 register pins (spare flops in or moved out of the
+- setup -0.652 ns at ss on 12 endpoints (u_line_sequencer), and 149 slew
+  and 7 capacitance misses on routes that detour round the junctions of v2
+  with h1 and h2; hold is met;
+- antennas: 45 nets after 1,852 diodes in two repair rounds;
+- the clock tree as routed: insertion 4.592 ns and skew 1.148 ns at ss,
+  against 3.493 ns and 0.534 ns at the tree stage; clock pin slew 383.41
+  ps at tt on 33 register pins (spare flops in or moved out of the
   routing strips, and the gated shadow_clk registers of u_registers), and
-  0.809 ns at ss on a macro clock pin in the own report;
-- region densities: v1 at 62.6% routed against 60%, 261 spare cells in
-  the routing strips and 33 strip cells beyond 75 um from a spare cluster.
+  0.776 ns at ss on one leaf buffer's input in the own report;
+- region densities and strips: v1 at 62.8% routed against 60%, 268 spare
+  cells in the routing strips and 44 strip cells beyond 75 um from a
+  spare cluster, where repair upsized strip spare flops and legalization
+  moved them out.
 
-The causes found so far are in runs/r11_clean_rebuild.rst, section Causes
-and next steps. A router that reads wires which an extraction has
+The causes found so far are in runs/r12_two_repair_rounds.rst, section
+Causes and next steps. A router that reads wires which an extraction has
 rewritten sees hundreds of thousands of violations (run r10), so each
 routing stage writes its database before it extracts, and each repair
-round runs in a session of its own on the parasitics that the stage
-before extracted.
+round runs in a stage and session of its own on the parasitics that the
+stage before extracted.
 
 The block is one flat level, so there is no hierarchy and no flat-timing
 check across levels.
@@ -149,7 +147,7 @@ targets:
 |---|---|
 | `make bench` | lock, design and bench only |
 | `make place` | synthesis through global placement, into build/flow |
-| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case); about two hours from a clean checkout on 15 cores (run r11); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case); about two hours from a clean checkout on 15 cores (run r11, before the second repair round was added); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make tables` | regenerates the sine and coefficient tables in rtl/ |
 
