@@ -32,6 +32,9 @@ sign-off command and the own checks in 1 h 58 min; run r12 took its
 stages up to the first detailed route from that rebuild, whose stamps
 match, and ran the two repair rounds, the final stages and the whole
 sign-off from there.
+Commit 96aafa2, after run r12, gives the repair rounds a full global
+route and routes their detoured nets again; it has not yet been through
+a whole run.
 
 ## RTL freeze
 
