@@ -154,6 +154,33 @@ Two trials on three spare threads:
   -3.387 ns after repair (tns -54.196 ns) against -0.547 ns with the
   adjustments, final overflow 1. Dropped.
 
+Trials after the run
+--------------------
+
+Commit 96aafa2 gave each repair round a full global route (the global
+route stage's layer adjustments, critical nets first) in place of the
+incremental route, and also took the wires off nets whose route ran over
+three times their pins' half-perimeter plus 200 um (11 in the first
+round, besides the 2,205 nets of changed cells). ``make signoff`` from
+run r12's first route: the full route left 87 congested global-route
+cells, and the first round's router went from 23,807 to 3,981 and 3,278
+violations; at the end of its fourth iteration (397 violations) its
+connectivity check failed and it stopped:
+
+.. code-block:: text
+
+   Error: u_line_sequencer/_01188_ 1 pin not visited #guides = 2
+   ...
+   Error: checkConnectivity break, net u_gain_lms/_17546_
+   [ERROR DRT-0206] checkConnectivity error.
+
+on 8 nets that kept their wires: the full route had given every net new
+guides, and those no longer held these nets' routed pins. Both rounds
+then kept the database that they read, so the run's final database was
+the first detailed route's; it was stopped before sign-off, and the
+commit was reverted. Giving new guides to the nets routed again only,
+and keeping those of the others, is still to be tried.
+
 Causes and next steps
 ---------------------
 

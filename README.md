@@ -32,9 +32,10 @@ sign-off command and the own checks in 1 h 58 min; run r12 took its
 stages up to the first detailed route from that rebuild, whose stamps
 match, and ran the two repair rounds, the final stages and the whole
 sign-off from there.
-Commit 96aafa2, after run r12, gives the repair rounds a full global
-route and routes their detoured nets again; it has not yet been through
-a whole run.
+A full global route inside the repair rounds (commit 96aafa2) stopped
+the first round's router with DRT-0206 and was reverted; the flow is
+that of run r12 (runs/r12_two_repair_rounds.rst, section Trials after
+the run).
 
 ## RTL freeze
 
