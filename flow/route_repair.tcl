@@ -49,86 +49,6 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 set repair [expr {$electrical > 0 || [sta::worst_slack -max -corner slow] < 0.0 || [sta::worst_slack -min -corner fast] < 0.0}]
 puts "repair round: [expr {$repair || $antennas || $leftover ? {run} : {not needed}}]"
 
-# nets whose route runs more than detour_ratio times the half-perimeter of their pins plus detour_allowance um
-set detour_ratio 3.0
-set detour_allowance 200.0
-set repair_critical_nets 1
-proc detoured_nets {} {
-    global detour_ratio detour_allowance
-    set block [ord::get_db_block]
-    set decoder [odb::dbWireDecoder]
-    set allowance [dbu $detour_allowance]
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set length 0
-        set previous {}
-        $decoder begin $wire
-        while {1} {
-            set opcode [$decoder next]
-            if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-            if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-                || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
-                set previous {}
-            } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-                set point [lrange [$decoder getPoint] 0 1]
-                if {$previous ne ""} {
-                    incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-                }
-                set previous $point
-            }
-        }
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            lappend xs [$box xMin] [$box xMax]
-            lappend ys [$box yMin] [$box yMax]
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            lappend xs [$box xMin]
-            lappend ys [$box yMin]
-        }
-        if {[llength $xs] < 2} continue
-        set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$length > $detour_ratio * $spread + $allowance} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-# guides of the nets that have wires, and their return after a global route
-proc save_guides {} {
-    set saved {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        dict set saved $net $guides
-    }
-    return $saved
-}
-
-proc restore_guides {saved} {
-    dict for {net guides} $saved {
-        $net clearGuides
-        foreach entry $guides {
-            lassign $entry layer via_layer x0 y0 x1 y1 congested jumper connected
-            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-            $guide setIsJumper $jumper
-            $guide setIsConnectedToTerm $connected
-        }
-    }
-}
-
 # the database that this round reads stands as its result, with its parasitics and router report. file copy keeps
 # the source's date, which would leave the result older than its stamp for make
 proc keep_input {} {
@@ -209,6 +129,7 @@ if {$repair} {
     set before [cell_state $block]
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     set_dont_use [concat $dont_use $route_repair_dont_use]
+    global_route -start_incremental
 
     # on the extracted parasitics: sizing of the cells on extracted nets, buffers where sizing is not enough,
     # and setup repair by sizing and pin swaps only, since a buffer, a clone or a removed buffer would leave a
@@ -288,28 +209,7 @@ if {$repair} {
     }
     unroute [dict keys $touched]
     puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added ($masters), $removed removed, nets routed again: [dict size $touched]"
-
-    # routes far longer than their pins' spread are routed again too: run r12 counted 33 such nets after the
-    # first detailed route and 36 after the first repair round, among them the drivers of its worst slew and
-    # capacitance misses (u_gain_lms/_18639_, 2,606 um of route for pins 121 um apart)
-    set detoured [detoured_nets]
-    unroute $detoured
-    puts "nets routed over [expr {int($detour_ratio)}] times their pins' half-perimeter plus $detour_allowance um, routed again: [llength $detoured]"
-
-    # guides for the nets routed again from a full global route, with the global route stage's layer
-    # adjustments and critical nets. an incremental route in this session left the guides of run r12's detoured
-    # nets as they were, round bank 7 through the south and east strips, where a full route gave them boxes of
-    # about 100 um beside their pins (a trial on run r12's first round). the nets that keep their wires keep
-    # their guides: with new ones, the router stopped with DRT-0206 on nets whose routed pins the new guides no
-    # longer held (commit 96aafa2, reverted)
-    set kept [save_guides]
-    foreach {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -allow_congestion -critical_nets_percentage $repair_critical_nets \
-        -congestion_report_file $report_dir/congestion_$repair_output.rpt
-    restore_guides $kept
-    puts "guides kept for the [dict size $kept] nets that keep their wires"
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_$repair_output.rpt
 }
 
 # routing rounds. each round's database is written as soon as it is routed, ahead of any extraction, which drops

@@ -178,8 +178,22 @@ on 8 nets that kept their wires: the full route had given every net new
 guides, and those no longer held these nets' routed pins. Both rounds
 then kept the database that they read, so the run's final database was
 the first detailed route's; it was stopped before sign-off, and the
-commit was reverted. Giving new guides to the nets routed again only,
-and keeping those of the others, is still to be tried.
+commit was reverted.
+
+Commit 064a660 then kept the guides of every net that kept its wires
+(74,323 nets, saved before the full route and written back after it), so
+that only the nets routed again took the full route's guides. A trial on
+run r12's first route, with only the 31 detoured nets routed again, ran
+three router iterations on 3 threads without the error (365 and 319
+violations after iterations 1 and 2). In the stage itself (2,205 nets of
+changed cells and 11 detoured nets routed again) the router went from
+23,807 to 3,976 and 3,274 violations and stopped again with DRT-0206 at
+the end of its fourth iteration, on the same nets (u_line_sequencer/_01188_,
+_01546_, _01923_, net19430, u_gain_lms/_17546_, net11656, net19342),
+each with one pin not visited. So the guides of the nets that keep their
+wires are not the cause; which guides of the full route leave a pin
+unreached was not found. The commit was reverted; the flow is that of
+run r12.
 
 Causes and next steps
 ---------------------
