@@ -32,6 +32,7 @@ sign-off command and the own checks in 1 h 58 min; run r12 took its
 stages up to the first detailed route from that rebuild, whose stamps
 match, and ran the two repair rounds, the final stages and the whole
 sign-off from there.
+
 A full global route inside the repair rounds stopped the first round's
 router with DRT-0206, with new guides for every net (commit 96aafa2) and
 for the nets routed again only (commit 064a660); both were reverted, and
