@@ -191,8 +191,10 @@ changed cells and 11 detoured nets routed again) the router went from
 the end of its fourth iteration, on the same nets (u_line_sequencer/_01188_,
 _01546_, _01923_, net19430, u_gain_lms/_17546_, net11656, net19342),
 each with one pin not visited. So the guides of the nets that keep their
-wires are not the cause; which guides of the full route leave a pin
-unreached was not found. The commit was reverted; the flow is that of
+wires are not the cause. A probe of the same stage stopped before its
+route (3 threads) found all seven among the nets that keep their wires,
+each with a few guides of about 7 by 7 to 7 by 40 um that cover all of
+its pins. What the full route changes for them was not found. The commit was reverted; the flow is that of
 run r12.
 
 Causes and next steps
