@@ -22,6 +22,7 @@ r09  7a590b6 sign-off  -3.296 (routed) -11.67         -0.044    75       8 (deck
 r10  4865b5f sign-off  -2.011 (routed) -26.98         +0.078    1        1,172 (deck)   590,588
 r11  0fe9d67 sign-off  -0.772 (routed) -6.203         +0.087    2        0 (deck)       591,544
 r12  1deff97 sign-off  -0.652 (routed) -2.674         +0.080    2        0 (deck)       592,401
+r13  27cb3ae sign-off  -0.652 (routed) -2.674         +0.080    2        0 (deck)       592,401
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Records
@@ -54,3 +55,5 @@ Records
 * r12_two_repair_rounds.rst: two repair rounds after the first detailed
   route, each a stage of its own, from run r11's first route; the first
   sign-off run with routing, DRC and LVS passing and no check failed.
+* r13_clean_rebuild_r12_flow.rst: ``make signoff`` on a clean checkout of
+  run r12's flow, which gave run r12's sign-off figures again.

@@ -31,7 +31,11 @@ design from a clean checkout (commit 0fe9d67) to GDS, views, the
 sign-off command and the own checks in 1 h 58 min; run r12 took its
 stages up to the first detailed route from that rebuild, whose stamps
 match, and ran the two repair rounds, the final stages and the whole
-sign-off from there.
+sign-off from there. Run r13 (runs/r13_clean_rebuild_r12_flow.rst)
+then ran `make signoff` on a clean checkout of run r12's flow (commit
+27cb3ae): its sign-off command gave run r12's figures again, all 16 of
+runs/signoff.csv and the same open items (lock did not apply in that
+folder).
 
 A full global route inside the repair rounds stopped the first round's
 router with DRT-0206, with new guides for every net (commit 96aafa2) and
@@ -153,7 +157,7 @@ targets:
 |---|---|
 | `make bench` | lock, design and bench only |
 | `make place` | synthesis through global placement, into build/flow |
-| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case); about two hours from a clean checkout on 15 cores (run r11, before the second repair round was added); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case); about two and a half hours from a clean checkout on 15 cores (runs r11 and r13); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make tables` | regenerates the sine and coefficient tables in rtl/ |
 
