@@ -94,7 +94,7 @@ Closed: the specification and interface, the design review table, the
 full-size RTL (frozen), the bit-exact reference model and its eight test
 cases, the self-checking bench, coverage and mutants in CI, the constraints
 of both modes, the crossing schemes, and the flow to GDS and hand-off
-views, which `make signoff` rebuilds from a clean checkout (run r11). In
+views, which `make signoff` rebuilds from a clean checkout (runs r11 and r13). In
 run r12 these checks pass: lock, design, size, bench, structure, grid,
 crossings, macros, placement, equiv, parasitics, corners, coverage,
 constrained, sdc, exceptions, gatesim, routing, rtl, mutants, power,
