@@ -5,9 +5,8 @@ Run: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
 0fe9d67 with an empty build folder: synthesis, placement on 8 threads,
 the stages after it on 12, GDS, views, the sign-off command and the own
 checks, in 7,080 seconds (1 h 58 min). The clone's folder has no locked
-limits beside it, so the command's lock check was not applicable there
-(``N/A lock there is no ../shared/lock``); the figures of its other checks
-are below. The flow differs from run r10's by three commits:
+limits beside it, so the command reported its lock check as not
+applicable there; the figures of its other checks are below. The flow differs from run r10's by three commits:
 
 * 8d1ed51: the first detailed route writes its database and only then
   extracts; the repair runs in a stage and session of its own on those
