@@ -25,9 +25,14 @@ r12's: 24 checks pass (run r12's 25 less lock, which did not apply), and
 antenna (45 nets), slack (setup -0.652 ns at ss on 12 endpoints),
 electrical (149 slew and 7 capacitance pins) and clocks (383.41 ps at tt
 on 33 pins) stay open with the same first items. Its 16 recorded figures
-equal run r12's in runs/signoff.csv to the last digit. The own checks
-were still running when this record was written; their figures are not
-in this file.
+equal run r12's in runs/signoff.csv to the last digit. Of the own checks,
+those that had ended when this record was written gave run r12's
+figures: spares with 44 strip cells beyond 75 um (and its bad input
+rejected), scan shift and the reset simulation passing (each rejecting
+its bad input), and the func clock report with insertion 4.592 ns, skew
+1.148 ns and clock slew 0.776 ns at ss. The rest (the shift clock report,
+the clock report's bad inputs and the floorplan check) were still
+running; their figures are not in this file.
 
 So ``make signoff`` rebuilds run r12's design and sign-off from a clean
 checkout.
