@@ -95,3 +95,10 @@ max = 10
 [[goal]]
 figure = "bench_latency_cycles"
 max = 4
+
+# outline, fixed at RTL freeze (commit a855993): 0.557 mm2 of placed cells at 45% utilization over the core
+# less the eight macros (2.276 mm2) gives a core of 3.514 mm2 at 1.5:1, 2,295.7 by 1,530.5 um, and a die of
+# 3.677 mm2 with the 20 um core margin; the bound leaves 0.6% for the snap of the channels to the macro pin pitch
+[[goal]]
+figure = "die_area_um2"
+max = 3700000
