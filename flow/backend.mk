@@ -13,7 +13,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: spares stitch cts groute route final gds views backend check-spares check-spares-bad scan-shift \
 	scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad clock-slew-bad check-final-floorplan \
-	own-checks signoff
+	compare-base-layers compare-base-layers-bad own-checks signoff
 
 spares: $(BACKEND_DIR)/spares.odb
 stitch: $(BACKEND_DIR)/stitch.odb
@@ -162,6 +162,30 @@ clock-slew-bad: $(BACKEND_DIR)/final.odb
 check-final-floorplan: $(BACKEND_DIR)/final.odb
 	CHECK_DB=$(BACKEND_DIR)/final.odb $(BACKEND_CHECK) scripts/check_floorplan.tcl > $(BACKEND_LOGS)/check_final_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(ok|MISS|check_floorplan)' $(BACKEND_LOGS)/check_final_floorplan.log; exit $$status
+
+# base layers of the two revisions
+# a metal-only revision may change mcon, met1 to met5 and the vias, and nothing below them
+COMPARE_A0_GDS ?= $(FLOW_DIR)/final.gds
+COMPARE_A1_GDS ?= build/flow_a1/final.gds
+COMPARE_RUN := taskset -c $(BACKEND_CPUS) /usr/bin/time -f 'elapsed %e s, peak %M KB' \
+	$(PYTHON) scripts/compare_base_layers.py --threads $(BACKEND_CORES)
+
+compare-base-layers: $(COMPARE_A0_GDS) $(COMPARE_A1_GDS)
+	mkdir -p $(BACKEND_LOGS)
+	$(COMPARE_RUN) $(COMPARE_A0_GDS) $(COMPARE_A1_GDS) > $(BACKEND_LOGS)/compare_base_layers.log 2>&1; \
+		status=$$?; cat $(BACKEND_LOGS)/compare_base_layers.log; exit $$status
+
+# the comparison must fail on a base layer for a copy of the A1 GDS with one standard cell moved by a site
+compare-base-layers-bad: $(COMPARE_A0_GDS) $(COMPARE_A1_GDS)
+	mkdir -p $(BACKEND_DIR)/check_bad $(BACKEND_LOGS)
+	taskset -c $(BACKEND_CPUS) $(PYTHON) scripts/move_gds_cell.py $(COMPARE_A1_GDS) $(BACKEND_DIR)/check_bad/final_moved_cell.gds
+	$(COMPARE_RUN) $(COMPARE_A0_GDS) $(BACKEND_DIR)/check_bad/final_moved_cell.gds \
+		> $(BACKEND_LOGS)/compare_base_layers_bad.log 2>&1; \
+		status=$$?; grep -E '^MISS|^compare_base_layers|^elapsed' $(BACKEND_LOGS)/compare_base_layers_bad.log; \
+		if [ $$status -eq 0 ]; then echo "compare_base_layers passed a moved cell"; exit 1; fi; \
+		grep -qE '^MISS +base +diff\.drawing ' $(BACKEND_LOGS)/compare_base_layers_bad.log \
+		|| (echo "compare_base_layers failed, but not on diffusion"; exit 1)
+	@echo "compare_base_layers rejects the moved cell"
 
 own-checks: check-spares check-spares-bad scan-shift scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad \
 	clock-slew-bad check-final-floorplan
