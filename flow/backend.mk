@@ -56,26 +56,54 @@ $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v: $(BACKEND_DIR)/final.odb
 $(BACKEND_DIR)/route_slow.spef $(BACKEND_DIR)/route_fast.spef: $(BACKEND_DIR)/route_unrepaired.odb
 $(BACKEND_DIR)/route_repaired_slow.spef $(BACKEND_DIR)/route_repaired_fast.spef: $(BACKEND_DIR)/route_repaired.odb
 
+# the final database of the folder. make brings A0's up to date through the stages above; any other folder
+# (the A1 ECO's, or a test copy) must already hold final.odb and final.def, which a content stamp then stands for
+ifeq ($(BACKEND_DIR),$(FLOW_DIR))
+FINAL_DB := $(BACKEND_DIR)/final.odb
+else
+FINAL_DB := $(BACKEND_DIR)/final_given.hash
+$(FINAL_DB): FORCE
+	@scripts/stamp.sh $@ $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def
+endif
+
 # GDS
 # klayout reads the LEF paths relative to the DEF's folder, so the layer file is written for that folder
-$(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/final.odb
+$(BACKEND_DIR)/final.gds: $(FINAL_DB)
+	mkdir -p $(BACKEND_LOGS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
 		--output $(BACKEND_DIR)/klayout.lyt --reference-dir $(CURDIR)/$(BACKEND_DIR) \
 		--lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 		$(CURDIR)/$(FLOW_DIR)/views/$(SRAM).lef
-	klayout -zz -rd design_name=silba_cci -rd in_def=$(BACKEND_DIR)/final.def \
+	taskset -c $(BACKEND_CPUS) klayout -zz -rd design_name=silba_cci -rd in_def=$(BACKEND_DIR)/final.def \
 		-rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds" \
 		-rd seal_file="" -rd layer_map="" -rd out_file=$(BACKEND_DIR)/final_part.gds -rd tech_file=$(BACKEND_DIR)/klayout.lyt \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_LOGS)/gds.log 2>&1 || (tail -20 $(BACKEND_LOGS)/gds.log; exit 1)
 	@! grep -E '^\[ERROR\]' $(BACKEND_LOGS)/gds.log
 	mv $(BACKEND_DIR)/final_part.gds $@
 
-# hand-off views, one session a corner
-$(HANDOFF)/views.done: $(BACKEND_DIR)/final.odb flow/views.tcl constraints/silba_cci_func.sdc constraints/silba_cci_shift.sdc
-	mkdir -p $(HANDOFF)
+# hand-off views: parasitics and a timing model in one session a corner, then the constraints in one session a
+# mode, and the GDS
+VIEW_MODES := func shift
+HANDOFF_FILES := silba_cci.gds silba_cci.lef silba_cci.v silba_cci_pg.v \
+	$(foreach corner,$(VIEW_CORNERS),silba_cci_$(corner).lib silba_cci_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),silba_cci_$(mode).sdc)
+$(HANDOFF)/views.done: $(FINAL_DB) $(BACKEND_DIR)/final.gds flow/views.tcl flow/views_sdc.tcl \
+		$(foreach mode,$(VIEW_MODES),constraints/silba_cci_$(mode).sdc)
+	mkdir -p $(HANDOFF) $(BACKEND_LOGS)
+	rm -f $@ $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner $(BACKEND_RUN) flow/views.tcl > $(BACKEND_LOGS)/views_$$corner.log 2>&1 \
 			|| { grep -v '^\[INFO' $(BACKEND_LOGS)/views_$$corner.log | tail -20; exit 1; }; \
+		tail -1 $(BACKEND_LOGS)/views_$$corner.log; \
+	done
+	for mode in $(VIEW_MODES); do \
+		VIEW_MODE=$$mode $(BACKEND_RUN) flow/views_sdc.tcl > $(BACKEND_LOGS)/views_$$mode.log 2>&1 \
+			|| { grep -v '^\[INFO' $(BACKEND_LOGS)/views_$$mode.log | tail -20; exit 1; }; \
+		tail -1 $(BACKEND_LOGS)/views_$$mode.log; \
+	done
+	cp $(BACKEND_DIR)/final.gds $(HANDOFF)/silba_cci.gds
+	for view in $(HANDOFF_FILES); do \
+		test -s $(HANDOFF)/$$view || { echo "hand-off view $(HANDOFF)/$$view missing or empty"; exit 1; }; \
 	done
 	touch $@
 

@@ -27,7 +27,7 @@ set file [open constraints/silba_cci_func.sdc]
 set constraints [read $file]
 close $file
 set ::clock_tree_built 1
-set view_sdc $handoff/view_constraints.sdc
+set view_sdc $backend_dir/views_func_$corner.sdc
 set file [open $view_sdc w]
 puts $file [regsub -all -line {^set_driving_cell .*$} $constraints ""]
 close $file
@@ -39,8 +39,16 @@ write_timing_model -library_name silba_cci_$corner $handoff/silba_cci_$corner.li
 if {$corner eq "tt_025C_1v80"} {
     write_abstract_lef -bloat_occupied_layers $handoff/silba_cci.lef
     write_verilog $handoff/silba_cci.v
-    foreach mode {func shift} {
-        file copy -force constraints/silba_cci_$mode.sdc $handoff/silba_cci_$mode.sdc
+
+    # the supplies are special nets without ports in the database, so this session gives them ports, which
+    # the supply netlist then declares as the abstract's VDD and VSS pins
+    set block [ord::get_db_block]
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        set port [odb::dbBTerm_create $net $name]
+        $port setIoType INOUT
+        $port setSigType [$net getSigType]
     }
+    write_verilog -include_pwr_gnd $handoff/silba_cci_pg.v
 }
 puts "views for $corner written"
