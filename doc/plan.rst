@@ -613,6 +613,18 @@ The plan sized the outline from an estimate of 38,000 cells of 12.1 um2
 um. The first placement of the full RTL (at TAPS 4) put 0.60 mm2 of cells
 in it and every region was above 60%, so the channels were widened.
 
+The frozen RTL synthesizes at TAPS 2 to 67,856 cells of 0.434 mm2, so
+the planned size is about 68,000 synthesized cells: the area meets the
+estimate, and the count is 1.8 times the estimate because the cells are
+small (6.4 um2 on average). The synthesis script maps the adders without
+the kit's adder cells (the adder map is empty), so no full or half adder
+cell is used. ABC's area script then builds the adders' sums, their
+Kogge-Stone carry trees and the carry-save trees' full adders from
+two-input gates. NAND2 alone makes up 26,907 cells (39.7% of the cells,
+23.3% of the area), with 8,011 inverters and 6,662 NAND3, each of 3.75 to
+5.0 um2. The 6,663 flops (9.8% of the cells) hold 36% of the area. The
+locked limits bound the count at 76,000 cells, twice the first estimate.
+
 The RTL is frozen at commit a855993. Its placement (run r07) holds
 0.557 mm2 of standard cells. At 45% utilization and an aspect of 1.5 that
 area gives a core of 2,295.7 by 1,530.5 um. The flow kept a slightly

@@ -13,7 +13,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: spares stitch cts groute route final gds views backend check-spares check-spares-bad scan-shift \
 	scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad clock-slew-bad check-final-floorplan \
-	compare-base-layers compare-base-layers-bad own-checks signoff
+	compare-base-layers compare-base-layers-bad check-groute check-groute-bad own-checks signoff
 
 spares: $(BACKEND_DIR)/spares.odb
 stitch: $(BACKEND_DIR)/stitch.odb
@@ -190,6 +190,31 @@ clock-slew-bad: $(BACKEND_DIR)/final.odb
 check-final-floorplan: $(BACKEND_DIR)/final.odb
 	CHECK_DB=$(BACKEND_DIR)/final.odb $(BACKEND_CHECK) scripts/check_floorplan.tcl > $(BACKEND_LOGS)/check_final_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(ok|MISS|check_floorplan)' $(BACKEND_LOGS)/check_final_floorplan.log; exit $$status
+
+# gates before detailed routing, on the global route
+check-groute: $(BACKEND_DIR)/groute.odb
+	CHECK_DB=$(BACKEND_DIR)/groute.odb GROUTE_LOG=$(BACKEND_LOGS)/groute.log $(BACKEND_CHECK) scripts/check_groute.tcl \
+		> $(BACKEND_LOGS)/check_groute.log 2>&1; \
+		status=$$?; grep -E '^(ok|MISS|check_groute)' $(BACKEND_LOGS)/check_groute.log; grep -E '^      detour' $(BACKEND_LOGS)/check_groute.log | head -20; \
+	CHECK_DB=$(BACKEND_DIR)/groute.odb $(BACKEND_CHECK) scripts/check_floorplan.tcl > $(BACKEND_LOGS)/check_groute_floorplan.log 2>&1; \
+		floorplan=$$?; grep -E '^(ok|MISS).*(region|fence|units|strips)' $(BACKEND_LOGS)/check_groute_floorplan.log; \
+	CHECK_DB=$(BACKEND_DIR)/groute.odb $(BACKEND_CHECK) scripts/channel_traffic.tcl > $(BACKEND_LOGS)/channel_traffic.log 2>&1 \
+		|| (tail -20 $(BACKEND_LOGS)/channel_traffic.log; exit 1); \
+	grep -v '^\[' $(BACKEND_LOGS)/channel_traffic.log | grep -E '^(area|h[12]|v[12]|hub|mouth)'; \
+	test $$status -eq 0 && ! grep -qE '^MISS.*region' $(BACKEND_LOGS)/check_groute_floorplan.log
+
+# the gates must fail on a copy of the global route with one short net given a long detour
+check-groute-bad: $(BACKEND_DIR)/groute.odb
+	mkdir -p $(BACKEND_DIR)/check_bad
+	BREAK_SOURCE=$(BACKEND_DIR)/groute.odb BREAK_TARGET=$(BACKEND_DIR)/check_bad/groute_detour.odb \
+		$(BACKEND_CHECK) scripts/stretch_guide.tcl > $(BACKEND_LOGS)/stretch_guide.log 2>&1 \
+		|| (tail -20 $(BACKEND_LOGS)/stretch_guide.log; exit 1)
+	CHECK_DB=$(BACKEND_DIR)/check_bad/groute_detour.odb GROUTE_LOG=$(BACKEND_LOGS)/groute.log $(BACKEND_CHECK) \
+		scripts/check_groute.tcl > $(BACKEND_LOGS)/check_groute_bad.log 2>&1; \
+		net=$$(sed -n 's/^stretched //p' $(BACKEND_LOGS)/stretch_guide.log); \
+		grep -qF "detour $$net:" $(BACKEND_LOGS)/check_groute_bad.log \
+		|| (echo "check_groute did not report the stretched net $$net"; exit 1)
+	@echo "check_groute rejects the detoured net"
 
 # base layers of the two revisions
 # a metal-only revision may change mcon, met1 to met5 and the vias, and nothing below them

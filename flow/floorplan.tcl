@@ -51,8 +51,8 @@ dict for {bank slot} [macro_slots $geometry] {
 }
 
 # rows
-# macros cut the rows with their halo toward the channels but not toward the routing strips, whose rows
-# must stay wide enough for taps and hold the ties of the macro pins there
+# rows stay inside the macro grid's outline and are cut round each macro and its halo, so the routing strips
+# round the grid hold no cells
 lassign [lmap value [dict get $geometry place] {ord::microns_to_dbu $value}] place_x0 place_y0 place_x1 place_y1
 set halo [ord::microns_to_dbu $macro_halo]
 set keep_outs {}
@@ -69,7 +69,13 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set y0 [$box yMin]
     set y1 [$box yMax]
-    set pieces [list [list [$box xMin] [$box xMax]]]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$y0 < $place_y0 || $y1 > $place_y1} continue
+    set row_x0 [expr {[$box xMin] + (($place_x0 - [$box xMin] + $site_step - 1) / $site_step) * $site_step}]
+    set row_x1 [expr {$row_x0 + (($place_x1 - $row_x0) / $site_step) * $site_step}]
+    set pieces [list [list $row_x0 $row_x1]]
     foreach keep_out $keep_outs {
         lassign $keep_out kx0 ky0 kx1 ky1
         if {$y1 <= $ky0 || $y0 >= $ky1} continue
@@ -89,9 +95,6 @@ foreach row [$block getRows] {
         }
         set pieces $remaining
     }
-    set name [$row getName]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
     set part 0
     foreach piece $pieces {
         lassign $piece px0 px1
@@ -100,15 +103,6 @@ foreach row [$block getRows] {
         odb::dbRow_create $block ${name}_$part $site $px0 $y0 $orient HORIZONTAL $sites $site_step
         incr part
     }
-}
-
-# routing strips
-# the strip blockages are soft, so that the placer keeps logic out while the taps and macro pin ties in
-# the strip rows still count as legally placed
-dict for {side box} [dict get $geometry strips] {
-    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
-    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    $blockage setSoft
 }
 
 # channel mouths

@@ -97,10 +97,12 @@ define floorplan_bad_case
 	@echo "check_floorplan rejects $(4)"
 endef
 
-# the check must fail on a copy of the placed design with bank 0 flipped, and on one with an li1 wire
+# the check must fail on a copy of the placed design with bank 0 flipped, on one with an li1 wire, and on one
+# with a macro pin's buffer moved away
 check-floorplan-bad: $(FLOW_DIR)/place.odb
 	$(call floorplan_bad_case,flip_macro,place_flipped,^MISS  bank 0 orientation,the flipped macro)
 	$(call floorplan_bad_case,add_li1_wire,place_li1,^MISS  pins and wires on met1 to met5 only,the li1 wire)
+	$(call floorplan_bad_case,move_pin_cell,place_far_pin_cell,^MISS  macro input drivers,the moved pin buffer)
 
 early: $(FLOW_DIR)/place.odb
 	signoff run signoff/silba_cci.toml -j $(FLOW_CORES) --early $(FLOW_DIR)/place.odb --out build/signoff-early

@@ -75,6 +75,20 @@ proc outline_geometry {macro_width macro_height site_width row_height} {
     }
     dict set geometry mouths $mouths
 
+    # zones: the channel segments between mouths, named by channel and by column (W, C, E) or row (S, M, N)
+    set column_spans [list W [list $column_1 $v1_x0] C [list $column_2 $v2_x0] E [list $column_3 $place_x1]]
+    foreach name {h1 h2} box [list $h1 $h2] {
+        dict for {part span} $column_spans {
+            dict set geometry zones $name$part [list [lindex $span 0] [lindex $box 1] [lindex $span 1] [lindex $box 3]]
+        }
+    }
+    foreach name {v1 v2} boxes [list $v1 $v2] {
+        foreach part {S M N} box $boxes {
+            dict set geometry zones $name$part $box
+        }
+    }
+    dict set geometry zones hub [lindex [dict get $geometry regions hub] 0]
+
     # pin spans on the die edge
     dict set geometry pins west [list [lindex $h2 1] [lindex $h2 3]]
     dict set geometry pins east [list [lindex $h2 1] [lindex $h2 3]]

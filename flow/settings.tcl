@@ -1,19 +1,19 @@
 # outline
-# the channels were widened from the first placement of the full RTL, which held 0.60 mm2 of cells at
-# four interpolator taps, to 45% of the free area at an aspect near 1.5, and stay provisional until RTL freeze
+# the outline is fixed at RTL freeze: 0.557 mm2 of placed cells at 45% of the core less the macros, an aspect near
+# 1.5 and a die of at most 3.70 mm2. the strips round the macro grid carry only routing (the tie and clock nets of
+# the macros' unused port 1), so they hold no rows. the south strip is what is left below the lowest macro row
+# once its top edge sits on the pin pitch
 set core_margin 20.0
-set strip_west 18.0
-set strip_east 18.0
-set strip_south 16.0
-set strip_north 16.0
+set strip_west 10.0
+set strip_east 10.0
+set strip_south 4.0
+set strip_north 8.0
 set channel_v1 115.0
 set channel_v2 115.0
-set channel_h1 125.0
-# h2 is four macro pin pitches wider than h1: the global routes of runs r08 and r09 overflowed only where h2
-# meets v2 (55 of 75 overflows in run r09, all but 14 horizontal), where the data edges of the two east banks
-# and the output stage send their nets west through h2, and run r09's routed utilization (46.9%) was over the
-# plan's 45%
-set channel_h2 150.0
+# h2 is two macro pin pitches taller than h1, since it carries the data edges of four banks and the sample path
+# from the west pins to the east pins
+set channel_h1 128.5
+set channel_h2 142.3
 set macro_halo 6.0
 
 # sram tops sit this far above a multiple of the pitch, where their pin rows routed clean
@@ -61,3 +61,6 @@ set tap_distance 14
 # routing
 set min_routing_layer met1
 set max_routing_layer met5
+
+# unit fences during global placement: {zones} {units}
+set unit_fences {}

@@ -78,18 +78,22 @@ proc grid_points {regions row_boxes reach} {
     return $points
 }
 # cells outside the grid's reach, such as macro pin ties in the routing strips, get a cluster of their own
-# so do the pins, since scan stitching adds buffers beside them later
+# so do the pins, taken to the edge of the rows, since scan stitching adds buffers beside them later
 set logic_centers {}
 foreach inst [$block getInsts] {
     if {[is_logic_cell $inst]} {
         lappend logic_centers [cell_center $inst]
     }
 }
+set rows_x0 [tcl::mathfunc::min {*}[lmap row $row_boxes {lindex $row 0}]]
+set rows_y0 [tcl::mathfunc::min {*}[lmap row $row_boxes {lindex $row 1}]]
+set rows_x1 [tcl::mathfunc::max {*}[lmap row $row_boxes {lindex $row 2}]]
+set rows_y1 [tcl::mathfunc::max {*}[lmap row $row_boxes {lindex $row 3}]]
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            set x [expr {min(max([um [$box xMin]], [um [[$block getCoreArea] xMin]] + 2.0), [um [[$block getCoreArea] xMax]] - 2.0)}]
-            set y [expr {min(max([um [$box yMin]], [um [[$block getCoreArea] yMin]] + 2.0), [um [[$block getCoreArea] yMax]] - 2.0)}]
+            set x [expr {min(max([um [$box xMin]], $rows_x0 + 2.0), $rows_x1 - 2.0)}]
+            set y [expr {min(max([um [$box yMin]], $rows_y0 + 2.0), $rows_y1 - 2.0)}]
             lappend logic_centers [list $x $y]
         }
     }

@@ -42,6 +42,7 @@ set utilization_target 45.0
 set utilization_tolerance 5.0
 set region_density_limit 60.0
 set macro_spacing_floor 60.0
+set fence_share_floor 95.0
 set plan_orientations {
     {3 1} MY  {3 2} R0  {3 3} R0
     {2 1} MY            {2 3} MX
@@ -152,15 +153,13 @@ set strip_intruders {}
 dict for {side box} [dict get $geometry strips] {
     foreach cell $cells {
         lassign $cell inst cell_box area
-        set master_name [[$inst getMaster] getName]
-        if {$master_name in {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__conb_1}} continue
         if {[overlap_area $box $cell_box] > 0} {
             lappend strip_intruders [$inst getName]
         }
     }
 }
 verdict [expr {![llength $strip_intruders]}] \
-    "routing strips hold only taps and ties ([llength $strip_intruders] other cells[expr {[llength $strip_intruders] ? ", first [lindex $strip_intruders 0]" : ""}])"
+    "routing strips hold no cells ([llength $strip_intruders] cells[expr {[llength $strip_intruders] ? ", first [lindex $strip_intruders 0]" : ""}])"
 lassign [dict get $geometry place] place_x0 place_y0 place_x1 place_y1
 set halo_intruders {}
 foreach inst [dict values $banks] {
@@ -176,6 +175,69 @@ foreach inst [dict values $banks] {
 }
 verdict [expr {![llength $halo_intruders]}] \
     "macro halos of $macro_halo um are empty ([llength $halo_intruders] cells[expr {[llength $halo_intruders] ? ", first [lindex $halo_intruders 0]" : ""}])"
+
+# macro pin cells
+# every port-0 input that is not tied is driven by a cell beside its pin, and every read bit is captured beside it
+set pin_reach 25.0
+set far_pins {}
+set pin_cells 0
+foreach inst [dict values $banks] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![regexp {^(addr0|din0|dout0)\[|^(csb0|web0)$} $pin]} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set partners {}
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {[$other_inst isBlock]} continue
+            set master_name [[$other_inst getMaster] getName]
+            if {[string match *dout0* $pin]} {
+                if {[[$other getMTerm] getName] eq "D" && [$other_inst findITerm CLK] ne "NULL"} {
+                    lappend partners $other_inst
+                }
+            } elseif {[$other isOutputSignal] && $master_name ne "sky130_fd_sc_hd__conb_1"} {
+                lappend partners $other_inst
+            }
+        }
+        if {[string match *dout0* $pin] && ![llength $partners]} {
+            lappend far_pins "[$inst getName]/$pin no capture"
+            continue
+        }
+        foreach partner $partners {
+            incr pin_cells
+            set box [$partner getBBox]
+            set distance [expr {[um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]}]
+            if {$distance > $pin_reach} {
+                lappend far_pins [format "%s/%s %.0f um" [$inst getName] $pin $distance]
+            }
+        }
+    }
+}
+verdict [expr {$pin_cells > 0 && ![llength $far_pins]}] \
+    "macro input drivers and read captures within $pin_reach um of their pins ($pin_cells cells[expr {[llength $far_pins] ? ", [llength $far_pins] off, first [lindex $far_pins 0]" : ""}])"
+
+# unit fences
+# share of each fenced unit's cell area that lies in its zones
+foreach {zones units} $unit_fences {
+    set inside 0.0
+    set total 0.0
+    foreach cell $cells {
+        lassign $cell inst cell_box area
+        if {[lindex [split [$inst getName] /] 0] ni $units} continue
+        set total [expr {$total + $area}]
+        lassign $cell_box x0 y0 x1 y1
+        foreach zone $zones {
+            if {[contains [dict get $geometry zones $zone] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]} {
+                set inside [expr {$inside + $area}]
+                break
+            }
+        }
+    }
+    set share [expr {$total > 0 ? 100.0 * $inside / $total : 0.0}]
+    verdict [expr {$total > 0 && $share >= $fence_share_floor}] \
+        [format "units %s: %.1f%% of %.0f um2 in %s, at least %.0f%%" [join $units ,] $share $total [join $zones ,] $fence_share_floor]
+}
 
 # pin sides
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
