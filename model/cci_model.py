@@ -20,6 +20,7 @@ MEASURE_MARGIN = 40
 STATUS_SETTLE = 40
 NO_EDGE = 0xFFFF
 LMS_DELAY = 64
+REVISIONS = ("A0", "A1")
 DECIMATOR_TAPS = tables.decimator_taps()
 
 SINE = tables.sine_table()
@@ -176,7 +177,7 @@ class Measurement:
 
 class FrameLine:
     __slots__ = ("start", "frame", "open", "thr", "previous", "measure", "measured", "writes", "write_class",
-                 "leak", "first_pass", "fine_enabled", "fine_envelopes")
+                 "leak", "first_pass", "fine_enabled", "fine_envelopes", "overranged")
 
     def __init__(self, start, thr):
         self.start = start
@@ -192,6 +193,7 @@ class FrameLine:
         self.first_pass = True
         self.fine_enabled = False
         self.fine_envelopes = None
+        self.overranged = False
 
 
 class LineRecord:
@@ -206,10 +208,15 @@ class LineRecord:
 class Datapath:
     """The adc_clk domain of silba_cci from one reset release, indexed by sample n."""
 
-    def __init__(self, taps=4, lookahead=14):
+    def __init__(self, taps=4, lookahead=14, revision="A0"):
         if taps not in tables.ALLOWED_TAPS:
             raise ModelError(f"TAPS {taps} is not one of {tables.ALLOWED_TAPS}")
+        if revision not in REVISIONS:
+            raise ModelError(f"revision {revision} is not one of {REVISIONS}")
         self.taps = taps
+        self.revision = revision
+        self.raw_on_overrange = revision == "A1"
+        self.stop_on_overrange = revision == "A1"
         self.lookahead = lookahead
         rows = tables.lagrange_coefficients(taps)
         self.coefficients = [tuple(row[m] for row in rows) for m in range(tables.PHASES)]
@@ -277,6 +284,7 @@ class Datapath:
         self.template_overrange = []
         self.lock_falls = []
         self.write_log = []
+        self.write_data = []
         self.cut_lines = []
 
     # host writes
@@ -574,8 +582,12 @@ class Datapath:
                 if self.window_start is None:
                     self.window_start = n
 
-        # template write
-        if line.writes:
+        # template write, which A1 stops from the line's first overranged word to its end
+        if line.writes and overrange:
+            self.template_overrange.append(n)
+            if self.stop_on_overrange:
+                line.overranged = True
+        if line.writes and not line.overranged:
             c = line.write_class
             ti = self.templates_i[c]
             tq = self.templates_q[c]
@@ -586,8 +598,7 @@ class Datapath:
                 ti[k] = ti[k] + round_shift(di - ti[k], line.leak)
                 tq[k] = tq[k] + round_shift(dq - tq[k], line.leak)
             self.write_log.append((n, c, k))
-            if overrange:
-                self.template_overrange.append(n)
+            self.write_data.append(((ti[k] & 0xFFFF) << 16) | (tq[k] & 0xFFFF))
             if k == WORDS - 1:
                 self.passes[c] = min(self.passes[c] + 1, 15)
                 self._log_passes(n)
@@ -667,6 +678,7 @@ class Datapath:
         wrap_now = False
         start_next = False
         adc_overrange = self.adc_overrange
+        raw_on_overrange = self.raw_on_overrange
 
         self._first_line()
         self._line_start(0)
@@ -793,6 +805,8 @@ class Datapath:
             y = x * 64 - r
             out = (y + 8) >> 4
             out = 2047 if out > 2047 else -2048 if out < -2048 else out
+            if raw_on_overrange and overrange:
+                out = x * 4
             ports[n] = (lock << 12) | (out & 0xFFF)
             if keep_replica:
                 replica[n] = r
@@ -1288,8 +1302,8 @@ class CaseResult:
     pass
 
 
-def run_case(words, script, taps=4, keep_replica=False):
-    """Runs one case: stimulus words (bit 10 adc_ovr, bits 9:0 adc_data) and its script.
+def run_case(words, script, taps=4, keep_replica=False, revision="A0"):
+    """Runs one case: stimulus words (bit 10 adc_ovr, bits 9:0 adc_data) and its script, for revision A0 or A1.
 
     Returns the port values v[g] = {out_lock, out_data} for every edge, the expected
     link bytes as ("expect" | "maybe", bytes) groups, and the epochs for analysis.
@@ -1309,7 +1323,7 @@ def run_case(words, script, taps=4, keep_replica=False):
     epochs = []
     for position, (first, last) in enumerate(resets):
         stop = resets[position + 1][0] if position + 1 < len(resets) else edges
-        datapath = Datapath(taps)
+        datapath = Datapath(taps, revision=revision)
         epoch = Epoch(last, stop, datapath)
         writes = []
         for request in nominal.requests:

@@ -185,6 +185,7 @@ class Scene:
         self.jumps = []
         self.dropouts = []
         self.spikes = []
+        self.flags = []
         self.silence = []
 
     def jump(self, edge, lines):
@@ -195,6 +196,10 @@ class Scene:
 
     def spike(self, edge, length, value):
         self.spikes.append((edge, length, value))
+
+    def flag(self, edge, length=1):
+        """adc_ovr set on samples whose value is left as it is."""
+        self.flags.append((edge, length))
 
     def quiet(self, first, last):
         self.silence.append((first, last))
@@ -228,6 +233,8 @@ class Scene:
             total[edge:edge + length] = value
         rounded = np.floor(total + 0.5)
         overrange = (rounded > ADC_MAX) | (rounded < ADC_MIN)
+        for edge, length in self.flags:
+            overrange[edge:edge + length] = True
         x = np.clip(rounded, ADC_MIN, ADC_MAX).astype(np.int64)
         self.x = x
         self.overrange = overrange.astype(np.int64)
