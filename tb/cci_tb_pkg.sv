@@ -6,8 +6,12 @@ package cci_tb_pkg;
   realtime write_time[$];
   int write_macro[$];
   int write_address[$];
+  bit [31:0] write_data[$];
 
   string macro_names[$];
+
+  // a case may ask for random macro contents, which the macro models load before the first clock edge
+  int memory_fill_seed = 0;
 
   // the bench sets this once the adc_clk reset has acted, so that the
   // memory model does not judge addresses driven from a random start
@@ -18,10 +22,19 @@ package cci_tb_pkg;
     return macro_names.size() - 1;
   endfunction
 
-  function automatic void record_write(int macro, int address, realtime at);
+  function automatic void record_write(int macro, int address, bit [31:0] data, realtime at);
     write_time.push_back(at);
     write_macro.push_back(macro);
     write_address.push_back(address);
+    write_data.push_back(data);
+  endfunction
+
+  // xorshift32
+  function automatic bit [31:0] next_random(bit [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
   endfunction
 
   // crc-32, reflected polynomial

@@ -10,6 +10,7 @@ module silba_cci_tb;
   localparam int LATENCY_SEARCH = 16;
   localparam int LAST_WORD = 507;
   localparam int MAX_MACROS = 64;
+  localparam int MAX_WRITE_DELAY = 40;
   localparam realtime MSG_FIRST_RISE = 13.0;
   localparam realtime MSG_HALF_PERIOD = 10.0;
 
@@ -65,6 +66,9 @@ module silba_cci_tb;
   int end_edge;
   int block_count;
   realtime adc_period;
+  string revision;
+  string case_revision;
+  bit raw_on_overrange;
   bit setup_done;
   bit finished;
   bit verbose;
@@ -90,6 +94,12 @@ module silba_cci_tb;
   real figure_max[$];
   string tokens[$];
   int parsed_bytes[$];
+  int listed_write_edge[$];
+  int listed_write_bank[$];
+  int listed_write_first[$];
+  int listed_write_last[$];
+  bit [31:0] listed_write_crc[$];
+  bit writes_listed;
 
   // run state
   int last_edge;
@@ -122,6 +132,10 @@ module silba_cci_tb;
   int update_interval;
   int update_pairs;
   int complete_passes;
+  int raw_checked;
+  int raw_errors;
+  int writes_checked;
+  int write_errors;
 
   // link state
   int host_next;
@@ -242,6 +256,44 @@ module silba_cci_tb;
     end
   endtask
 
+  // writes G BANK FIRST LAST CRC
+  task automatic parse_writes(int line_number);
+    int edge_number;
+    int bank;
+    int first;
+    int last;
+    int digit;
+    bit good;
+    bit [31:0] crc;
+    good = tokens.size() == 6 && tokens[5].len() == 8;
+    if (good)
+      parse_decimal(tokens[1], edge_number, good);
+    if (good)
+      parse_decimal(tokens[2], bank, good);
+    if (good)
+      parse_decimal(tokens[3], first, good);
+    if (good)
+      parse_decimal(tokens[4], last, good);
+    crc = 32'd0;
+    for (int i = 0; good && i < 8; i++) begin
+      digit = hex_digit(tokens[5][i]);
+      good = digit >= 0;
+      crc = {crc[27:0], digit[3:0]};
+    end
+    if (!good || first > last || last > LAST_WORD) begin
+      script_error(line_number, "writes needs an edge, a bank, a first and a last word, and a crc");
+      return;
+    end
+    if (listed_write_edge.size() > 0 && edge_number <= listed_write_edge[listed_write_edge.size() - 1])
+      script_error(line_number, "writes is out of time order");
+    writes_listed = 1'b1;
+    listed_write_edge.push_back(edge_number);
+    listed_write_bank.push_back(bank);
+    listed_write_first.push_back(first);
+    listed_write_last.push_back(last);
+    listed_write_crc.push_back(crc);
+  endtask
+
   task automatic load_script(string path);
     int file;
     int line_number;
@@ -358,6 +410,25 @@ module silba_cci_tb;
           figure_max.push_back(high);
         end
 
+      end else if (command == "revision") begin
+        good = tokens.size() == 2 && (tokens[1] == "A0" || tokens[1] == "A1");
+        if (!good)
+          script_error(line_number, "revision needs A0 or A1");
+        else
+          case_revision = tokens[1];
+
+      end else if (command == "memory_fill") begin
+        good = tokens.size() == 2;
+        if (good)
+          parse_decimal(tokens[1], first, good);
+        if (!good || first == 0)
+          script_error(line_number, "memory_fill needs a seed above 0");
+        else
+          memory_fill_seed = first;
+
+      end else if (command == "writes") begin
+        parse_writes(line_number);
+
       end else if (command == "end") begin
         good = tokens.size() == 2;
         if (good)
@@ -418,6 +489,11 @@ module silba_cci_tb;
     unknown_errors = 0;
     last_edge = -1;
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "A0";
+    raw_on_overrange = revision == "A1";
+    case_revision = "A0";
+    writes_listed = 1'b0;
     adc_period = 12.5;
     void'($value$plusargs("period_ns=%f", adc_period));
 
@@ -438,11 +514,17 @@ module silba_cci_tb;
 
     if ($value$plusargs("test=%s", test_name)) begin
       case_path = {"tests/cases/", test_name};
-      $display("NOTE case %s, adc_clk period %0.3f ns", test_name, adc_period);
+      $display("NOTE case %s, adc_clk period %0.3f ns, revision %s", test_name, adc_period, revision);
       load_case();
     end else begin
       report_error("no +test=NAME given");
     end
+    if (revision != "A0" && revision != "A1")
+      report_error({"+revision must be A0 or A1, not ", revision});
+    else if (case_revision == "A1" && revision != "A1")
+      report_error({"the case is written for revision A1, and the run is for revision ", revision});
+    else if (case_revision != revision)
+      $display("NOTE a case of revision %s, run on revision %s", case_revision, revision);
 
     if (error_count > 0)
       finish_run();
@@ -494,6 +576,10 @@ module silba_cci_tb;
     residual_in_sum = 0;
     residual_out_sum = 0;
     residual_edges = 0;
+    raw_checked = 0;
+    raw_errors = 0;
+    writes_checked = 0;
+    write_errors = 0;
 
     drive_edge(0);
     setup_done = 1'b1;
@@ -609,6 +695,8 @@ module silba_cci_tb;
     end
 
     masked = edge_masked(g);
+    if (raw_on_overrange && !masked && g >= 2 && g - 2 < stimulus_length && stimulus[g - 2][10])
+      check_raw(g);
     slot = g % 256;
     block_masked[slot] = masked;
     value = masked ? 16'd0 : {3'd0, out_lock, out_data};
@@ -636,6 +724,17 @@ module silba_cci_tb;
         residual_out_sum += data * data;
         residual_edges++;
       end
+    end
+  endtask
+
+  // revision A1 passes the scaled raw sample of every overranged sample
+  task automatic check_raw(int g);
+    logic [11:0] raw;
+    raw = {stimulus[g - 2][9:0], 2'b00};
+    raw_checked++;
+    if (out_data !== raw) begin
+      raw_errors++;
+      report_error($sformatf("edge %0d: out_data %03x for the overranged sample of edge %0d, expected the raw %03x", g, out_data, g - 2, raw));
     end
   endtask
 
@@ -843,6 +942,95 @@ module silba_cci_tb;
     end
   endtask
 
+  // bank number from the macro's instance name (u_store/u_bank_N)
+  function automatic int bank_of(int macro);
+    string name;
+    int position;
+    int bank;
+    name = macro_names[macro];
+    position = -1;
+    for (int i = 0; i + 7 <= name.len(); i++)
+      if (name.substr(i, i + 6) == "u_bank_")
+        position = i + 7;
+    if (position < 0 || position >= name.len() || name[position] < "0" || name[position] > "9")
+      return -1;
+    bank = 0;
+    for (int i = position; i < name.len() && name[i] >= "0" && name[i] <= "9"; i++)
+      bank = bank * 10 + int'(name[i]) - int'("0");
+    return bank;
+  endfunction
+
+  // every macro write against the listed runs, at one delay from the frame that decides it
+  task automatic compare_writes();
+    int listed;
+    int run;
+    int word;
+    int delay;
+    int recorded_edge;
+    int expected_edge;
+    int bank;
+    bit [31:0] crc;
+    bit [31:0] data;
+    listed = 0;
+    foreach (listed_write_first[i])
+      listed += listed_write_last[i] - listed_write_first[i] + 1;
+    writes_checked = 0;
+    run = 0;
+    word = listed_write_first.size() > 0 ? listed_write_first[0] : 0;
+    crc = 32'hFFFF_FFFF;
+    delay = -1;
+    for (int i = 0; i < write_time.size() && run < listed_write_edge.size(); i++) begin
+      recorded_edge = $rtoi((write_time[i] - adc_period / 2.0) / adc_period);
+      expected_edge = listed_write_edge[run] + 10 * (word - listed_write_first[run]);
+      bank = bank_of(write_macro[i]);
+      if (delay < 0) begin
+        delay = recorded_edge - expected_edge;
+        $display("NOTE template writes reach the macro %0d edges after the last sample of their frame", delay);
+        if (delay < 1 || delay > MAX_WRITE_DELAY) begin
+          write_errors++;
+          report_error($sformatf("first template write at edge %0d, %0d edges from its frame, outside 1 to %0d", recorded_edge, delay, MAX_WRITE_DELAY));
+        end
+      end
+      if (bank != listed_write_bank[run] || write_address[i] != word || recorded_edge != expected_edge + delay) begin
+        write_errors++;
+        report_error($sformatf("template write %0d: bank %0d word %0d at edge %0d, expected bank %0d word %0d at edge %0d",
+                               i, bank, write_address[i], recorded_edge, listed_write_bank[run], word, expected_edge + delay));
+        break;
+      end
+      data = write_data[i];
+      for (int b = 0; b < 4; b++)
+        crc = crc_table[crc[7:0] ^ data[8 * b +: 8]] ^ (crc >> 8);
+      writes_checked++;
+      if (word == listed_write_last[run]) begin
+        if (~crc != listed_write_crc[run]) begin
+          write_errors++;
+          report_error($sformatf("words %0d to %0d of bank %0d from edge %0d: data crc %08x, expected %08x",
+                                 listed_write_first[run], word, bank, listed_write_edge[run], ~crc, listed_write_crc[run]));
+        end
+        crc = 32'hFFFF_FFFF;
+        run++;
+        if (run < listed_write_first.size())
+          word = listed_write_first[run];
+      end else begin
+        word++;
+      end
+    end
+    if (write_errors == 0 && writes_checked != listed) begin
+      write_errors++;
+      report_error($sformatf("%0d template writes, the case lists %0d", writes_checked, listed));
+    end
+
+    // writes after the listed ones may only come from frames too close to the end of the run
+    for (int i = writes_checked; write_errors == 0 && i < write_time.size(); i++) begin
+      recorded_edge = $rtoi((write_time[i] - adc_period / 2.0) / adc_period);
+      if (recorded_edge - delay <= end_edge - MAX_WRITE_DELAY) begin
+        write_errors++;
+        report_error($sformatf("template write to word %0d of bank %0d at edge %0d is not in the case's list",
+                               write_address[i], bank_of(write_macro[i]), recorded_edge));
+      end
+    end
+  endtask
+
   task automatic check_figure(string name, bit measured, real value);
     foreach (figure_name[i])
       if (figure_name[i] == name) begin
@@ -874,6 +1062,8 @@ module silba_cci_tb;
         $display("NOTE %0d host bytes were never taken", host_byte.size() - host_next);
 
       measure_updates();
+      if (writes_listed)
+        compare_writes();
       if (latency_value > 0)
         $display("FIGURE latency_cycles %0d", latency_value);
       else
@@ -910,6 +1100,10 @@ module silba_cci_tb;
                bytes_received, item_value.size(), bytes_sent, host_byte.size(), link_errors, protocol_errors);
       $display("SUMMARY %0d cleaned samples confirmed, %0d template writes, %0d complete passes, %0d unknown-value errors",
                confirmed_edges, write_time.size(), complete_passes, unknown_errors);
+      if (raw_on_overrange)
+        $display("SUMMARY revision %s: %0d overranged samples checked for the raw sample, %0d wrong", revision, raw_checked, raw_errors);
+      if (writes_listed)
+        $display("SUMMARY %0d template writes matched to the case's list in bank, word, edge and data, %0d write errors", writes_checked, write_errors);
     end
 
     if (error_count == 0)

@@ -59,6 +59,18 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   initial macro = register_macro($sformatf("%m"));
 
+  initial begin
+    bit [31:0] state;
+    #1;
+    if (memory_fill_seed != 0) begin
+      state = memory_fill_seed ^ (32'h9E3779B9 * (macro + 1));
+      for (int address = 0; address < RAM_DEPTH; address++) begin
+        state = next_random(state);
+        mem[address] = state;
+      end
+    end
+  end
+
   // port 0 inputs
   always @(posedge clk0) begin
     csb0_reg = csb0;
@@ -100,7 +112,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       if (wmask0_reg[3])
         mem[addr0_reg][31:24] = din0_reg[31:24];
       if (memory_checks_armed)
-        record_write(macro, {23'd0, addr0_reg}, $realtime);
+        record_write(macro, {23'd0, addr0_reg}, mem[addr0_reg], $realtime);
     end
   end
 
