@@ -11,6 +11,7 @@ tables:
 
 cases:
 	$(PYTHON) model/make_cases.py
+	$(PYTHON) model/make_cases.py --revision A1
 
 # function checks that need only the sources
 bench:
