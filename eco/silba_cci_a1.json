@@ -65,14 +65,17 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=packets",
-      "+test=reset_adc",
-      "+test=reset_msg",
-      "+test=reset_sweep",
-      "+test=overrange",
-      "+test=lock_slip",
-      "+test=carrier_offset"
+      "+test=a1_workload +revision=A1",
+      "+test=a1_overrange_output +revision=A1",
+      "+test=a1_write_stop +revision=A1",
+      "+test=a1_first_pass +revision=A1",
+      "+test=workload +revision=A1",
+      "+test=packets +revision=A1",
+      "+test=reset_adc +revision=A1",
+      "+test=reset_msg +revision=A1",
+      "+test=reset_sweep +revision=A1",
+      "+test=lock_slip +revision=A1",
+      "+test=carrier_offset +revision=A1"
     ]
   },
   "spec": "doc/plan.rst",
