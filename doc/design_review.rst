@@ -101,8 +101,10 @@ of those runs are in runs/ and the README.
        filled.
      - The pass count counts the write strobes downstream of the A1 gate,
        and a pass counts only when all 508 words were written.
-     - A1 bench case with overrange in the first pass (with revision A1,
-       not built yet).
+     - a1_first_pass (revision A1): the first passes of classes 6, 4 and
+       2, cut short by adc_ovr over random macro contents, do not count,
+       and each class writes a first pass again. a1_write_stop checks
+       every macro write against the model.
    * - DR-12
      - medium
      - adc_rst_n in the middle of a write leaves the host sending the
@@ -134,7 +136,10 @@ of those runs are in runs/ and the README.
        overranged template samples (OVERRANGE bits 31 to 16).
      - overrange reads the counter back. The flag's register
        (u_template_updater read_ovr) is in the synthesized netlist of
-       commit df4e699.
+       commit df4e699. In revision A1, a1_write_stop stops the writes
+       at the overranged word, and a1_overrange_output and
+       a1_write_stop read the counter with the suppressed writes
+       counted.
    * - DR-16
      - high
      - Lines 263, 266, 269 and 272 of field 2 change type at mid-line, so
