@@ -40,6 +40,7 @@ a1-rtl-bad:
 	$(call a1_bad_case,offset,1s/^/\n/,the copy with a line added)
 
 # synthesis of the patched RTL, with the synthesis stage of revision A0 in a folder of its own
+# FLOW_DIR given on the command line also reaches the synthesis report through the environment
 a1-synth: a1-rtl
 	$(MAKE) FLOW_DIR=$(A1_FLOW_DIR) DESIGN_JSON=$(A1_JSON) VIEWS_DIR=$(CURDIR)/$(A1_FLOW_DIR)/views \
 		$(A1_FLOW_DIR)/synth.odb

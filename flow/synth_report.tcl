@@ -1,4 +1,4 @@
-set build_dir build/flow
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 read_db $build_dir/synth.odb
 set block [ord::get_db_block]
 
