@@ -101,8 +101,7 @@ of those runs are in runs/ and the README.
        filled.
      - The pass count counts the write strobes downstream of the A1 gate,
        and a pass counts only when all 508 words were written.
-     - A1 bench case with overrange in the first pass (with revision A1,
-       not built yet).
+     - a1_first_pass, with revision A1 (table below).
    * - DR-12
      - medium
      - adc_rst_n in the middle of a write leaves the host sending the
@@ -153,3 +152,28 @@ of those runs are in runs/ and the README.
        enters reset.
      - reset_sweep (the bench fails on any byte taken during reset),
        reset_adc.
+
+Three findings name the behaviour of revision A1. Each is covered by a
+bench run of the A1 design as well, named by its +test argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 58 35
+
+   * - id
+     - A1 behaviour
+     - covered by
+   * - DR-11
+     - A line whose template writes were stopped by overrange does not
+       count a pass, and a template whose first pass was cut short is not
+       filled.
+     - a1_first_pass, a1_write_stop
+   * - DR-14
+     - The LMS residual is taken ahead of the A1 output select, so the
+       gain adapts as in A0.
+     - a1_overrange_output, a1_workload
+   * - DR-15
+     - The decimated overrange flag that travels with the template write
+       gates the writes, so they stop at the first overranged template
+       sample of the line and resume on the next line.
+     - a1_write_stop

@@ -185,3 +185,32 @@ a reset while an answer is sent      The rest of the answer is lost with the FIF
                                      the host sees a cut answer and must drop it; the
                                      sticky bits say why.
 ==================================== ==================================================
+
+Revision A1
+-----------
+
+Revision A1 keeps every port, packet, register address and default of A0.
+What differs is listed below. The rules behind it are in the
+specification, section Revision A1.
+
+============== ===================================================================
+item           in A1
+============== ===================================================================
+out_data[11:0] For a sample captured with adc_ovr asserted, the scaled raw sample
+               {adc_data, 2'b00} in place of the cleaned sample, with the same
+               latency of 3 cycles. Other samples are as in A0.
+out_lock       As in A0, including for overranged samples.
+OVERRANGE      As in A0. Bits 31 to 16 also count the overranged template
+               samples whose write was suppressed.
+PASSES         A line whose template writes were stopped by overrange does not
+               count a pass, so a template whose first pass was cut short keeps
+               a count of 0.
+STATUS         As in A0.
+ID             As in A0 (5C1A00A0), so the revision cannot be read from it.
+============== ===================================================================
+
+On a frame line that writes its template, the first template write whose
+decimated sample is overranged is suppressed, and so is every later write
+of that line. Writes resume with the next line. A suppressed write leaves
+the macro's port free, so a waiting canceller read is served in that cycle
+(compare the row "updater and canceller on one macro" above).

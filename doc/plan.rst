@@ -777,11 +777,66 @@ default (508.446 words) meets for NTSC at 80 MHz.
 Revision A1
 -----------
 
-A1 is a metal-only change on the routed A0 database, built from spare
-cells. It adds two rules:
+A1 is a metal-only change of the routed A0 database. Its RTL is the frozen
+A0 RTL with the patch eco/silba_cci_a1.patch applied, which the make
+target a1-rtl does on a copy. Both changes are built from spare cells
+only, each from fewer than 30 gates. Nothing is added, moved, resized or
+removed, and only mcon, met1 to met5 and their vias change. Every rule of
+A0 holds in A1 except the two below, so a stream without overrange gives
+the same outputs, registers and templates in both revisions.
 
-#. When ``ovr[n]`` is set, ``out[n] = x[n] * 4`` (the scaled raw sample)
-   instead of the cancelled sample. The LMS residual is unchanged.
-#. Once a template write of a frame line carries ``dovr[k] = 1``, that
-   write and every later write of the line are suppressed. The pass count
-   then does not increment for that line.
+Raw sample on overrange
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   out[n]  = x[n] * 4                    if ovr[n] = 1
+   out[n]  = sat12(round4(y))            otherwise (as in A0)
+   lock[n] = replica active for sample n (as in A0)
+
+An overranged sample leaves the block as the scaled raw sample, which is
+the value A0 gives for that sample with the replica at zero. The select
+sits ahead of the output register (cci_sample_path, on the transport
+register's flag), so the latency stays 3 cycles. out_lock does not change:
+it still says whether a replica was active for the sample, whether or not
+it was subtracted. The LMS residual ``e`` is taken at the subtractor,
+ahead of the select, so gain adaptation is the same as in A0 for the same
+inputs.
+
+Template writes stopped for the rest of a line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The updater holds one more flop, the line overrange flag
+(line_overrange in cci_template_updater), built from a spare scan flop
+that already sits on an adc_clk leaf and in a scan chain. The flag is set
+by a template write that is due for a decimated sample with
+``dovr[k] = 1``. It is cleared when word 0 of the next frame line arrives
+from the decimator (on every line, whether or not that line writes), and
+adc_rst_n resets it to 0. The write strobe that reaches the store and the
+pass count is
+
+.. code-block:: text
+
+   write[k] = write due for word k and dovr[k] = 0 and line overrange flag = 0
+
+so the first overranged template sample of a line and every later write of
+that line are suppressed, and the next line writes normally. Words written
+before the stop keep their new values. A suppressed write leaves port 0
+free in its cycle, and a waiting canceller read may take it.
+
+The pass count counts the gated strobes, and a pass completes only with the
+write of word 507. A line whose writes were stopped therefore never counts
+(DR-11). A template whose first pass was cut short keeps a pass count of
+0, so it is not usable, and its next written line is a first pass again
+(``T' = D[k]`` for every word).
+
+Registers in A1
+~~~~~~~~~~~~~~~
+
+OVERRANGE keeps its A0 meaning. Bits 15 to 0 count overranged ADC samples,
+and bits 31 to 16 count the template writes that are due with
+``dovr[k] = 1``, taken ahead of the gate, so every suppressed write whose
+own flag is set is counted while those suppressed only by the line flag
+are not. STATUS, PASSES and the other registers have their A0 meaning, and
+PASSES shows the gated counts. The interface specification, section
+Revision A1, lists what is seen at the ports.
