@@ -101,10 +101,7 @@ of those runs are in runs/ and the README.
        filled.
      - The pass count counts the write strobes downstream of the A1 gate,
        and a pass counts only when all 508 words were written.
-     - a1_first_pass (revision A1): the first passes of classes 6, 4 and
-       2, cut short by adc_ovr over random macro contents, do not count,
-       and each class writes a first pass again. a1_write_stop checks
-       every macro write against the model.
+     - a1_first_pass, with revision A1 (table below).
    * - DR-12
      - medium
      - adc_rst_n in the middle of a write leaves the host sending the
@@ -136,10 +133,7 @@ of those runs are in runs/ and the README.
        overranged template samples (OVERRANGE bits 31 to 16).
      - overrange reads the counter back. The flag's register
        (u_template_updater read_ovr) is in the synthesized netlist of
-       commit df4e699. In revision A1, a1_write_stop stops the writes
-       at the overranged word, and a1_overrange_output and
-       a1_write_stop read the counter with the suppressed writes
-       counted.
+       commit df4e699.
    * - DR-16
      - high
      - Lines 263, 266, 269 and 272 of field 2 change type at mid-line, so
@@ -158,3 +152,32 @@ of those runs are in runs/ and the README.
        enters reset.
      - reset_sweep (the bench fails on any byte taken during reset),
        reset_adc.
+
+Three findings name the behaviour of revision A1. Each is covered by a
+bench run of the A1 design as well, named by its +test argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 58 35
+
+   * - id
+     - A1 behaviour
+     - covered by
+   * - DR-11
+     - A line whose template writes were stopped by overrange does not
+       count a pass, and a template whose first pass was cut short is not
+       filled.
+     - a1_first_pass (first passes of classes 6, 4 and 2 cut short over
+       random macro contents, each written again as a first pass),
+       a1_write_stop
+   * - DR-14
+     - The LMS residual is taken ahead of the A1 output select, so the
+       gain adapts as in A0.
+     - a1_overrange_output, a1_workload
+   * - DR-15
+     - The decimated overrange flag that travels with the template write
+       gates the writes, so they stop at the first overranged template
+       sample of the line and resume on the next line.
+     - a1_write_stop (every macro write against the model), with
+       OVERRANGE counting the stopped writes in a1_write_stop and
+       a1_overrange_output
