@@ -11,6 +11,7 @@ tables:
 
 cases:
 	$(PYTHON) model/make_cases.py
+	$(PYTHON) model/make_cases.py --revision A1
 
 # function checks that need only the sources
 bench:
@@ -21,6 +22,7 @@ mutants:
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/a1.mk
 
 # what CI runs on every landing
 ci: mutants place place-report check-floorplan check-floorplan-bad early
