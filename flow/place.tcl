@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 }
 
 proc place_beside {inst target_x target_y} {
-    global row_boxes site_step occupied
+    global row_boxes site_step occupied pin_cells
     set width [[$inst getMaster] getWidth]
     set best {}
     foreach row $row_boxes {
@@ -134,163 +134,167 @@ foreach inst [$block getInsts] {
 set site [[lindex [$block getRows] 0] getSite]
 set geometry [outline_geometry [ord::dbu_to_microns [$macro_master getWidth]] [ord::dbu_to_microns [$macro_master getHeight]] \
     [ord::dbu_to_microns [$site getWidth]] [ord::dbu_to_microns [$site getHeight]]]
-# every movable cell needs a fence once there are fences, so the cells of units without one join the fence
-# of the zone where their loads lie: the port buffers and the sample path's port registers that of their edge,
-# the rest of the store and the sample path the hub's, and each buffer of the reset, test and scan enable trees that of most of its loads
-set fence_of_unit {}
-set fence_of_zone {}
-set index 0
-foreach {zones units} $unit_fences {
-    foreach unit $units {
-        dict set fence_of_unit $unit $index
-    }
-    foreach zone $zones {
-        dict set fence_of_zone $zone $index
-    }
-    incr index
-}
-proc zone_at {x y} {
-    global geometry
-    dict for {zone box} [dict get $geometry zones] {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            return $zone
-        }
-    }
-    return {}
-}
-proc unit_of {inst} {
-    set parts [split [$inst getName] /]
-    return [expr {[llength $parts] > 1 ? [lindex $parts 0] : ""}]
-}
-proc fence_of {inst} {
-    global fence_of_unit fence_of_zone fence_of_cell
-    if {[dict exists $fence_of_cell $inst]} {
-        return [dict get $fence_of_cell $inst]
-    }
-    if {[$inst isFixed]} {
-        lassign [cell_center_dbu $inst] x y
-        set zone [zone_at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        return [expr {[dict exists $fence_of_zone $zone] ? [dict get $fence_of_zone $zone] : ""}]
-    }
-    set unit [unit_of $inst]
-    if {[dict exists $fence_of_unit $unit]} {
-        return [dict get $fence_of_unit $unit]
-    }
-    return {}
-}
-proc cell_center_dbu {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set fence_of_cell {}
-set hub_fence [dict get $fence_of_zone hub]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    # the zone inside the outline nearest the pin
-    set best {}
-    dict for {zone zone_box} [dict get $geometry zones] {
-        lassign $zone_box x0 y0 x1 y1
-        set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-            set best [list $distance $zone]
-        }
-    }
-    if {![dict exists $fence_of_zone [lindex $best 1]]} continue
-    set fence [dict get $fence_of_zone [lindex $best 1]]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst isFixed] || [unit_of $inst] ne ""} continue
-        dict set fence_of_cell $inst $fence
-        # the sample path's registers at the ports, the ADC capture and the output register, stay at their edge
-        foreach buffer_iterm [$inst getITerms] {
-            set buffer_net [$buffer_iterm getNet]
-            if {$buffer_net eq "NULL" || $buffer_net eq $net || [$buffer_net getSigType] ne "SIGNAL"} continue
-            foreach other [$buffer_net getITerms] {
-                set register [$other getInst]
-                if {[unit_of $register] eq "u_sample_path" && [$register findITerm CLK] ne "NULL"} {
-                    dict set fence_of_cell $register $fence
-                }
-            }
-        }
-    }
-}
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [$inst isBlock] || [dict exists $fence_of_cell $inst]} continue
-    if {[unit_of $inst] in {u_store u_sample_path}} {
-        dict set fence_of_cell $inst $hub_fence
-    }
-}
-# tree buffers from the loads up, so that a buffer that drives buffers sees where they went
-for {set pass 0} {$pass < 20} {incr pass} {
-    set assigned 0
-    foreach inst [$block getInsts] {
-        if {[$inst isFixed] || [$inst isBlock] || [dict exists $fence_of_cell $inst] || [unit_of $inst] ne ""} continue
-        set votes {}
-        set waiting 0
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isOutputSignal]} continue
-                set fence [fence_of [$load getInst]]
-                if {$fence eq ""} {
-                    incr waiting
-                    continue
-                }
-                dict incr votes $fence
-            }
-        }
-        if {$waiting && $pass < 19} continue
-        if {![dict size $votes]} {
-            set votes [dict create $hub_fence 1]
-        }
-        set best [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
-        dict set fence_of_cell $inst $best
-        incr assigned
-    }
-    if {!$assigned} break
-}
-
 set fence_regions {}
-set groups {}
-set index 0
-foreach {zones units} $unit_fences {
-    set region [odb::dbRegion_create $block fence_$index]
-    $region setRegionType INCLUSIVE
-    foreach zone $zones {
-        lassign [lmap value [dict get $geometry zones $zone] {ord::microns_to_dbu $value}] x0 y0 x1 y1
-        odb::dbBox_create $region $x0 $y0 $x1 $y1
+if {[llength $unit_fences]} {
+    # every movable cell needs a fence once there are fences, so the cells of units without one join the fence
+    # of the zone where their loads lie: the port buffers and the sample path's port registers that of their edge,
+    # the rest of the store and the sample path the hub's, and each buffer of the reset, test and scan enable trees that of most of its loads
+    set fence_of_unit {}
+    set fence_of_zone {}
+    set index 0
+    foreach {zones units} $unit_fences {
+        foreach unit $units {
+            dict set fence_of_unit $unit $index
+        }
+        foreach zone $zones {
+            dict set fence_of_zone $zone $index
+        }
+        incr index
     }
-    lappend groups [odb::dbGroup_create $region fence_${index}_cells]
-    lappend fence_regions $region
-    incr index
-}
-set members {}
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [$inst isBlock]} continue
-    set fence [fence_of $inst]
-    if {$fence eq ""} {
-        error "no fence for [$inst getName]"
+    proc zone_at {x y} {
+        global geometry
+        dict for {zone box} [dict get $geometry zones] {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                return $zone
+            }
+        }
+        return {}
     }
-    [lindex $groups $fence] addInst $inst
-    dict incr members $fence
-}
-set index 0
-foreach {zones units} $unit_fences {
-    puts "fence $index: [dict get $members $index] cells in $zones"
-    incr index
+    proc unit_of {inst} {
+        set parts [split [$inst getName] /]
+        return [expr {[llength $parts] > 1 ? [lindex $parts 0] : ""}]
+    }
+    proc fence_of {inst} {
+        global fence_of_unit fence_of_zone fence_of_cell
+        if {[dict exists $fence_of_cell $inst]} {
+            return [dict get $fence_of_cell $inst]
+        }
+        if {[$inst isFixed]} {
+            lassign [cell_center_dbu $inst] x y
+            set zone [zone_at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            return [expr {[dict exists $fence_of_zone $zone] ? [dict get $fence_of_zone $zone] : ""}]
+        }
+        set unit [unit_of $inst]
+        if {[dict exists $fence_of_unit $unit]} {
+            return [dict get $fence_of_unit $unit]
+        }
+        return {}
+    }
+    proc cell_center_dbu {inst} {
+        set box [$inst getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set fence_of_cell {}
+    set hub_fence [dict get $fence_of_zone hub]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        # the zone inside the outline nearest the pin
+        set best {}
+        dict for {zone zone_box} [dict get $geometry zones] {
+            lassign $zone_box x0 y0 x1 y1
+            set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance $zone]
+            }
+        }
+        if {![dict exists $fence_of_zone [lindex $best 1]]} continue
+        set fence [dict get $fence_of_zone [lindex $best 1]]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst isFixed] || [unit_of $inst] ne ""} continue
+            dict set fence_of_cell $inst $fence
+            # the sample path's registers at the ports, the ADC capture and the output register, stay at their edge
+            foreach buffer_iterm [$inst getITerms] {
+                set buffer_net [$buffer_iterm getNet]
+                if {$buffer_net eq "NULL" || $buffer_net eq $net || [$buffer_net getSigType] ne "SIGNAL"} continue
+                foreach other [$buffer_net getITerms] {
+                    set register [$other getInst]
+                    if {[unit_of $register] eq "u_sample_path" && [$register findITerm CLK] ne "NULL"} {
+                        dict set fence_of_cell $register $fence
+                    }
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [$inst isBlock] || [dict exists $fence_of_cell $inst]} continue
+        if {[unit_of $inst] in {u_store u_sample_path}} {
+            dict set fence_of_cell $inst $hub_fence
+        }
+    }
+    # tree buffers from the loads up, so that a buffer that drives buffers sees where they went
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set assigned 0
+        foreach inst [$block getInsts] {
+            if {[$inst isFixed] || [$inst isBlock] || [dict exists $fence_of_cell $inst] || [unit_of $inst] ne ""} continue
+            set votes {}
+            set waiting 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isOutputSignal]} continue
+                    set fence [fence_of [$load getInst]]
+                    if {$fence eq ""} {
+                        incr waiting
+                        continue
+                    }
+                    dict incr votes $fence
+                }
+            }
+            if {$waiting && $pass < 19} continue
+            if {![dict size $votes]} {
+                set votes [dict create $hub_fence 1]
+            }
+            set best [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+            dict set fence_of_cell $inst $best
+            incr assigned
+        }
+        if {!$assigned} break
+    }
+
+    set fence_regions {}
+    set groups {}
+    set index 0
+    foreach {zones units} $unit_fences {
+        set region [odb::dbRegion_create $block fence_$index]
+        $region setRegionType INCLUSIVE
+        foreach zone $zones {
+            lassign [lmap value [dict get $geometry zones $zone] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+            odb::dbBox_create $region $x0 $y0 $x1 $y1
+        }
+        lappend groups [odb::dbGroup_create $region fence_${index}_cells]
+        lappend fence_regions $region
+        incr index
+    }
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [$inst isBlock]} continue
+        set fence [fence_of $inst]
+        if {$fence eq ""} {
+            error "no fence for [$inst getName]"
+        }
+        [lindex $groups $fence] addInst $inst
+        dict incr members $fence
+    }
+    set index 0
+    foreach {zones units} $unit_fences {
+        puts "fence $index: [dict get $members $index] cells in $zones"
+        incr index
+    }
 }
 
 # the placer counts every blockage into the fixed area of each fence, which the mouths' soft blockages then
 # fill, and it takes a fence of several zones as their bounding box, which holds a mouth. so while the fences
-# hold, the mouths' blockages give way to fixed filler cells, which the placer spreads cells around
+# hold, the mouths' blockages give way to fixed decap cells, which the placer spreads cells around (it passes
+# over filler cells)
 set mouth_boxes {}
 set mouth_fillers {}
-set filler_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_8]
+set filler_master [[ord::get_db] findMaster sky130_fd_sc_hd__decap_12]
 set filler_width [$filler_master getWidth]
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft] || ![llength $fence_regions]} continue

@@ -79,8 +79,8 @@ foreach net [$block getNets] {
     set length 0.0
     foreach guide $guides {
         set box [$guide getBox]
-        set long [expr {max([$box getDX], [$box getDY])}]
-        set short [expr {min([$box getDX], [$box getDY])}]
+        set long [expr {max([$box dx], [$box dy])}]
+        set short [expr {min([$box dx], [$box dy])}]
         set length [expr {$length + [um [expr {$long - $short}]]}]
     }
     if {$length > $detour_factor * $spread + $detour_allowance} {
