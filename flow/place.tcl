@@ -173,13 +173,13 @@ if {[llength $unit_fences]} {
         if {[$inst isFixed]} {
             lassign [cell_center_dbu $inst] x y
             set zone [zone_at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-            return [expr {[dict exists $fence_of_zone $zone] ? [dict get $fence_of_zone $zone] : ""}]
+            return [expr {[dict exists $fence_of_zone $zone] ? [dict get $fence_of_zone $zone] : "top"}]
         }
         set unit [unit_of $inst]
         if {[dict exists $fence_of_unit $unit]} {
             return [dict get $fence_of_unit $unit]
         }
-        return {}
+        return [expr {$unit eq "" ? "" : "top"}]
     }
     proc cell_center_dbu {inst} {
         set box [$inst getBBox]
@@ -202,8 +202,7 @@ if {[llength $unit_fences]} {
                 set best [list $distance $zone]
             }
         }
-        if {![dict exists $fence_of_zone [lindex $best 1]]} continue
-        set fence [dict get $fence_of_zone [lindex $best 1]]
+        set fence [expr {[dict exists $fence_of_zone [lindex $best 1]] ? [dict get $fence_of_zone [lindex $best 1]] : "top"}]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$inst isFixed] || [unit_of $inst] ne ""} continue
@@ -275,34 +274,42 @@ if {[llength $unit_fences]} {
     foreach inst [$block getInsts] {
         if {[$inst isFixed] || [$inst isBlock]} continue
         set fence [fence_of $inst]
-        if {$fence eq ""} {
-            error "no fence for [$inst getName]"
-        }
-        [lindex $groups $fence] addInst $inst
         dict incr members $fence
+        if {$fence ne "top"} {
+            [lindex $groups $fence] addInst $inst
+        }
     }
     set index 0
     foreach {zones units} $unit_fences {
         puts "fence $index: [dict get $members $index] cells in $zones"
         incr index
     }
+    puts "outside the fences: [expr {[dict exists $members top] ? [dict get $members top] : 0}] cells"
 }
 
 # the placer counts every blockage into the fixed area of each fence, which the mouths' soft blockages then
 # fill, and it takes a fence of several zones as their bounding box, which holds a mouth. so while the fences
 # hold, the mouths' blockages give way to fixed decap cells, which the placer spreads cells around (it passes
-# over filler cells)
+# over filler cells). the zones that no unit needs are filled the same way, so that the unfenced cells stay
+# in the free zones beside their neighbours
 set mouth_boxes {}
 set mouth_fillers {}
 set filler_master [[ord::get_db] findMaster sky130_fd_sc_hd__decap_12]
 set filler_width [$filler_master getWidth]
+set filled_boxes {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft] || ![llength $fence_regions]} continue
     set box [$blockage getBBox]
     set mouth [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend mouth_boxes $mouth
+    lappend filled_boxes $mouth
     odb::dbBlockage_destroy $blockage
-    lassign $mouth x0 y0 x1 y1
+}
+foreach zone [expr {[llength $fence_regions] ? $empty_zones : {}}] {
+    lappend filled_boxes [lmap value [dict get $geometry zones $zone] {ord::microns_to_dbu $value}]
+}
+foreach filled $filled_boxes {
+    lassign $filled x0 y0 x1 y1
     foreach row [$block getRows] {
         set row_box [$row getBBox]
         if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
@@ -318,7 +325,7 @@ foreach blockage [$block getBlockages] {
         }
     }
 }
-puts "mouth fillers while fenced: [llength $mouth_fillers]"
+puts "fillers in the mouths and empty zones while fenced: [llength $mouth_fillers]"
 
 # global placement
 # the placer's own allowance for pin density would take the target past the 60% that the channels may hold

@@ -63,4 +63,17 @@ set min_routing_layer met1
 set max_routing_layer met5
 
 # unit fences during global placement: {zones} {units}
-set unit_fences {}
+# the placer takes a fence as the bounding box of its zones and sees no fixed cell or macro inside it, so every
+# fence is one rectangle free of macros and mouths. the downconverter, the largest unit that fits no single
+# zone, has no fence and takes the zones left free, h1W and v1S, beside its neighbours in h2W and v1M
+set unit_fences {
+    {h1C hub h2C} {u_gain_lms u_line_sequencer u_template_updater u_timing_tracker}
+    {v1M} {u_sync_slicer}
+    {v2M} {u_registers}
+    {h1E} {u_interpolator}
+    {h2E} {u_remodulator}
+    {h2W} {u_carrier_nco u_carrier_tracker}
+    {v1N} {u_packet_port}
+}
+# zones kept empty of logic during global placement, once there are fences
+set empty_zones {v2S v2N}
