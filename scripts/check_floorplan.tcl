@@ -177,8 +177,10 @@ verdict [expr {![llength $halo_intruders]}] \
     "macro halos of $macro_halo um are empty ([llength $halo_intruders] cells[expr {[llength $halo_intruders] ? ", first [lindex $halo_intruders 0]" : ""}])"
 
 # macro pin cells
-# every port-0 input that is not tied is driven by a cell beside its pin, and every read bit is captured beside it
-set pin_reach 25.0
+# every port-0 input that is not tied is driven by a cell beside its pin, and every read bit is captured beside it.
+# a data edge holds its 32 captures and 41 buffers in a band of rows about 300 um long over its 200 um of pins,
+# so a cell can sit up to about 40 um from its pin
+set pin_reach 40.0
 set far_pins {}
 set pin_cells 0
 foreach inst [dict values $banks] {
@@ -218,13 +220,15 @@ verdict [expr {$pin_cells > 0 && ![llength $far_pins]}] \
     "macro input drivers and read captures within $pin_reach um of their pins ($pin_cells cells[expr {[llength $far_pins] ? ", [llength $far_pins] off, first [lindex $far_pins 0]" : ""}])"
 
 # unit fences
-# share of each fenced unit's cell area that lies in its zones
+# share of each fenced unit's cell area that lies in its zones. the buffers that repair adds on a unit's nets
+# after placement take the unit's name but not its place, so they are left out
 foreach {zones units} $unit_fences {
     set inside 0.0
     set total 0.0
     foreach cell $cells {
         lassign $cell inst cell_box area
-        if {[lindex [split [$inst getName] /] 0] ni $units} continue
+        set parts [split [$inst getName] /]
+        if {[lindex $parts 0] ni $units || [regexp {^(place|wire|rebuffer|split|hold|load_slew|max_length)\d+$} [lindex $parts end]]} continue
         set total [expr {$total + $area}]
         lassign $cell_box x0 y0 x1 y1
         foreach zone $zones {
