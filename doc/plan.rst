@@ -627,44 +627,31 @@ locked limits bound the count at 76,000 cells, twice the first estimate.
 
 The RTL is frozen at commit a855993. Its placement (run r07) holds
 0.557 mm2 of standard cells. At 45% utilization and an aspect of 1.5 that
-area gives a core of 2,295.7 by 1,530.5 um. The flow kept a slightly
-larger outline, 2,316.1 by 1,542.2 um at 43.0%, because the hub, whose
-size the macro grid fixes, already held 56.6% against its 60% limit and
-narrower channels would only raise the other regions. The routed design
-of run r09 then held 46.9%, over the 45% target, and its global route
-overflowed only where h2 meets v2 (55 of 75 overflows), where the data
-edges of the two east banks and the output stage send their nets west.
-From run r10, h2 is four macro pin pitches (27.6 um) taller than h1,
-which leaves the outline below:
+area gives a core of 2,295.7 by 1,530.5 um and, with the 20 um core
+margin, a die of 3.677 mm2. The locked limits bound the die at 3.70 mm2.
+The outline below meets that bound. The routing strips round the macro
+grid carry only the tie and clock nets of the macros' unused port 1, so
+they hold no rows and no cells. The channel heights are multiples of the
+macro pin pitch (6.9 um) less the macro height's remainder, so that every
+macro top edge sits 0.8 um above a multiple of the pitch.
 
 ==================== ============================================ ===========
 quantity             derivation                                   value
 ==================== ============================================ ===========
 macro area           8 x 683.1 x 416.54 um2                       2.276 mm2
-channels             v1, v2 115 um wide; h1 128.6, h2 156.2 um
-core width           3 x 683.1 + 2 x 115 + strips and halos       2,316.1 um
-core height          3 x 416.54 + 128.6 + 156.2 + strips, halos   1,569.4 um
-aspect ratio         2,316.1 / 1,569.4                            1.476
-placed cell area     frozen RTL, run r10                          0.557 mm2
-utilization          0.557 / (3.635 - 2.276)                      41.0%
-core at 45%          2.276 + 0.557 / 0.45, aspect 1.5             3.514 mm2
+channels             v1, v2 115 um wide; h1 128.56, h2 142.36 um
+strips               west, east 10 um; north 8 um; south 4.1 um
+core width           3 x 683.1 + 2 x 115 + strips                 2,299.5 um
+core height          3 x 416.54 + 128.56 + 142.36 + strips        1,534.1 um
+aspect ratio         2,299.5 / 1,534.1                            1.499
+die                  core plus 20.24 and 21.76 um margins         2,340.0 x
+                     (site and row grid)                          1,577.6 um
+die area                                                          3.692 mm2
+utilization, placed  0.536 mm2 / (3.528 - 2.276), run r15         42.8%
 ==================== ============================================ ===========
 
 Utilization is standard-cell area (taps, tree and repair buffers and spare
 cells included, fill and decap excluded) over core area less macro area.
-
-====== ========================================================= ============
-region first placement of logic                                  size (um)
-====== ========================================================= ============
-hub    read combine, interpolator, template updater, registers   683 x 417
-h2     ADC capture (west end), downconverter, carrier NCO,       2049 x 156
-       gain, remodulator, output stage (east end), four captures
-h1     slicer, sequencer, timing and carrier trackers, LMS,      2049 x 129
-       four captures
-v1, v2 packet port and FIFOs (north end of v1), scan ports       115 x 1569
-strips routing and ties only, under a placement blockage         west, east,
-                                                                 south, north
-====== ========================================================= ============
 
 Macro orientations keep every port-0 data edge facing h1 or h2, which meet
 the hub, and every port-0 side edge facing v1 or v2.
@@ -677,32 +664,91 @@ R2  banks 3 (west), 4 (east) west faces h1 (MY), east h2 (MX)
 R1  banks 5, 6, 7            h1 (MX, west column R180)
 === ======================== ================================
 
-Crossings per macro row and channel (DR-6). No unit's traffic crosses a
-macro row except through the hub and v1 and v2.
+Every port-0 input of a macro that is not tied (addr0, din0, csb0, web0)
+is driven by a buffer of its own bank, and every read bit is captured by
+its register, on the site nearest its pin outside the 6 um halo. These
+600 cells are fixed before the rest is placed, so the nets that cross the
+channels end on registers and buffers and never on a macro pin.
 
-========================= ============================================= =====
-boundary                  signals                                       count
-========================= ============================================= =====
-hub to h2                 three banks' read data to the hub (96),       about
-                          updater write data and address (41),          300
-                          window to interpolator is inside the hub,
-                          replica to subtractor (18), cos and sin (24),
-                          shadow registers (about 120)
-hub to h1                 three banks' read data (96), updater          about
-                          write data and address (41), decimated        260
-                          samples (34), trackers' template reads (32),
-                          LMS gradient terms and gain (about 60)
-v1 and v2, through row R2 bank 3 and 4 captures (64), their addresses   about
-                          and controls (2 x 14), clocks and resets      100
-========================= ============================================= =====
+Regions
+~~~~~~~
 
-At the sky130hd pitches (met2 0.46 um, met3 0.68 um, met4 0.92 um), a
-horizontal channel 128.6 um tall (h1) holds about 190 met3 tracks along it
-and h2, 156.2 um tall, about 230, and a vertical channel 115 um wide about
-250 met2 and 125 met4 tracks. The
-global-route overflow of each placement run (runs/README.rst) measures
-whether they suffice; the first placements at these sizes overflowed on
-334 to 691 of about a million global-route resources.
+The channels meet in four mouths, the squares where v1 and v2 cross h1
+and h2. Every net between a channel segment and the hub's cross (the hub
+with h1C, h2C, v1M and v2M) passes a mouth, and a unit spread over both
+sides of a mouth passes its own nets through it. Each unit is therefore
+held to one zone, a channel segment or the hub column, while it is placed.
+The placer takes a fence as the bounding box of its zones and counts no
+fixed cell or macro inside it, so each fence is one rectangle that holds
+no macro and no mouth. The largest unit, u_gain_lms (0.136 mm2), takes the
+hub column with the units that talk to most others. The downconverter
+fits no single zone and has no fence. It takes h1W and v1S, the zones
+that no fence holds, beside the capture in h2W and the slicer in v1M,
+while v2S and v2N are kept free during placement. The mouths hold no
+cells. The cells of the store and the sample path, the port buffers and
+the buffer trees of the reset, test and scan enable nets join the fence
+of the zone where their loads lie.
+
+====== ================================================ ============ =======
+zone   units                                            size (um)    placed
+====== ================================================ ============ =======
+h1C,   gain and LMS, line sequencer, template updater,  683 x 687    52%
+hub,   timing tracker, read combine
+h2C
+v1M    sync slicer                                      115 x 417    44%
+v2M    registers                                        115 x 417    42%
+h1E    interpolator                                     683 x 129    53%
+h2E    remodulator, output stage                        683 x 142    41%
+h2W    ADC capture, carrier NCO, carrier tracker        683 x 142    55%
+v1N    packet port and FIFOs                            115 x 417    38%
+h1W,   downconverter (no fence)                         683 x 129,   53%,
+v1S                                                     115 x 417    52%
+v2S,   spare clusters, tree and repair buffers          115 x 417    under 1%
+v2N
+====== ================================================ ============ =======
+
+The placed figures are cell area over zone area in run r15, before the
+spare clusters and the clock tree.
+
+Channel traffic
+~~~~~~~~~~~~~~~
+
+The table gives, from run r15's global route, the nets whose guides pass
+each channel segment and mouth, with the units that drive most of them,
+and the tracks that the area offers across its height (met1, met3, met5)
+and along its width (met2, met4) after the router's layer adjustment.
+Run r14 had the same outline without fences.
+
+========= ============= ======= ======= ==============================================
+area      tracks        nets    nets    largest units (run r15)
+          across/along  r15     r14
+========= ============= ======= ======= ==============================================
+h1W       554 / 2,041   6,508   5,267   downconverter 5,812, top 380, store 265
+h1C       554 / 2,041   8,776   7,707   gain and LMS 6,417, updater 1,044, store 632
+h1E       554 / 2,041   6,831   7,615   interpolator 6,221, top 436, store 134
+h2W       613 / 2,041   7,217   6,197   carrier tracker 3,331, carrier NCO 3,234
+h2C       613 / 2,041   7,463   6,388   gain and LMS 6,226, top 564, store 337
+h2E       613 / 2,041   6,417   5,192   remodulator 5,816, store 263, top 258
+v1S       1,799 / 343   2,731   2,271   downconverter 2,457, top 215
+v1M       1,799 / 343   3,853   3,441   sync slicer 3,215, top 337
+v1N       1,799 / 343   1,720   2,306   packet port 1,501, top 160
+v2S       1,799 / 343   138     3,372   top 81, spares 20, store 20
+v2M       1,799 / 343   2,309   3,914   registers 1,610, top 460
+v2N       1,799 / 343   77      2,618   store 28, top 27, spares 20
+hub       1,799 / 2,041 25,221  25,495  gain and LMS 10,589, line sequencer 6,223
+mouth1    554 / 343     434     577     top 242, store 61, downconverter 52
+mouth2    613 / 343     416     668     top 168, carrier tracker 76, packet port 66
+mouth3    554 / 343     374     585     top 274, store 58, interpolator 20
+mouth4    613 / 343     359     603     top 184, store 85, gain and LMS 26
+========= ============= ======= ======= ==============================================
+
+"top" counts the buffers of the reset, test and scan enable trees and of
+repair, which carry no unit's name. mouth1 and mouth2 are v1's crossings
+of h1 and h2, mouth3 and mouth4 v2's. With the fences the mouths carry
+30 to 40% fewer nets, and what crosses them is mostly the buffer trees and
+the store's bank reads. No net is routed over three times its pins'
+half-perimeter plus 200 um (run r14: 33), and the global route ends with
+7 gcells one track over capacity, all in v2M and v1M.
 
 Clock tree and power grid
 -------------------------

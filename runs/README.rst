@@ -23,6 +23,8 @@ r10  4865b5f sign-off  -2.011 (routed) -26.98         +0.078    1        1,172 (
 r11  0fe9d67 sign-off  -0.772 (routed) -6.203         +0.087    2        0 (deck)       591,544
 r12  1deff97 sign-off  -0.652 (routed) -2.674         +0.080    2        0 (deck)       592,401
 r13  27cb3ae sign-off  -0.652 (routed) -2.674         +0.080    2        0 (deck)       592,401
+r14  d2ee901 groute    +0.82 / -0.690  0 / -4.377     -0.267    17       --             596,830
+r15  dbdc719 groute    +1.60 / -0.020  0 / -0.108     +0.087    7        --             571,280
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Records
@@ -57,3 +59,8 @@ Records
   sign-off run with routing, DRC and LVS passing and no check failed.
 * r13_clean_rebuild_r12_flow.rst: ``make signoff`` on a clean checkout of
   run r12's flow, which gave run r12's sign-off figures again.
+* r14_outline_inside_goal.rst: the outline inside the 3.70 mm2 goal, with
+  empty routing strips and the macro pin cells, to global route without
+  fences; every gate before detailed routing missed.
+* r15_unit_fences.rst: units held to zones while placed, four fence
+  layouts that failed and the one that held, and its global route.
