@@ -99,3 +99,31 @@ it overstates the demand beside the router's own count.
 The overflow gate missed by these seven gcells. The detailed route was
 started anyway, with every other gate met, to learn whether the router
 clears them as it cleared run r12's two.
+
+No RTL change for the setup misses of run r12
+---------------------------------------------
+
+Run r12's 12 setup misses were read again in OpenSTA on its sign-off
+database and parasitics (the sign-off's setup, -0.652 ns, reproduced to
+the picosecond). With the same cells and clock arrivals but no wire
+parasitics, every one of them passes by +3.4 to +5.1 ns.
+
+============================== ======== ============ ========= ==========
+endpoint group                 slack    logic cells  buffers   no wires
+============================== ======== ============ ========= ==========
+u_line_sequencer loop_measured -0.652   5.54 ns (23) 5.08 ns   +3.70 ns
+to start_early_limit[31]                             (14)
+u_gain_lms mu_step[3] to       -0.218   5.42 ns (20) 2.85 ns   +5.07 ns
+u_lms.result[23]                                     (7)
+============================== ======== ============ ========= ==========
+
+The worst path's logic (two carry chains in series and about four gate
+levels: a 22-bit add, then a 32-bit three-operand add) takes 4.1 to 5.1
+ns of the 11.45 ns left after setup and uncertainty. The miss came from
+two chains of repair buffers that the global route's repair had placed in
+v1, 700 to 800 um from the unit (2,278 um of wire for 397 um between the
+pins, and 1,897 um for 273 um), and from a global-route detour on
+u_gain_lms/_14549_ (2,657 um for 219 um). Logic depth leaves more than
+half the period, so the RTL stays frozen; the fences, which keep each
+unit in one zone and leave no detour at the global route, address the
+cause.
