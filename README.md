@@ -19,41 +19,45 @@ upper channel) 27.6 um taller than h1.
 
 The design is **not signed off**. The RTL is frozen at commit a855993.
 The latest whole sign-off run of the frozen RTL is run r12
-(runs/r12_two_repair_rounds.rst, flow of commit 1deff97): it ended
-SIGNOFF OPEN, with no check failed and 25 passing, among them lock,
-routing, DRC (236 rules, no marker), LVS (219,287 instances and 78,823
-nets matched) and IR drop. Open: setup -0.652 ns at ss on 12 endpoints,
-149 slew and 7 capacitance misses, 45 antenna nets, clock pin slew on 33
-pins, and the own checks' clock insertion, skew, v1 density and routing
-strips. Its figures are in runs/signoff.csv. The run before, r11
-(runs/r11_clean_rebuild.rst), showed that `make signoff` rebuilds the
-design from a clean checkout (commit 0fe9d67) to GDS, views, the
-sign-off command and the own checks in 1 h 58 min; run r12 took its
-stages up to the first detailed route from that rebuild, whose stamps
-match, and ran the two repair rounds, the final stages and the whole
-sign-off from there. Run r13 (runs/r13_clean_rebuild_r12_flow.rst)
-then ran `make signoff` on a clean checkout of run r12's flow (commit
-27cb3ae): its sign-off command gave run r12's figures again, all 16 of
-runs/signoff.csv and the same open items (lock did not apply in that
-folder).
+(runs/r12_two_repair_rounds.rst, flow of commit 1deff97, the outline
+before the one below): it ended SIGNOFF OPEN, with no check failed and 25
+passing, among them lock, routing, DRC (236 rules, no marker), LVS
+(219,287 instances and 78,823 nets matched) and IR drop. Open: setup
+-0.652 ns at ss on 12 endpoints, 149 slew and 7 capacitance misses, 45
+antenna nets, clock pin slew on 33 pins, and the own checks' clock
+insertion, skew, v1 density and routing strips. Its figures are in
+runs/signoff.csv. Run r13 (runs/r13_clean_rebuild_r12_flow.rst) ran
+`make signoff` on a clean checkout of run r12's flow (commit 27cb3ae) and
+gave run r12's figures again.
 
-A full global route inside the repair rounds stopped the first round's
-router with DRT-0206, with new guides for every net (commit 96aafa2) and
-for the nets routed again only (commit 064a660); both were reverted, and
-the flow is that of run r12 (runs/r12_two_repair_rounds.rst, section
-Trials after the run).
+Since then the locked limits bound the die at 3.70 mm2, and the flow
+places the design in an outline of 3.692 mm2 (run r14,
+runs/r14_outline_inside_goal.rst): the routing strips carry routing only,
+and every macro input and read bit has its buffer or register beside its
+pin. Run r15 (runs/r15_unit_fences.rst, commit dbdc719) holds each unit to
+one zone of the macro grid while it is placed. At its global route no net
+detours (run r14: 33), setup is -0.020 ns and hold +0.087 ns after repair
+(run r14: -0.690 and -0.267 ns), every region is within 58.1%, and the
+mouths of the channels carry 30 to 40% fewer nets; 7 gcells are one track
+over capacity. Its detailed route had not ended when these figures were
+written, so no sign-off run exists for the new outline yet.
+
+Run r15's global-route demand is drawn in doc/images/congestion_r15.png
+by scripts/congestion_map.tcl (blue empty, green, yellow, red full, white
+over the track estimate; macros grey): the units sit in their zones, the
+mouths and v2's outer segments carry little, and the hub column and the
+channel segments hold the busy areas.
 
 ## RTL freeze
 
 The RTL is frozen at commit a855993. Its placement (run r07) holds
 0.557 mm2 of standard cells. At 45% utilization and an aspect of 1.5 that
-area gives a core of 2,295.7 by 1,530.5 um (3.514 mm2). The flow first
-kept a core of 2,316.1 by 1,542.2 um (43.0% placed), since the hub
-already held 56.6% of its 60% limit. From run r10, h2 is 27.6 um taller
-than h1, where the global routes of runs r08 and r09 overflowed and run
-r09's routed utilization reached 46.9%: the core is 2,316.1 by 1,569.4 um
-(aspect 1.476, utilization 41.0% placed). The specification (doc/plan.rst,
-section Floorplan) gives the derivation.
+area gives a core of 2,295.7 by 1,530.5 um and a die of 3.677 mm2; the
+locked limits bound the die at 3.70 mm2. The flow's outline (runs r14 and
+r15) has a core of 2,299.5 by 1,534.1 um (aspect 1.499) and a die of
+2,340.0 by 1,577.6 um (3.692 mm2), with 42.8% placed in run r15. Runs r10
+to r13 used a core of 2,316.1 by 1,569.4 um (die 3.801 mm2). The
+specification (doc/plan.rst, section Floorplan) gives the derivation.
 
 ## Targets and results
 
@@ -65,17 +69,19 @@ section Floorplan) gives the derivation.
 | bench (eight runs against the model) | pass | pass, 23 s | `signoff run --only lock,design,bench`, commit 5f91a06 |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off runs r11 and r12 |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off runs r11 and r12, runs/r03_mutants.rst |
-| cells | about 38,000 | 67,856 in the synthesized netlist, open | sign-off runs r09 to r12 |
+| cells | about 68,000 synthesized at TAPS 2 (specification, section Floorplan); at most 76,000 (locked) | 67,856 in the synthesized netlist | sign-off runs r09 to r12 |
 | standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.557 mm2 placed, 0.592 mm2 routed | run r12 |
-| utilization | about 45% | 41.0% placed, 45.5% routed | check_floorplan, runs r10 and r12 |
-| outline aspect | about 1.5 | 1.476 (core 2316.1 by 1569.4 um) | check_floorplan, run r10 |
-| region densities | at most 60% | placed: hub 53.4, h1 49.8, h2 41.2, v1 56.0, v2 45.3%; routed: hub 56.6, h1 54.5, h2 47.1, v1 62.8, v2 52.6%, v1 open | check_floorplan, runs r10 (placed) and r12 (routed) |
-| placed setup slack at ss_100C_1v60 | at least -0.63 ns | +0.82 ns (placement parasitics); -0.547 ns after the global route's repair (r10: -3.797 ns) | runs r11 and r12 |
+| utilization | about 45% | 42.8% placed, 45.7% after the global route's repair (run r15); run r12: 41.0% placed, 45.5% routed | check_floorplan, runs r12 and r15 |
+| die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um) in the flow's outline; sign-off run r12: 3,801,069 um2, open until a sign-off run of the new outline | floorplan stage, runs r14 and r15 |
+| outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um); run r12: 1.476 | check_floorplan, run r15 |
+| region densities | at most 60% | run r15 placed: hub 55.4, h1 52.2, h2 49.8, v1 50.7, v2 17.5%; after the global route's repair: hub 58.1, h1 55.3, h2 53.0, v1 54.5, v2 21.1%; run r12 routed: v1 62.8%, open until routed again | check_floorplan, runs r12 and r15 |
+| placed setup slack at ss_100C_1v60 | at least -0.63 ns | +1.60 ns (placement parasitics); -0.020 ns after the global route's repair, hold +0.087 ns at ff (run r14 without fences: +0.82, -0.690 and -0.267 ns) | runs r14 and r15 |
+| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | run r15: overflow 7 (open), no detour, regions within 58.1%, setup -0.020 ns, hold +0.087 ns; run r14: overflow 17, 33 detours | `make check-groute`, runs r14 and r15 |
 | clock insertion delay, slow corner | at most 3 ns | 3.493 ns mean after the tree; routed 3.752 mean, 4.592 latest, open | run r12 tree stage and clock report |
 | clock skew | at most 0.3 ns | worst branch 0.534 ns from the mean after the tree; routed 1.148 ns, open | run r12 tree stage and clock report |
 | port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | 0.205 ns after the tree; routed 0.237 ns at ss (own report) | run r12 |
 | clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | routed 0.776 ns at ss on a leaf buffer's input, 1 of 8,277 pins over (own report); 383.41 ps at tt on 33 of 6,999 register pins (spare flops in or moved out of the routing strips, gated u_registers flops), open | run r12 |
-| spare cells | about 3% of cell area, within 75 um | 3.42% routed, 168 clusters; 44 strip cells beyond 75 um, open | run r12 |
+| spare cells | about 3% of cell area, within 75 um | 3.13% placed, 139 clusters, none in the strips (run r15); routed run r12: 3.42%, 44 strip cells beyond 75 um, open until routed again | runs r12 and r15 |
 | scan chains | one clock per chain, balanced | 15 of 459 or 460 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 | run r12 |
 | setup and hold, routed | no negative slack | setup -0.652 ns at ss (12 endpoints, -2.674 ns in all), open; hold met (+0.080 ns at ff) | sign-off run r12 |
 | slew and capacitance | Liberty and SDC limits | 149 pins over 0.75 ns at ss, 7 over capacitance, open | sign-off run r12 |
@@ -91,47 +97,47 @@ and vertical-interval lines, but only 1.7 dB on chroma.
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review table, the
-full-size RTL (frozen), the bit-exact reference model and its eight test
-cases, the self-checking bench, coverage and mutants in CI, the constraints
-of both modes, the crossing schemes, and the flow to GDS and hand-off
-views, which `make signoff` rebuilds from a clean checkout (runs r11 and r13). In
+full-size RTL (frozen), the bit-exact reference model and its test cases,
+the self-checking bench, coverage and mutants in CI, the constraints of
+both modes, the crossing schemes, and the flow to GDS and hand-off views,
+which `make signoff` rebuilt from a clean checkout in runs r11 and r13. In
 run r12 these checks pass: lock, design, size, bench, structure, grid,
 crossings, macros, placement, equiv, parasitics, corners, coverage,
 constrained, sdc, exceptions, gatesim, routing, rtl, mutants, power,
 lvs, ir, drc and goals. The own checks ran on the final database of run
 r12, and each one fails on its bad input. Scan shift passes all 16
-chains, and the four-state reset simulation passes. The spare, clock and
-floorplan figures are in the open items below.
+chains, and the four-state reset simulation passes. The planned size is
+met: the frozen RTL synthesizes to 67,856 cells (about 68,000 planned)
+of 0.434 mm2; the specification (section Floorplan) gives why the count
+is 1.8 times the first estimate.
 
-Open, each listed in signoff/pending with its figure:
+Open, each listed in signoff/pending with its figure from run r12, the
+latest sign-off run:
 
-- the cell count is 67,856 against about 38,000 planned, at the smallest
-  accepted TAPS; the area matches the plan, the count is high because the
-  adders are mapped without ABC for speed;
-- the locked limits state cells = 76000, twice the specification's planned
-  figure;
+- the die: 3,801,069 um2 in run r12 against the goal of 3,700,000 um2;
+  the flow's outline is now 3,691,616 um2 (runs r14 and r15), to be
+  confirmed by a sign-off run;
 - chroma is cancelled by only 1.7 dB, a limit of the decimation filter at
   the plan's template rate;
-- setup -0.652 ns at ss on 12 endpoints (u_line_sequencer), and 149 slew
-  and 7 capacitance misses on routes that detour round the junctions of v2
-  with h1 and h2; hold is met;
-- antennas: 45 nets after 1,852 diodes in two repair rounds;
-- the clock tree as routed: insertion 4.592 ns and skew 1.148 ns at ss,
-  against 3.493 ns and 0.534 ns at the tree stage; clock pin slew 383.41
-  ps at tt on 33 register pins (spare flops in or moved out of the
-  routing strips, and the gated shadow_clk registers of u_registers), and
-  0.776 ns at ss on one leaf buffer's input in the own report;
-- region densities and strips: v1 at 62.8% routed against 60%, 268 spare
-  cells in the routing strips and 44 strip cells beyond 75 um from a
-  spare cluster, where repair upsized strip spare flops and legalization
-  moved them out.
+- setup -0.652 ns at ss on 12 endpoints, and 149 slew and 7 capacitance
+  misses, on routes that detour round the junctions of v2 with h1 and h2
+  (run r15 found the setup misses to be wire, not logic depth); hold is
+  met;
+- antennas: 45 nets after 1,852 diodes in two repair rounds, most on nets
+  that run straight into macro inputs, which now end on buffers beside
+  the pins;
+- the clock tree as routed: insertion 4.592 ns and skew 1.148 ns at ss;
+  clock pin slew 383.41 ps at tt on 33 register pins, and 0.776 ns at ss
+  on one leaf buffer's input in the own report;
+- region density and strips: v1 at 62.8% routed, and 268 cells in the
+  routing strips with 44 beyond 75 um of a spare cluster; the new outline
+  holds no cell in the strips (check_floorplan, run r15).
 
-The causes found so far are in runs/r12_two_repair_rounds.rst, section
-Causes and next steps. A router that reads wires which an extraction has
-rewritten sees hundreds of thousands of violations (run r10), so each
-routing stage writes its database before it extracts, and each repair
-round runs in a stage and session of its own on the parasitics that the
-stage before extracted.
+Work in progress: the new outline has passed every gate before detailed
+routing but the overflow (7 gcells one track over). Its detailed route,
+the repair rounds, the last fixes in one ECO stage and a sign-off run
+come next; the project's own clock report must then show the plan's
+insertion and skew targets on the routed tree.
 
 The block is one flat level, so there is no hierarchy and no flat-timing
 check across levels.
