@@ -100,6 +100,24 @@ The overflow gate missed by these seven gcells. The detailed route was
 started anyway, with every other gate met, to learn whether the router
 clears them as it cleared run r12's two.
 
+Detailed route
+--------------
+
+The first detailed route (stage route_unrepaired, 10 threads) converged
+more slowly than run r12's, whose placement spread the units:
+
+.. code-block:: text
+
+   iteration        0        1        2        3
+   run r15    117,390   98,893   93,526   59,589
+   run r12     81,850   56,063   54,295   11,662
+
+It was stopped after its fourth iteration, 65 minutes in, to free the
+cores, so nothing after the global route was measured. The fenced units
+sit denser within their zones (the hub column at 52%, h2W at 55%), and the
+router finds more local work there than in run r12's even spread. Whether
+it converges, and at what cost, is the next run's question.
+
 No RTL change for the setup misses of run r12
 ---------------------------------------------
 
