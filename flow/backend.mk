@@ -13,7 +13,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: spares stitch cts groute route final gds views backend check-spares check-spares-bad scan-shift \
 	scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad clock-slew-bad check-final-floorplan \
-	own-checks signoff
+	compare-base-layers compare-base-layers-bad own-checks signoff
 
 spares: $(BACKEND_DIR)/spares.odb
 stitch: $(BACKEND_DIR)/stitch.odb
@@ -56,26 +56,54 @@ $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v: $(BACKEND_DIR)/final.odb
 $(BACKEND_DIR)/route_slow.spef $(BACKEND_DIR)/route_fast.spef: $(BACKEND_DIR)/route_unrepaired.odb
 $(BACKEND_DIR)/route_repaired_slow.spef $(BACKEND_DIR)/route_repaired_fast.spef: $(BACKEND_DIR)/route_repaired.odb
 
+# the final database of the folder. make brings A0's up to date through the stages above; any other folder
+# (the A1 ECO's, or a test copy) must already hold final.odb and final.def, which a content stamp then stands for
+ifeq ($(BACKEND_DIR),$(FLOW_DIR))
+FINAL_DB := $(BACKEND_DIR)/final.odb
+else
+FINAL_DB := $(BACKEND_DIR)/final_given.hash
+$(FINAL_DB): FORCE
+	@scripts/stamp.sh $@ $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def
+endif
+
 # GDS
 # klayout reads the LEF paths relative to the DEF's folder, so the layer file is written for that folder
-$(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/final.odb
+$(BACKEND_DIR)/final.gds: $(FINAL_DB)
+	mkdir -p $(BACKEND_LOGS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
 		--output $(BACKEND_DIR)/klayout.lyt --reference-dir $(CURDIR)/$(BACKEND_DIR) \
 		--lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 		$(CURDIR)/$(FLOW_DIR)/views/$(SRAM).lef
-	klayout -zz -rd design_name=silba_cci -rd in_def=$(BACKEND_DIR)/final.def \
+	taskset -c $(BACKEND_CPUS) klayout -zz -rd design_name=silba_cci -rd in_def=$(BACKEND_DIR)/final.def \
 		-rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds" \
 		-rd seal_file="" -rd layer_map="" -rd out_file=$(BACKEND_DIR)/final_part.gds -rd tech_file=$(BACKEND_DIR)/klayout.lyt \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_LOGS)/gds.log 2>&1 || (tail -20 $(BACKEND_LOGS)/gds.log; exit 1)
 	@! grep -E '^\[ERROR\]' $(BACKEND_LOGS)/gds.log
 	mv $(BACKEND_DIR)/final_part.gds $@
 
-# hand-off views, one session a corner
-$(HANDOFF)/views.done: $(BACKEND_DIR)/final.odb flow/views.tcl constraints/silba_cci_func.sdc constraints/silba_cci_shift.sdc
-	mkdir -p $(HANDOFF)
+# hand-off views: parasitics and a timing model in one session a corner, then the constraints in one session a
+# mode, and the GDS
+VIEW_MODES := func shift
+HANDOFF_FILES := silba_cci.gds silba_cci.lef silba_cci.v silba_cci_pg.v \
+	$(foreach corner,$(VIEW_CORNERS),silba_cci_$(corner).lib silba_cci_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),silba_cci_$(mode).sdc)
+$(HANDOFF)/views.done: $(FINAL_DB) $(BACKEND_DIR)/final.gds flow/views.tcl flow/views_sdc.tcl \
+		$(foreach mode,$(VIEW_MODES),constraints/silba_cci_$(mode).sdc)
+	mkdir -p $(HANDOFF) $(BACKEND_LOGS)
+	rm -f $@ $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner $(BACKEND_RUN) flow/views.tcl > $(BACKEND_LOGS)/views_$$corner.log 2>&1 \
 			|| { grep -v '^\[INFO' $(BACKEND_LOGS)/views_$$corner.log | tail -20; exit 1; }; \
+		tail -1 $(BACKEND_LOGS)/views_$$corner.log; \
+	done
+	for mode in $(VIEW_MODES); do \
+		VIEW_MODE=$$mode $(BACKEND_RUN) flow/views_sdc.tcl > $(BACKEND_LOGS)/views_$$mode.log 2>&1 \
+			|| { grep -v '^\[INFO' $(BACKEND_LOGS)/views_$$mode.log | tail -20; exit 1; }; \
+		tail -1 $(BACKEND_LOGS)/views_$$mode.log; \
+	done
+	cp $(BACKEND_DIR)/final.gds $(HANDOFF)/silba_cci.gds
+	for view in $(HANDOFF_FILES); do \
+		test -s $(HANDOFF)/$$view || { echo "hand-off view $(HANDOFF)/$$view missing or empty"; exit 1; }; \
 	done
 	touch $@
 
@@ -162,6 +190,30 @@ clock-slew-bad: $(BACKEND_DIR)/final.odb
 check-final-floorplan: $(BACKEND_DIR)/final.odb
 	CHECK_DB=$(BACKEND_DIR)/final.odb $(BACKEND_CHECK) scripts/check_floorplan.tcl > $(BACKEND_LOGS)/check_final_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(ok|MISS|check_floorplan)' $(BACKEND_LOGS)/check_final_floorplan.log; exit $$status
+
+# base layers of the two revisions
+# a metal-only revision may change mcon, met1 to met5 and the vias, and nothing below them
+COMPARE_A0_GDS ?= $(FLOW_DIR)/final.gds
+COMPARE_A1_GDS ?= build/flow_a1/final.gds
+COMPARE_RUN := taskset -c $(BACKEND_CPUS) /usr/bin/time -f 'elapsed %e s, peak %M KB' \
+	$(PYTHON) scripts/compare_base_layers.py --threads $(BACKEND_CORES)
+
+compare-base-layers: $(COMPARE_A0_GDS) $(COMPARE_A1_GDS)
+	mkdir -p $(BACKEND_LOGS)
+	$(COMPARE_RUN) $(COMPARE_A0_GDS) $(COMPARE_A1_GDS) > $(BACKEND_LOGS)/compare_base_layers.log 2>&1; \
+		status=$$?; cat $(BACKEND_LOGS)/compare_base_layers.log; exit $$status
+
+# the comparison must fail on a base layer for a copy of the A1 GDS with one standard cell moved by a site
+compare-base-layers-bad: $(COMPARE_A0_GDS) $(COMPARE_A1_GDS)
+	mkdir -p $(BACKEND_DIR)/check_bad $(BACKEND_LOGS)
+	taskset -c $(BACKEND_CPUS) $(PYTHON) scripts/move_gds_cell.py $(COMPARE_A1_GDS) $(BACKEND_DIR)/check_bad/final_moved_cell.gds
+	$(COMPARE_RUN) $(COMPARE_A0_GDS) $(BACKEND_DIR)/check_bad/final_moved_cell.gds \
+		> $(BACKEND_LOGS)/compare_base_layers_bad.log 2>&1; \
+		status=$$?; grep -E '^MISS|^compare_base_layers|^elapsed' $(BACKEND_LOGS)/compare_base_layers_bad.log; \
+		if [ $$status -eq 0 ]; then echo "compare_base_layers passed a moved cell"; exit 1; fi; \
+		grep -qE '^MISS +base +diff\.drawing ' $(BACKEND_LOGS)/compare_base_layers_bad.log \
+		|| (echo "compare_base_layers failed, but not on diffusion"; exit 1)
+	@echo "compare_base_layers rejects the moved cell"
 
 own-checks: check-spares check-spares-bad scan-shift scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad \
 	clock-slew-bad check-final-floorplan
