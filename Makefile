@@ -22,6 +22,7 @@ mutants:
 include flow/flow.mk
 include flow/backend.mk
 include flow/a1.mk
+include flow/eco.mk
 
 # what CI runs on every landing
 ci: mutants place place-report check-floorplan check-floorplan-bad early

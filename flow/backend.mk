@@ -219,8 +219,10 @@ own-checks: check-spares check-spares-bad scan-shift scan-shift-bad reset-sim re
 	clock-slew-bad check-final-floorplan
 
 # sign-off runs the whole build, the command and the own checks, and fails if any of them failed.
-# SIGNOFF_FLAGS passes more options to the command, such as --record
+# SIGNOFF_FLAGS passes more options to the command, such as --record. Each level that SIGNOFF_LEVELS names is
+# built and signed off afterwards by its own target signoff-LEVEL (a1: the ECO, flow/eco.mk)
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS ?= a1
 signoff: backend
 	mkdir -p $(BACKEND_LOGS)
 	status=0; \
@@ -228,5 +230,8 @@ signoff: backend
 	for check in check-spares check-spares-bad scan-shift scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad \
 		clock-slew-bad check-final-floorplan; do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(MAKE) --no-print-directory signoff-$$level || { echo "level $$level failed"; status=1; }; \
 	done; \
 	exit $$status
