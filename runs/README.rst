@@ -23,6 +23,7 @@ r10  4865b5f sign-off  -2.011 (routed) -26.98         +0.078    1        1,172 (
 r11  0fe9d67 sign-off  -0.772 (routed) -6.203         +0.087    2        0 (deck)       591,544
 r12  1deff97 sign-off  -0.652 (routed) -2.674         +0.080    2        0 (deck)       592,401
 r13  27cb3ae sign-off  -0.652 (routed) -2.674         +0.080    2        0 (deck)       592,401
+r14  10bfa83 A1 ECO    -0.651 (routed) -2.668         +0.080    --       0 (deck)       592,401
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Records
@@ -57,3 +58,5 @@ Records
   sign-off run with routing, DRC and LVS passing and no check failed.
 * r13_clean_rebuild_r12_flow.rst: ``make signoff`` on a clean checkout of
   run r12's flow, which gave run r12's sign-off figures again.
+* r14_a1_eco.rst: the A1 ECO from spare cells on run r13's A0, its
+  antenna rounds, and the A1 sign-off runs and own checks.

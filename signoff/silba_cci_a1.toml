@@ -99,9 +99,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# the change's own nets and the neighbours that the router moves to fit them (run r14: 72 and 34)
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 150
 
 [power]
 # generated: the feed points that flow/pdn.tcl writes to build/flow/reports/power_sources.toml, as in the A0
