@@ -41,12 +41,13 @@ a1-scan-shift: $(A1_FLOW_DIR)/final.v $(FLOW_DIR)/stitch.odb
 a1-reset-sim: $(A1_FLOW_DIR)/final.v
 	scripts/reset_sim.sh $(A1_FLOW_DIR)/final.v $(A1_FLOW_DIR)/sim/reset
 
-# the sign-off command on level silba_cci_a1 and the own checks on A1, failing if any of them failed
+# the sign-off command on level silba_cci_a1 and the own checks on A1, the base-layer comparison of the two GDS
+# files and its bad input among them, failing if any of them failed
 signoff-a1: a1 a1-views
 	status=0; \
 	taskset -c $(BACKEND_CPUS) signoff run signoff/silba_cci_a1.toml -j $(BACKEND_CORES) --out $(A1_SIGNOFF_OUT) \
 		$(SIGNOFF_FLAGS) || status=1; \
-	for check in a1-scan-shift a1-reset-sim; do \
+	for check in a1-scan-shift a1-reset-sim compare-base-layers compare-base-layers-bad; do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
