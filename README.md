@@ -142,6 +142,37 @@ insertion and skew targets on the routed tree.
 The block is one flat level, so there is no hierarchy and no flat-timing
 check across levels.
 
+## Revision A1
+
+Revision A1 is a metal-only ECO of the routed A0 database (level
+silba_cci_a1, signoff/silba_cci_a1.toml). When the ADC flags overrange,
+out_data carries the raw sample instead of the cleaned one, and once a
+template sample of a line overranges, template writes stop for the rest of
+that line (specification, section Revision A1; doc/interface.rst). The RTL
+change is eco/silba_cci_a1.patch, which `make a1-rtl` applies to a copy in
+build/a1/rtl; rtl/ stays frozen, so make still rebuilds A0.
+
+| item | result | from |
+|---|---|---|
+| A1 bench against the model's A1 revision | 11 of 11 runs pass on the patched RTL (four A1 cases: single, burst, first and last sample of a line, writes stopped and resumed, a cut first pass from random memory; seven A0 cases that hold in A1), 22.2 s | bench with a configuration of the A1 design file |
+| mutants of the two changes | 11 of 11 caught, each by its named A1 run (signoff/silba_cci_a1.faults.toml) | faults check, same temporary configuration |
+| ECO (flow/eco_a1.tcl) | 29 spare cells used; 0 cells added, removed, resized or moved; 106 nets rerouted (goal at most 150) | run r16 on run r13's A0 |
+| frozen, equiv, rtl, DRC, LVS of A1 | pass; equiv matched the spare flop to the new register by function | run r16 |
+| A1 timing | within 1 ps of A0's: setup -0.651 ns at ss (A0 -0.652 ns), hold +0.080 ns; the same slew, capacitance and clock pin misses | run r16 |
+| scan shift and reset simulation on the A1 netlist | pass | run r16 |
+| base-layer comparison (`make compare-base-layers`) | open: li1 differs by 45 slivers of 5 nm where mcon landings of rerouted pins overhang their li1 pins; every other base layer is identical; the check rejects a copy with one cell moved | run r16 |
+| antennas | open: one changed net (u_sample_path/net15456) keeps a met3 ratio of 1112 against 400, since A0 holds no spare diode beside it | run r16 |
+
+Run r16 (runs/r16_a1_eco.rst) applied the ECO to run r13's routed A0,
+the outline before the current one; the ECO finds every site by query and
+runs on any routed A0 database. `make signoff` builds both levels and runs
+the command and the own checks on each. Hand-off views for both revisions
+are built by `make views` (A0, build/flow/handoff) and `make a1-views`
+(build/flow_a1/handoff): GDS, abstract LEF, Liberty at ss, tt and ff,
+netlists with and without supply pins, SPEF at each corner and the SDC of
+each mode; doc/integration.rst tells how to take them. Release 1.0 waits
+for a routed A0 database of the current outline.
+
 ## Using the repository
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD with
@@ -155,16 +186,21 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/silba_cci.toml --only lock,design,bench,coverage,mutants`,
 then the flow through global placement, the placement report, the
-floorplan check and its checks on two bad inputs (a flipped macro and an
-li1 wire), and `signoff run --early` on the placed database. Other
+floorplan check and its checks on three bad inputs (a flipped macro, an
+li1 wire and a macro pin buffer moved away), and `signoff run --early` on
+the placed database. Other
 targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | lock, design and bench only |
 | `make place` | synthesis through global placement, into build/flow |
-| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case); about two and a half hours from a clean checkout on 15 cores (runs r11 and r13); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make cases` | regenerates tests/cases from the reference model |
+| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case), then the same for A1 (ECO, views, `signoff run signoff/silba_cci_a1.toml`, scan shift, reset simulation, base-layer comparison); A0 alone took about two and a half hours from a clean checkout on 15 cores (runs r11 and r13), and the ECO about an hour on two threads; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make check-groute` | the gates before detailed routing on the global route (overflow, detours, setup and hold after repair, region densities and unit fences) and the channel traffic table; `make check-groute-bad` shows it rejects a detoured net |
+| `make a1-rtl`, `make a1-synth`, `make a1` | the A1 RTL copy, its synthesis into build/flow_a1, and the ECO with its GDS |
+| `make views`, `make a1-views` | hand-off views of A0 and A1 |
+| `make compare-base-layers` | XOR of A0's and A1's GDS on every base layer; `make compare-base-layers-bad` shows it rejects a moved cell |
+| `make cases` | regenerates tests/cases from the reference model, both revisions |
 | `make tables` | regenerates the sine and coefficient tables in rtl/ |
 
 `build/` holds every result and may be a link to a cache folder; make
@@ -177,7 +213,8 @@ rebuilds everything in it from the committed files.
 | model/ | the reference model, the stimulus generator and the case writer |
 | tests/cases/ | generated test cases (stimulus, expected block CRCs, scripts) |
 | constraints/ | SDC of the func and shift modes |
-| flow/ | synthesis settings and the flow's own Tcl stages |
+| flow/ | synthesis settings and the flow's own Tcl stages, the A1 ECO stage among them |
+| eco/ | the A1 RTL patch and the A1 design file |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, interface, design review |
