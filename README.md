@@ -154,7 +154,7 @@ build/a1/rtl; rtl/ stays frozen, so make still rebuilds A0.
 
 | item | result | from |
 |---|---|---|
-| A1 bench against the model's A1 revision | 11 of 11 runs pass on the patched RTL (four A1 cases: single, burst, first and last sample of a line, writes stopped and resumed, a cut first pass from random memory; seven A0 cases that hold in A1), 22.2 s | bench with a configuration of the A1 design file |
+| A1 bench against the model's A1 revision | 11 of 11 runs pass on the patched RTL (four A1 cases: single, burst, first and last sample of a line, writes stopped and resumed, a cut first pass from random memory; seven A0 cases that hold in A1), 22.2 s | `signoff run --only lock,design,bench` with a temporary configuration of eco/silba_cci_a1.json, before signoff/silba_cci_a1.toml existed |
 | mutants of the two changes | 11 of 11 caught, each by its named A1 run (signoff/silba_cci_a1.faults.toml) | faults check, same temporary configuration |
 | ECO (flow/eco_a1.tcl) | 29 spare cells used; 0 cells added, removed, resized or moved; 106 nets rerouted (goal at most 150) | run r16 on run r13's A0 |
 | frozen, equiv, rtl, DRC, LVS of A1 | pass; equiv matched the spare flop to the new register by function | run r16 |
