@@ -45,6 +45,16 @@ set_propagated_clock [all_clocks]
 if {$parasitics eq "placement"} {
     estimate_parasitics -placement
     puts "note: parasitics estimated from placement"
+} elseif {$parasitics eq "global_route"} {
+    if {![grt::have_routes]} {
+        puts "MISS  no global route in $database"
+        exit 1
+    }
+    estimate_parasitics -global_routing
+    puts "note: parasitics estimated from the global route"
+} elseif {$parasitics ne "spef"} {
+    puts "MISS  unknown parasitics $parasitics (spef, global_route or placement)"
+    exit 1
 }
 sta::worst_slack -max
 
@@ -220,6 +230,32 @@ foreach clock [all_clocks] {
         verdict [expr {$over == 0}] [format "%s %s slew %.3f ns at %s (at most %.2f) on %s of net %s, %d clock pins checked, %d above" \
             $mode $clock $worst $corner $slew_limit [get_full_name $worst_pin] [get_full_name [get_nets -of_objects $worst_pin]] \
             [llength $entries] $over]
+    }
+}
+
+# flop and macro clock pins apart, since sign-off holds the flops to its own limit at the typical corner
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_pins $pin [expr {[regexp {/clk\d$} [get_full_name $pin]] ? "macro" : "flop"}]
+}
+foreach key [lsort [dict keys $slews]] {
+    lassign $key clock corner
+    set worst {flop -1.0 macro -1.0}
+    set worst_pin {}
+    foreach entry [dict get $slews $key] {
+        lassign $entry slew pin
+        if {![dict exists $register_pins $pin]} continue
+        set kind [dict get $register_pins $pin]
+        if {$slew > [dict get $worst $kind]} {
+            dict set worst $kind $slew
+            dict set worst_pin $kind $pin
+        }
+    }
+    foreach kind {flop macro} {
+        if {[dict exists $worst_pin $kind]} {
+            puts [format "%-13s %-8s %s clock pins: worst slew %.3f ns on %s" $corner $clock $kind [dict get $worst $kind] \
+                [get_full_name [dict get $worst_pin $kind]]]
+        }
     }
 }
 
