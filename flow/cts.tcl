@@ -7,6 +7,51 @@ set_dont_use $dont_use
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+proc input_of {inst} {
+    foreach pin {CLK A} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+proc is_clock_gate {inst} {
+    return [string match *dlclkp* [[$inst getMaster] getName]]
+}
+
+# a leaf counts as gated when any clock gate lies between it and the port
+proc is_gated {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[is_clock_gate [$driver getInst]]} {
+            return 1
+        }
+        set input [input_of [$driver getInst]]
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # macro clock pins
 # the tree builder would give the macros a tree of their own, balanced apart from the registers, so their clock
 # pins leave the clock net here and join the register tree's leaves once it is built
@@ -22,9 +67,20 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins set aside: [llength $macro_pins]"
 
+# spare flops
+# they join the nearest ungated leaf once the tree is built, so that no leaf or branch reaches out into the
+# routing strips for them
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}*_flop_* [$inst getName]] || ![is_scan_flop $inst]} continue
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} continue
+    lappend spare_flops [list $iterm [lindex [clock_root $iterm] 0]]
+    $iterm disconnect
+}
+puts "spare flops set aside: [llength $spare_flops]"
+
 # root buffers at the clock pins
-# each clock is buffered where it enters, so that the trunk to the tree's centre is driven by a clock buffer
-# and not by the port's own driver
 set core [$block getCoreArea]
 foreach port $clock_ports {
     set bterm [$block findBTerm $port]
@@ -32,6 +88,7 @@ foreach port $clock_ports {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ${port}_root_buffer]
     set root [odb::dbNet_create $block ${port}_root]
+    $root setSigType CLOCK
     foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $root
@@ -43,9 +100,6 @@ foreach port $clock_ports {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
-global_connect
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-legalize
 
 # clock gates
 # each gate drives the root buffer of its own subtree, and an sdlclkp_1 there gave 1.48 ns of slew at the slow
@@ -53,84 +107,205 @@ legalize
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set resized 0
 foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    if {[is_clock_gate $inst] && [$inst getMaster] ne $gate_master} {
         $inst swapMaster $gate_master
         incr resized
     }
 }
 puts "clock gates resized: $resized"
 
-# tree
-# clusters of up to 20 registers within 80 um leave about 440 leaves. with 40 within 120 um, 2,400 register clock
-# pins had more than sign-off's 150 ps of slew at the typical corner (run r08 tree). dummy loads stay off, since the leaves
-# are balanced below by sharing out the last tree level
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -repair_clock_nets \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 80 -dont_use_dummy_load
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
+# branch regions
+# the hub's four quarters and the three segments of each channel, which the crossing channels divide
+proc clock_branch_boxes {block} {
+    set regions [macro_regions $block]
+    set boxes {}
+    lassign [lindex [dict get $regions hub] 0] hub_x0 hub_y0 hub_x1 hub_y1
+    set hub_x [expr {($hub_x0 + $hub_x1) / 2.0}]
+    set hub_y [expr {($hub_y0 + $hub_y1) / 2.0}]
+    foreach {side y0 y1} [list south $hub_y0 $hub_y north $hub_y $hub_y1] {
+        foreach {name x0 x1} [list west $hub_x0 $hub_x east $hub_x $hub_x1] {
+            lappend boxes [list hub_${side}_$name $x0 $y0 $x1 $y1]
         }
     }
-    return {}
-}
-
-# a leaf counts as gated when any clock gate lies between it and the port, since the tree builder puts
-# buffers below the gates
-proc is_gated {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {[llength [$net getBTerms]]} {
-            return 0
-        }
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return 0
-        }
-        if {[string match *dlclkp* [[$driver getMaster] getName]]} {
-            return 1
-        }
-        set input [$driver findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$driver findITerm A]
-        }
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return 0
-        }
-        set net [$input getNet]
+    set cuts {}
+    foreach channel {v1 v2} {
+        lassign [lindex [dict get $regions $channel] 0] x0 y0 x1 y1
+        lappend cuts [expr {($x0 + $x1) / 2.0}]
     }
-    return 0
+    foreach channel {h1 h2} {
+        lassign [lindex [dict get $regions $channel] 0] x0 y0 x1 y1
+        foreach name {west middle east} from [list $x0 {*}$cuts] to [list {*}$cuts $x1] {
+            lappend boxes [list ${channel}_$name $from $y0 $to $y1]
+        }
+    }
+    foreach channel {v1 v2} {
+        foreach name {south middle north} box [lsort -real -index 1 [dict get $regions $channel]] {
+            lappend boxes [list ${channel}_$name {*}$box]
+        }
+    }
+    return [list $hub_x $hub_y $boxes]
 }
 
-# register root
-# the tree builder counts the clock gates as macros and gives the registers a tree of their own behind one
-# more buffer beside that tree's root, so the register tree is joined straight to the root net
-foreach port $clock_ports {
-    set net [$block findNet ${port}_root_regs]
-    if {$net eq "NULL"} continue
-    set buffer [[driver_of $net] getInst]
-    set root [[$buffer findITerm A] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $buffer} continue
+proc nearest_box {boxes x y} {
+    set best {}
+    set best_distance 1e30
+    foreach box $boxes {
+        lassign $box name x0 y0 x1 y1
+        set dx [expr {max($x0 - $x, 0.0, $x - $x1)}]
+        set dy [expr {max($y0 - $y, 0.0, $y - $y1)}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $name
+        }
+    }
+    return $best
+}
+
+# trunk and branches
+# the root buffer at the west pin drives an inverter beside it, whose net runs along h2 to a second inverter at
+# the hub's centre. a clock buffer there would drive the trunk's millimetre and a half of wire and the hub net
+# together, which gave 0.74 ns of slew at the hub at the slow corner, and an inverter pair there is 0.25 ns faster
+# than two buffers. on the hub net sit one driver for each branch region and the clock gates. each branch driver's net
+# runs to its region, where the tree builder starts its tree
+set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
+lassign [clock_branch_boxes $block] hub_x hub_y branch_boxes
+set root [$block findNet adc_clk_root]
+set sinks {}
+foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+    }
+}
+set west [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkinv_16] clock_trunk_west]
+set line [odb::dbNet_create $block clock_trunk]
+$line setSigType CLOCK
+set hub_inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkinv_16] clock_hub]
+set trunk [odb::dbNet_create $block clock_hub]
+[$west findITerm A] connect $root
+[$west findITerm Y] connect $line
+[$hub_inverter findITerm A] connect $line
+[$hub_inverter findITerm Y] connect $trunk
+$west setLocation {*}[[$block findInst adc_clk_root_buffer] getLocation]
+$west setPlacementStatus PLACED
+$hub_inverter setLocation [dbu $hub_x] [dbu $hub_y]
+$hub_inverter setPlacementStatus PLACED
+$trunk setSigType CLOCK
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $trunk
+}
+set branch_sinks {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} continue
+    lassign [cell_center $inst] x y
+    dict lappend branch_sinks [nearest_box $branch_boxes $x $y] $iterm
+}
+set branch_master [$db findMaster $clock_branch_buffer]
+set branch_x [expr {[dbu $hub_x] - [$branch_master getWidth] / 2}]
+set branch_y [expr {[dbu $hub_y] - [$branch_master getHeight] / 2}]
+set tree_nets {}
+dict for {name sinks} $branch_sinks {
+    set buffer [odb::dbInst_create $block $branch_master clock_branch_$name]
+    set net [odb::dbNet_create $block clock_branch_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm X] connect $net
+    foreach iterm $sinks {
         $iterm disconnect
-        $iterm connect $root
+        $iterm connect $net
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
+    $buffer setLocation $branch_x $branch_y
+    $buffer setPlacementStatus PLACED
+    lappend tree_nets [$net getName]
+    puts [format "branch %-16s %5d sinks" $name [llength $sinks]]
+}
+global_connect
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+legalize
+
+# trees below the branches, the clock gates and the msg_clk root
+# the tree builder moves the driver of each net that it is given to the centre of the net's sinks, so the branch
+# drivers stay firm while it runs
+foreach inst [$block getInsts] {
+    if {[string match clock_branch_* [$inst getName]] || [is_clock_gate $inst]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+lappend tree_nets msg_clk_root
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 80 -dont_use_dummy_load
+foreach inst [$block getInsts] {
+    if {[string match clock_branch_* [$inst getName]] || [is_clock_gate $inst]} {
+        $inst setPlacementStatus PLACED
+    }
 }
 
-# gated roots
-# the tree builder puts a root buffer in series below each clock gate. where the subtree behind it is small,
-# the gate drives that subtree itself, since the extra stage left the gated registers up to 0.48 ns late
+# clock loads of a net that are clock buffers, and whether any of them drives registers
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+        if {[[$inst findITerm X] getNet] eq "NULL"} continue
+        lappend loads $inst
+    }
+    return $loads
+}
+
+# leaf nets: ungated nets driven by a clock buffer that drive registers and no further buffer
+proc ungated_leaves {block} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop $inst]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [dict exists $leaves $net]} continue
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+        if {[llength [clock_loads $net]] || [is_gated $net]} continue
+        dict set leaves $net [list {*}[cell_center [$driver getInst]] [lindex [clock_root [[$driver getInst] findITerm A]] 0]]
+    }
+    return $leaves
+}
+
+# nearest leaf of a clock, by its buffer's distance to a point
+proc nearest_leaf {leaves port x y} {
+    set best {}
+    set best_distance 1e30
+    dict for {net place} $leaves {
+        lassign $place leaf_x leaf_y leaf_port
+        if {$leaf_port ne $port} continue
+        set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    return [list $best $best_distance]
+}
+
+# root buffers
+# the tree builder puts a root buffer at the centre of each net that it is given, in series with the branch
+# driver or clock gate. the driver takes over the root buffer's loads, which saves a stage of about 0.4 ns at the
+# slow corner. a clock gate does so only for a small subtree, since it drives less than a clock buffer
 set bypassed 0
 foreach inst [$block getInsts] {
-    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
+    if {[string match clock_branch_* [$inst getName]]} {
+        set net [[$inst findITerm X] getNet]
+        set gate 0
+    } elseif {[is_clock_gate $inst]} {
+        set net [[$inst findITerm GCLK] getNet]
+        set gate 1
+    } else {
+        continue
+    }
     if {$net eq "NULL"} continue
     set loads {}
     foreach iterm [$net getITerms] {
@@ -151,7 +326,7 @@ foreach inst [$block getInsts] {
             incr count
         }
     }
-    if {$count > 4 || $width + $height > 500.0} continue
+    if {$gate && $count > 4} continue
     foreach iterm [$output getITerms] {
         if {[$iterm getInst] eq $buffer} continue
         $iterm disconnect
@@ -161,309 +336,103 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $output
     incr bypassed
 }
-puts "gated root buffers bypassed: $bypassed"
-
-# last tree level
-# each buffer of the last tree level drives up to twenty leaf buffers spread over several hundred microns,
-# the slowest stage of the tree, so its leaves are shared out in groups of six along the net's longer side
-# between it and copies of it beside it
-proc clock_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
-        if {[[$inst findITerm X] getNet] eq "NULL"} continue
-        lappend loads $inst
-    }
-    return $loads
-}
-proc drives_registers {inst} {
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [is_scan_flop [$iterm getInst]]} {
-            return 1
-        }
-    }
-    return 0
-}
-set split 0
-foreach net [$block getNets] {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
-    set loads {}
-    foreach load [clock_loads $net] {
-        if {[drives_registers $load]} {
-            lappend loads $load
-        }
-    }
-    set box [$net getTermBBox]
-    set groups [expr {([llength $loads] + 5) / 6}]
-    if {[um [$box dx]] + [um [$box dy]] >= 500.0 && [llength $loads] >= 4} {
-        set groups [expr {max($groups, 2)}]
-    }
-    if {$groups < 2 || [is_gated $net]} continue
-    set buffer [$driver getInst]
-    set axis [expr {[$box dx] > [$box dy] ? 0 : 1}]
-    set sorted {}
-    foreach load $loads {
-        lappend sorted [list $load [lindex [cell_center $load] $axis]]
-    }
-    set sorted [lsort -real -index 1 $sorted]
-    lassign [$buffer getLocation] x y
-    for {set group 1} {$group < $groups} {incr group} {
-        set first [expr {$group * [llength $sorted] / $groups}]
-        set last [expr {($group + 1) * [llength $sorted] / $groups - 1}]
-        set clone [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_$group]
-        set clone_net [odb::dbNet_create $block [$net getName]_$group]
-        $clone_net setSigType CLOCK
-        [$clone findITerm A] connect [[$buffer findITerm A] getNet]
-        [$clone findITerm X] connect $clone_net
-        foreach entry [lrange $sorted $first $last] {
-            set iterm [[lindex $entry 0] findITerm A]
-            $iterm disconnect
-            $iterm connect $clone_net
-        }
-        $clone setLocation $x $y
-        $clone setPlacementStatus PLACED
-        incr split
-    }
-}
-puts "last-level buffers added: $split"
+puts "root buffers bypassed: $bypassed"
 
 # registers above the leaves
-# a cluster of one register is hung straight on the last tree level, ahead of the leaves, so such a register
-# moves to the nearest ungated leaf net of its clock
-set leaf_nets {}
-set above {}
+# a cluster of one register is hung straight on the level above the leaves, so such a register moves to the
+# nearest ungated leaf net of its clock
+set leaves [ungated_leaves $block]
+set above 0
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} continue
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
-    if {[llength [clock_loads $net]]} {
-        if {![is_gated $net]} {
-            lappend above $inst
-        }
-    } elseif {![dict exists $leaf_nets $net] && ![is_gated $net]} {
-        dict set leaf_nets $net [list {*}[cell_center [$driver getInst]] [lindex [clock_root [[$driver getInst] findITerm A]] 0]]
-    }
-}
-foreach inst $above {
     set iterm [$inst findITerm CLK]
-    set port [lindex [clock_root $iterm] 0]
-    lassign [cell_center $inst] x y
-    set best {}
-    set best_distance 1e30
-    dict for {net place} $leaf_nets {
-        lassign $place net_x net_y net_port
-        if {$net_port ne $port} continue
-        set distance [expr {hypot($net_x - $x, $net_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $net
-        }
-    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![llength [clock_loads $net]] || [is_gated $net]} continue
+    lassign [nearest_leaf $leaves [lindex [clock_root $iterm] 0] {*}[cell_center $inst]] best
     if {$best eq ""} continue
     $iterm disconnect
     $iterm connect $best
+    incr above
 }
-puts "registers above the leaves moved: [llength $above]"
+puts "registers above the leaves moved: $above"
 
-# macro clock pins on the nearest ungated register leaf of their clock
-set leaves {}
-set leaf_gated {}
-foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {![dict exists $leaf_gated $net]} {
-        dict set leaf_gated $net [is_gated $net]
-    }
-    if {[dict get $leaf_gated $net]} continue
-    lappend leaves [list {*}[cell_center $inst] [lindex [clock_root [$inst findITerm CLK]] 0] $net]
-}
+# macro clock pins
+# each joins the nearest ungated leaf of its clock. a pin out of reach of every leaf buffer, such as the clock
+# pins of the unused read ports in the die's corners, gets a leaf buffer of its own beside the nearest one
+set leaf_reach 150.0
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set corner_leaves 0
 foreach entry $macro_pins {
     lassign $entry iterm port
     lassign [$iterm getAvgXY] found x y
     set x [um $x]
     set y [um $y]
-    set best {}
-    set best_distance 1e30
-    foreach leaf $leaves {
-        lassign $leaf leaf_x leaf_y leaf_port net
-        if {$leaf_port ne $port} continue
-        set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $net
-        }
+    lassign [nearest_leaf $leaves $port $x $y] best distance
+    if {$best eq ""} {
+        error "no ungated $port leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {$distance > $leaf_reach} {
+        set sibling [[driver_of $best] getInst]
+        set buffer [odb::dbInst_create $block $leaf_master clock_leaf_corner_$corner_leaves]
+        set best [odb::dbNet_create $block clock_leaf_corner_$corner_leaves]
+        $best setSigType CLOCK
+        [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+        [$buffer findITerm X] connect $best
+        $buffer setLocation {*}[$sibling getLocation]
+        $buffer setPlacementStatus PLACED
+        dict set leaves $best [list {*}[cell_center $sibling] $port]
+        incr corner_leaves
     }
     $iterm connect $best
-    puts [format "%s/%s on %s, %.0f um from its nearest register" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
+    puts [format "%s/%s on %s, %.0f um from its leaf buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best getName] $distance]
 }
+puts "leaf buffers for macro clock pins: $corner_leaves"
 
-# clock gate buffers
-# the balancing below hangs each clock gate on an inner tree net of several hundred microns, whose slew at the
-# gate's clock pin was 0.29 ns at the typical corner against sign-off's 150 ps. each gate gets a clock buffer of
-# its own beside it, whose input the balancing moves in the gate's place
-set gate_buffer_master [$db findMaster $clock_gate_buffer]
-set gate_buffers 0
-foreach inst [$block getInsts] {
-    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    if {$net eq "NULL"} continue
-    set buffer [odb::dbInst_create $block $gate_buffer_master gate_buffer_$gate_buffers]
-    set output [odb::dbNet_create $block gate_buffer_${gate_buffers}_clock]
-    $output setSigType CLOCK
-    $clock_pin disconnect
-    $clock_pin connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr gate_buffers
+# spare flops
+# each joins the ungated leaf of its clock whose buffer is nearest. where no leaf buffer is within reach, as in
+# the routing strips at the die's corners, it joins the leaf whose wire already passes nearest, which there is
+# the leaf of a macro clock pin
+set leaf_sinks {}
+dict for {net place} $leaves {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list [um $x] [um $y]]
+    }
+    dict set leaf_sinks $net $points
 }
-global_connect
-puts "clock gate buffers: $gate_buffers"
-
-# branch balancing
-# the tree builder hangs the clock gates on a short tree of their own, so the registers behind them arrive late.
-# each gate moves its input to the inner tree net nearby whose arrival brings its registers nearest the clock's
-# mean at the slow corner. leaf buffers stay where they are, since moving hundreds of them loads the inner nets
-# and the mean runs away. port registers move one by one instead, further below
-proc input_of {inst} {
-    foreach pin {CLK A} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL"} {
-            return $iterm
-        }
+set out_of_reach 0
+set farthest 0.0
+foreach entry $spare_flops {
+    lassign $entry iterm port
+    lassign [cell_center [$iterm getInst]] x y
+    lassign [nearest_leaf $leaves $port $x $y] best distance
+    if {$best eq ""} {
+        error "no ungated $port leaf for [[$iterm getInst] getName]"
     }
-    return {}
-}
-proc balance_branches {block clock {move 1}} {
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    sta::worst_slack -max
-    set pin_of {}
-    foreach pin [get_pins -hierarchical *] {
-        dict set pin_of [sta::sta_to_db_pin $pin] $pin
-    }
-
-    # registers by branch head, which is the clock gate above a gated register, else the leaf buffer driving it
-    set heads {}
-    set tree {}
-    set leaves {}
-    set all {}
-    foreach inst [$block getInsts] {
-        if {![is_scan_flop $inst] || [lindex [clock_root [$inst findITerm CLK]] 0] ne $clock} continue
-        set arrival [clock_arrival [dict get $pin_of [$inst findITerm CLK]] slow]
-        if {$arrival eq ""} continue
-        lappend all $arrival
-        set net [[$inst findITerm CLK] getNet]
-        set head [[driver_of $net] getInst]
-        dict set leaves $net 1
-        set gate {}
-        for {set depth 0} {$depth < 64} {incr depth} {
-            if {[llength [$net getBTerms]]} break
-            set driver [driver_of $net]
-            if {$driver eq ""} break
-            set cell [$driver getInst]
-            if {[string match *dlclkp* [[$cell getMaster] getName]]} {
-                set gate $cell
-            }
-            dict set tree $net 1
-            set input [input_of $cell]
-            if {$input eq "" || [$input getNet] eq "NULL"} break
-            set net [$input getNet]
-        }
-        if {$gate ne ""} {
-            set head $gate
-        }
-        dict lappend heads $head $arrival
-    }
-    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-
-    # inner nets of the ungated tree, with the arrival at their driver. the nets of the delay chains that the
-    # tree builder puts ahead of the gates count too, so a late gate can take an earlier point of its own chain
-    set candidates {}
-    foreach net [dict keys $tree] {
-        if {[dict exists $leaves $net] || [llength [$net getBTerms]] || [is_gated $net]} continue
-        set driver [driver_of $net]
-        if {$driver eq "" || [string match gate_buffer_* [[$driver getInst] getName]]} continue
-        set arrival [clock_arrival [dict get $pin_of $driver] slow]
-        if {$arrival eq ""} continue
-        lappend candidates [list $net {*}[cell_center [$driver getInst]] $arrival]
-    }
-
-    set moved 0
-    set worst_before 0.0
-    dict for {head arrivals} $heads {
-        set error [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-        set worst_before [expr {max($worst_before, abs($error))}]
-        if {!$move || abs($error) < 0.08} continue
-        if {![string match *dlclkp* [[$head getMaster] getName]]} continue
-        set input [input_of $head]
-        set feeder [driver_of [$input getNet]]
-        if {$feeder ne "" && [string match gate_buffer_* [[$feeder getInst] getName]]} {
-            set input [input_of [$feeder getInst]]
-        }
-        set input_arrival [clock_arrival [dict get $pin_of $input] slow]
-        if {$input_arrival eq ""} continue
-        set target [expr {$input_arrival - $error}]
-        lassign [cell_center $head] x y
-        set best {}
-        set best_cost [expr {abs($error)}]
-        foreach candidate $candidates {
-            lassign $candidate net net_x net_y arrival
-            if {$net eq [$input getNet]} continue
-            set distance [expr {hypot($net_x - $x, $net_y - $y)}]
-            if {$distance > 300.0} continue
-            set cost [expr {abs($arrival + 0.02 + $distance * 0.0003 - $target) + $distance * 0.0002}]
-            if {$cost < $best_cost - 0.04} {
-                set best_cost $cost
-                set best $net
-            }
-        }
-        if {$best eq ""} continue
-        $input disconnect
-        $input connect $best
-        incr moved
-    }
-    puts [format "%s: mean arrival %.3f ns at the slow corner, %d branches, worst branch %+.3f ns off, %d moved" \
-        $clock $mean [dict size $heads] $worst_before $moved]
-}
-
-# port registers, the flops at most two buffers away from a data port
-set port_registers {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
-    set nets [list $net]
-    for {set depth 0} {$depth < 3} {incr depth} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] || [$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
-                    if {[is_scan_flop $inst]} {
-                        dict set port_registers $inst 1
-                    } elseif {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
-                        set other [$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]]
-                        if {$other ne "NULL" && [$other getNet] ne "NULL"} {
-                            lappend next [$other getNet]
-                        }
-                    }
+    if {$distance > $leaf_reach} {
+        set best_wire 1e30
+        dict for {net points} $leaf_sinks {
+            if {[lindex [dict get $leaves $net] 2] ne $port} continue
+            foreach point $points {
+                set wire [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+                if {$wire < $best_wire} {
+                    set best_wire $wire
+                    set best $net
                 }
             }
         }
-        set nets $next
+        lassign [dict get $leaves $best] leaf_x leaf_y
+        set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
+        incr out_of_reach
     }
+    $iterm connect $best
+    set farthest [expr {max($farthest, $distance)}]
 }
-puts "port registers: [dict size $port_registers]"
-
-balance_branches $block adc_clk
+puts [format "spare flops on leaves: %d, %d beyond %.0f um of every leaf buffer, farthest %.0f um from its own" \
+    [llength $spare_flops] $out_of_reach $leaf_reach $farthest]
 
 # buffers left driving nothing, and the dummy loads hung on them
 set removed 0
@@ -501,99 +470,284 @@ while 1 {
 }
 puts "idle clock cells removed: $removed"
 
-# port registers
-# the port budgets count from the mean arrival, so each ungated port register more than 0.2 ns from the mean
-# moves to the ungated leaf net within 100 um whose registers, plus the longer wire, arrive nearest the mean
-proc balance_port_registers {block clock port_registers {move 1}} {
+# branch heads
+# each register and macro clock pin belongs to the nearest branch driver or clock gate above it
+proc branch_head {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {[string match clock_branch_* [$inst getName]] || [is_clock_gate $inst]} {
+            return $inst
+        }
+        set iterm [input_of $inst]
+        if {$iterm eq ""} {
+            return {}
+        }
+    }
+    return {}
+}
+
+proc sta_pin {iterm} {
+    return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# arrivals at the slow corner of the sinks of each head, by head name
+proc head_arrivals {block} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     sta::worst_slack -max
-    set pin_of {}
-    foreach pin [get_pins -hierarchical *] {
-        dict set pin_of [sta::sta_to_db_pin $pin] $pin
-    }
-    set all {}
-    set leaves {}
-    set leaf_place {}
+    set arrivals {}
     foreach inst [$block getInsts] {
-        if {![is_scan_flop $inst] || [lindex [clock_root [$inst findITerm CLK]] 0] ne $clock} continue
-        set arrival [clock_arrival [dict get $pin_of [$inst findITerm CLK]] slow]
-        if {$arrival eq ""} continue
-        lappend all $arrival
-        set net [[$inst findITerm CLK] getNet]
-        set driver [[driver_of $net] getInst]
-        if {[is_gated $net]} continue
-        dict lappend leaves $net $arrival
-        dict set leaf_place $net [cell_center $driver]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-    set worst 0.0
-    set moved 0
-    foreach inst [dict keys $port_registers] {
-        set iterm [$inst findITerm CLK]
-        if {[lindex [clock_root $iterm] 0] ne $clock || ![dict exists $leaves [$iterm getNet]]} continue
-        set arrival [clock_arrival [dict get $pin_of $iterm] slow]
-        if {$arrival eq ""} continue
-        set worst [expr {max($worst, abs($arrival - $mean))}]
-        if {!$move || abs($arrival - $mean) < 0.2} continue
-        lassign [cell_center $inst] x y
-        set best {}
-        set best_error [expr {abs($arrival - $mean) - 0.05}]
-        dict for {net arrivals} $leaves {
-            lassign [dict get $leaf_place $net] net_x net_y
-            set distance [expr {hypot($net_x - $x, $net_y - $y)}]
-            if {$distance > 100.0} continue
-            set error [expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + 0.0005 * $distance - $mean)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best $net
+        set pins {}
+        if {[is_scan_flop $inst]} {
+            set pins [list [$inst findITerm CLK]]
+        } elseif {[$inst isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[regexp {^clk\d$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                    lappend pins $iterm
+                }
             }
         }
-        if {$best eq ""} continue
-        $iterm disconnect
-        $iterm connect $best
-        incr moved
+        foreach iterm $pins {
+            set head [branch_head $iterm]
+            if {$head eq "" || [lindex [clock_root $iterm] 0] ne "adc_clk"} continue
+            set arrival [clock_arrival [sta_pin $iterm] slow]
+            if {$arrival ne ""} {
+                dict lappend arrivals [$head getName] $arrival
+            }
+        }
     }
-    puts [format "%s port registers: mean arrival %.3f ns at the slow corner, worst %.3f ns off, %d moved" \
-        $clock $mean $worst $moved]
+    return $arrivals
 }
-foreach round {1 2} {
-    balance_port_registers $block adc_clk $port_registers
+
+proc report_heads {block arrivals} {
+    set all [concat {*}[dict values $arrivals]]
+    set overall [mean $all]
+    dict for {name times} $arrivals {
+        set head [$block findInst $name]
+        puts [format "%-34s %-26s %4d sinks, input %.3f, arrivals %.3f to %.3f ns, mean %+.3f ns from %.3f" $name \
+            [[$head getMaster] getName] [llength $times] [clock_arrival [sta_pin [input_of $head]] slow] \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[mean $times] - $overall}] $overall]
+    }
+    puts [format "adc_clk at the slow corner: %d sinks, %.3f to %.3f ns, mean %.3f ns" [llength $all] \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $overall]
 }
+
+# balancing
+# each branch driver and clock gate on the hub net is a head. the far branches drive a millimetre of wire and the
+# near ones a few hundred microns, and a clock gate with a few registers behind it is early by about 0.8 ns, so
+# each head takes the drive size and the chain of clock delay cells in front of it that bring its sinks nearest
+# the latest head at full drive. the latency of every choice below the hub net is measured with all heads set
+# alike, and a size and a delay chain are taken to add up
+set drive_sizes {
+    branch {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+    gate {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2}
+}
+set delay_chains {
+    {}
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+    {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_2}
+    {sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2}
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set hub_net [$block findNet clock_hub]
+set heads {}
+foreach iterm [$hub_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend heads [$iterm getInst]
+    }
+}
+
+proc head_kind {head} {
+    return [expr {[is_clock_gate $head] ? "gate" : "branch"}]
+}
+
+# a head's delay chain sits beside it, between the hub net and the head's input. sizes count from full drive
+set head_chains {}
+set delay_count 0
+proc set_head {head size chain} {
+    global block db hub_net head_chains drive_sizes delay_count
+    set sizes [dict get $drive_sizes [head_kind $head]]
+    $head swapMaster [$db findMaster [lindex $sizes [expr {min($size, [llength $sizes] - 1)}]]]
+    set input [input_of $head]
+    set cells [expr {[dict exists $head_chains $head] ? [dict get $head_chains $head] : {}}]
+    if {[lmap cell $cells {[$cell getMaster] getName}] eq $chain} {
+        return
+    }
+    foreach cell $cells {
+        set net [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+    $input disconnect
+    set cells {}
+    set feed $hub_net
+    foreach master $chain {
+        set cell [odb::dbInst_create $block [$db findMaster $master] clock_delay_$delay_count]
+        set net [odb::dbNet_create $block clock_delay_$delay_count]
+        incr delay_count
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $feed
+        [$cell findITerm X] connect $net
+        $cell setLocation {*}[$head getLocation]
+        $cell setPlacementStatus PLACED
+        lappend cells $cell
+        set feed $net
+    }
+    $input connect $feed
+    dict set head_chains $head $cells
+}
+
+# worst slew at the loads of a head
+proc head_slew {head} {
+    set worst 0.0
+    set output [$head findITerm [expr {[is_clock_gate $head] ? "GCLK" : "X"}]]
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta_pin $iterm]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+# mean arrival of each head's sinks, less the arrival on the hub net in front of it
+proc head_latencies {block heads} {
+    global head_chains
+    set arrivals [head_arrivals $block]
+    set latencies {}
+    foreach head $heads {
+        set front $head
+        if {[dict exists $head_chains $head] && [llength [dict get $head_chains $head]]} {
+            set front [lindex [dict get $head_chains $head] 0]
+        }
+        set input [clock_arrival [sta_pin [input_of $front]] slow]
+        dict set latencies $head [expr {[mean [dict get $arrivals [$head getName]]] - $input}]
+    }
+    return $latencies
+}
+
+# measured latencies: each size without a delay cell, and each delay cell at full drive. a size whose slew at
+# the slow corner is over the budget is left out, which keeps a third of the limit for the routed wires
+set slew_budget 0.5
+set measured {}
+set slews {}
+set size_count 0
+dict for {kind sizes} $drive_sizes {
+    set size_count [expr {max($size_count, [llength $sizes])}]
+}
+for {set size 0} {$size < $size_count} {incr size} {
+    foreach head $heads {
+        set_head $head $size {}
+    }
+    dict for {head latency} [head_latencies $block $heads] {
+        if {$size < [llength [dict get $drive_sizes [head_kind $head]]]} {
+            dict set measured $head [list $size {}] $latency
+            dict set slews $head $size [head_slew $head]
+        }
+    }
+}
+foreach delay [lrange $delay_chains 1 end] {
+    foreach head $heads {
+        set_head $head 0 $delay
+    }
+    dict for {head latency} [head_latencies $block $heads] {
+        dict set measured $head [list 0 $delay] $latency
+    }
+}
+
+# predicted latency of every pair of size and delay cell
+proc predicted {head size delay} {
+    global measured
+    return [expr {[dict get $measured $head [list $size {}]] + [dict get $measured $head [list 0 $delay]] \
+        - [dict get $measured $head [list 0 {}]]}]
+}
+set target 0.0
+foreach head $heads {
+    set target [expr {max($target, [predicted $head 0 {}])}]
+}
+# a choice already measured counts as measured, others as predicted and moved by the head's latest error
+set tried {}
+proc choose {head target {shift 0.0}} {
+    global drive_sizes delay_chains tried slews slew_budget
+    set best {}
+    set best_error 1e30
+    foreach delay $delay_chains {
+        for {set size 0} {$size < [llength [dict get $drive_sizes [head_kind $head]]]} {incr size} {
+            if {$size > 0 && [dict get $slews $head $size] > $slew_budget} continue
+            if {[dict exists $tried $head [list $size $delay]]} {
+                set latency [dict get $tried $head [list $size $delay]]
+            } else {
+                set latency [expr {[predicted $head $size $delay] + $shift}]
+            }
+            set error [expr {abs($latency - $target)}]
+            if {$error < $best_error - 0.01} {
+                set best_error $error
+                set best [list $size $delay]
+            }
+        }
+    }
+    return $best
+}
+set choice {}
+foreach head $heads {
+    dict set choice $head [choose $head $target]
+    set_head $head {*}[dict get $choice $head]
+}
+
+# correction rounds
+# the hub net's load and slew change with the choices, so each round measures again, moves the target to the
+# latest head at full drive, and shifts the predictions of a head that is off by more than 40 ps by its error
+for {set round 0} {$round < 6} {incr round} {
+    set latencies [head_latencies $block $heads]
+    set full {}
+    dict for {head latency} $latencies {
+        if {[dict get $choice $head] eq {0 {}}} {
+            lappend full $latency
+        }
+    }
+    if {[llength $full]} {
+        set target [tcl::mathfunc::max {*}$full]
+    }
+    set changed 0
+    dict for {head latency} $latencies {
+        dict set tried $head [dict get $choice $head] $latency
+        if {abs($latency - $target) < 0.04} continue
+        set shift [expr {$latency - [predicted $head {*}[dict get $choice $head]]}]
+        set better [choose $head $target $shift]
+        if {$better ne [dict get $choice $head]} {
+            dict set choice $head $better
+            set_head $head {*}$better
+            incr changed
+        }
+    }
+    puts [format "balancing round %d: target %.3f ns, %d heads changed" $round $target $changed]
+    if {!$changed} break
+}
+set counts {}
+foreach head $heads {
+    set chain [expr {[dict exists $head_chains $head] ? [lmap cell [dict get $head_chains $head] {[$cell getMaster] getName}] : {}}]
+    dict incr counts "[[$head getMaster] getName] [expr {[llength $chain] ? $chain : "direct"}]"
+}
+puts [format "balancing: target %.3f ns below the hub net at the slow corner, heads %s" $target $counts]
 
 # legalization
 legalize
 check_placement
 global_connect
 
-# tree at the slow corner
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack -max
-set pin_of {}
-foreach pin [get_pins -hierarchical *] {
-    dict set pin_of [sta::sta_to_db_pin $pin] $pin
-}
-set buffers 0
-set worst_slew 0.0
-set worst_pin {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match *clkbuf* $master]} {
-        incr buffers
-    }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
-        set pin [dict get $pin_of $iterm]
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$slew ne "" && $slew > $worst_slew} {
-            set worst_slew $slew
-            set worst_pin [$inst getName]/[[$iterm getMTerm] getName]
-        }
-    }
-}
-puts [format "clock buffers %d, worst clock pin slew %.3f ns at %s" $buffers $worst_slew $worst_pin]
-balance_branches $block adc_clk 0
-balance_port_registers $block adc_clk $port_registers 0
+report_heads $block [head_arrivals $block]
 
 write_db $backend_dir/cts_tree.odb
