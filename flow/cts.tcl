@@ -26,6 +26,10 @@ proc input_of {inst} {
     return {}
 }
 
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 proc is_clock_gate {inst} {
     return [string match *dlclkp* [[$inst getMaster] getName]]
 }
@@ -103,7 +107,7 @@ foreach port $clock_ports {
 
 # clock gates
 # each gate drives the root buffer of its own subtree, and an sdlclkp_1 there gave 1.48 ns of slew at the slow
-# corner against the 0.75 ns limit, so every gate takes the strongest size
+# corner against the 0.75 ns limit, so every gate starts at the strongest size
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set resized 0
 foreach inst [$block getInsts] {
@@ -162,13 +166,36 @@ proc nearest_box {boxes x y} {
     return $best
 }
 
+# sink groups
+# a region's sinks are halved along the longer side until each part holds at most branch_sinks flops within
+# branch_span of half-perimeter. the tree builder then hangs such a part's leaves straight on its branch driver,
+# one stage less than the two levels that it gave a whole channel segment, which saved about 0.5 ns at the slow
+# corner
+set branch_sinks 160
+set branch_span 500.0
+proc split_sinks {sinks} {
+    global branch_sinks branch_span
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $branch_sinks && $width + $height <= $branch_span || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
 # trunk and branches
-# the root buffer at the west pin drives an inverter beside it, whose net runs along h2 to a second inverter at
-# the hub's centre. a clock buffer there would drive the trunk's millimetre and a half of wire and the hub net
-# together, which gave 0.74 ns of slew at the hub at the slow corner, and an inverter pair there is 0.25 ns faster
-# than two buffers. on the hub net sit one driver for each branch region and the clock gates. each branch driver's net
-# runs to its region, where the tree builder starts its tree
+# the root buffer at the west pin drives an inverter beside it, whose net runs along h2 to the hub's centre. there
+# hub inverters share out the branch drivers and the clock gates, at most hub_fanout each. a clock buffer at the
+# hub would drive the trunk's millimetre and a half of wire and all the branch drivers together, which gave 0.74 ns
+# of slew at the slow corner, and an inverter pair is 0.25 ns faster than two buffers. each branch driver's net
+# runs to its group of sinks, where the tree builder starts its tree
 set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_inverter sky130_fd_sc_hd__clkinv_16
+set hub_fanout 16
 lassign [clock_branch_boxes $block] hub_x hub_y branch_boxes
 set root [$block findNet adc_clk_root]
 set sinks {}
@@ -177,77 +204,121 @@ foreach iterm [$root getITerms] {
         lappend sinks $iterm
     }
 }
-set west [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkinv_16] clock_trunk_west]
-set line [odb::dbNet_create $block clock_trunk]
-$line setSigType CLOCK
-set hub_inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkinv_16] clock_hub]
-set trunk [odb::dbNet_create $block clock_hub]
-[$west findITerm A] connect $root
-[$west findITerm Y] connect $line
-[$hub_inverter findITerm A] connect $line
-[$hub_inverter findITerm Y] connect $trunk
-$west setLocation {*}[[$block findInst adc_clk_root_buffer] getLocation]
-$west setPlacementStatus PLACED
-$hub_inverter setLocation [dbu $hub_x] [dbu $hub_y]
-$hub_inverter setPlacementStatus PLACED
-$trunk setSigType CLOCK
+set regions {}
+set gates {}
 foreach iterm $sinks {
     $iterm disconnect
-    $iterm connect $trunk
-}
-set branch_sinks {}
-foreach iterm $sinks {
     set inst [$iterm getInst]
-    if {[is_clock_gate $inst]} continue
+    if {[is_clock_gate $inst]} {
+        lappend gates $iterm
+        continue
+    }
     lassign [cell_center $inst] x y
-    dict lappend branch_sinks [nearest_box $branch_boxes $x $y] $iterm
+    dict lappend regions [nearest_box $branch_boxes $x $y] [list $iterm $x $y]
+}
+set groups {}
+dict for {name members} $regions {
+    set parts [split_sinks $members]
+    set index 0
+    foreach part $parts {
+        dict set groups [expr {[llength $parts] > 1 ? "${name}_$index" : $name}] [lmap sink $part {lindex $sink 0}]
+        incr index
+    }
+}
+set west [odb::dbInst_create $block [$db findMaster $clock_inverter] clock_trunk_west]
+set line [odb::dbNet_create $block clock_trunk]
+$line setSigType CLOCK
+[$west findITerm A] connect $root
+[$west findITerm Y] connect $line
+$west setLocation {*}[[$block findInst adc_clk_root_buffer] getLocation]
+$west setPlacementStatus PLACED
+set hub_count [expr {int(ceil(([dict size $groups] + [llength $gates]) / double($hub_fanout)))}]
+set hub_nets {}
+for {set index 0} {$index < $hub_count} {incr index} {
+    set inverter [odb::dbInst_create $block [$db findMaster $clock_inverter] clock_hub_$index]
+    set net [odb::dbNet_create $block clock_hub_$index]
+    $net setSigType CLOCK
+    [$inverter findITerm A] connect $line
+    [$inverter findITerm Y] connect $net
+    $inverter setLocation [dbu $hub_x] [dbu $hub_y]
+    $inverter setPlacementStatus PLACED
+    lappend hub_nets $net
 }
 set branch_master [$db findMaster $clock_branch_buffer]
 set branch_x [expr {[dbu $hub_x] - [$branch_master getWidth] / 2}]
 set branch_y [expr {[dbu $hub_y] - [$branch_master getHeight] / 2}]
 set tree_nets {}
-dict for {name sinks} $branch_sinks {
+set head 0
+dict for {name members} $groups {
     set buffer [odb::dbInst_create $block $branch_master clock_branch_$name]
     set net [odb::dbNet_create $block clock_branch_$name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm A] connect [lindex $hub_nets [expr {$head % $hub_count}]]
     [$buffer findITerm X] connect $net
-    foreach iterm $sinks {
-        $iterm disconnect
+    foreach iterm $members {
         $iterm connect $net
     }
     $buffer setLocation $branch_x $branch_y
     $buffer setPlacementStatus PLACED
     lappend tree_nets [$net getName]
-    puts [format "branch %-16s %5d sinks" $name [llength $sinks]]
+    incr head
 }
+foreach iterm $gates {
+    $iterm connect [lindex $hub_nets [expr {$head % $hub_count}]]
+    incr head
+}
+puts "branches: [dict size $groups] in [dict size $regions] regions, [llength $gates] clock gates, $hub_count hub inverters"
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize
 
 # trees below the branches, the clock gates and the msg_clk root
 # the tree builder moves the driver of each net that it is given to the centre of the net's sinks, so the branch
-# drivers stay firm while it runs
+# drivers stay firm while it runs. the clock gates move beside their registers
 foreach inst [$block getInsts] {
-    if {[string match clock_branch_* [$inst getName]] || [is_clock_gate $inst]} {
+    if {[string match clock_branch_* [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
+set deep {}
 foreach inst [$block getInsts] {
-    if {[is_clock_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    if {![is_clock_gate $inst] || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+    set net [[$inst findITerm GCLK] getNet]
+    lappend tree_nets [$net getName]
+    if {[llength [$net getITerms]] - 1 > $branch_sinks} {
+        lappend deep $inst
     }
 }
 lappend tree_nets msg_clk_root
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 80 -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 -dont_use_dummy_load
 foreach inst [$block getInsts] {
-    if {[string match clock_branch_* [$inst getName]] || [is_clock_gate $inst]} {
+    if {[string match clock_branch_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }
 
-# clock loads of a net that are clock buffers, and whether any of them drives registers
+# deep clock gates
+# a gate with more than branch_sinks registers behind it needs two tree levels, which left its registers 0.4 ns
+# later than the branches when it sat on a hub net. such a gate takes the trunk itself, through an inverter of
+# its own beside it, since the trunk passes along h2 by the gates
+set deep_gates 0
+foreach inst $deep {
+    set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkinv_4] clock_gate_feed_$deep_gates]
+    set net [odb::dbNet_create $block clock_gate_feed_$deep_gates]
+    $net setSigType CLOCK
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    [$inverter findITerm A] connect $line
+    [$inverter findITerm Y] connect $net
+    $clock_pin connect $net
+    $inverter setLocation {*}[$inst getLocation]
+    $inverter setPlacementStatus PLACED
+    incr deep_gates
+}
+puts "clock gates fed from the trunk: $deep_gates"
+
+# clock buffers among the loads of a net
 proc clock_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -338,6 +409,61 @@ foreach inst [$block getInsts] {
 }
 puts "root buffers bypassed: $bypassed"
 
+# long leaves
+# the tree builder leaves some leaves several hundred microns across, most behind the clock gates, where the
+# flops at the far end had 0.18 ns of slew at the typical corner against sign-off's 150 ps. a leaf whose flops
+# span more than the leaf span is cut along its longer side into parts of at most about 200 um, each with a copy
+# of the leaf buffer at its centre on the same parent net
+set leaf_span 250.0
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+    set flops {}
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_scan_flop [$iterm getInst]]} {
+            lappend flops [list $iterm {*}[cell_center [$iterm getInst]]]
+        } else {
+            set other 1
+        }
+    }
+    if {$other || [llength $flops] < 2} continue
+    set xs [lmap flop $flops {lindex $flop 1}]
+    set ys [lmap flop $flops {lindex $flop 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $leaf_span} continue
+    set parts [expr {min([llength $flops], int(ceil(($width + $height) / 200.0)))}]
+    set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $flops]
+    set buffer [$driver getInst]
+    for {set part 0} {$part < $parts} {incr part} {
+        set group [lrange $sorted [expr {$part * [llength $sorted] / $parts}] [expr {($part + 1) * [llength $sorted] / $parts - 1}]]
+        set x [mean [lmap flop $group {lindex $flop 1}]]
+        set y [mean [lmap flop $group {lindex $flop 2}]]
+        if {$part == 0} {
+            set cell $buffer
+        } else {
+            set cell [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_$part]
+            set part_net [odb::dbNet_create $block [$net getName]_$part]
+            $part_net setSigType CLOCK
+            [$cell findITerm A] connect [[$buffer findITerm A] getNet]
+            [$cell findITerm X] connect $part_net
+            foreach flop $group {
+                set iterm [lindex $flop 0]
+                $iterm disconnect
+                $iterm connect $part_net
+            }
+            incr split
+        }
+        $cell setLocation [expr {[dbu $x] - [[$cell getMaster] getWidth] / 2}] [expr {[dbu $y] - [[$cell getMaster] getHeight] / 2}]
+        $cell setPlacementStatus PLACED
+    }
+}
+puts "leaf buffers added for long leaves: $split"
+
 # registers above the leaves
 # a cluster of one register is hung straight on the level above the leaves, so such a register moves to the
 # nearest ungated leaf net of its clock
@@ -358,7 +484,9 @@ puts "registers above the leaves moved: $above"
 
 # macro clock pins
 # each joins the nearest ungated leaf of its clock. a pin out of reach of every leaf buffer, such as the clock
-# pins of the unused read ports in the die's corners, gets a leaf buffer of its own beside the nearest one
+# pins of the unused read ports in the die's corners, gets a leaf buffer of its own beside the nearest one. that
+# buffer drives half a millimetre of wire, which left the pin 0.15 ns late on a branch net, so it has a branch
+# driver of its own at the hub
 set leaf_reach 150.0
 set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set corner_leaves 0
@@ -373,10 +501,18 @@ foreach entry $macro_pins {
     }
     if {$distance > $leaf_reach} {
         set sibling [[driver_of $best] getInst]
+        set feed [odb::dbNet_create $block clock_branch_corner_$corner_leaves]
+        $feed setSigType CLOCK
+        set driver [odb::dbInst_create $block $branch_master clock_branch_corner_$corner_leaves]
+        set hub_net [lindex [lsort -integer -index 1 [lmap net $hub_nets {list $net [llength [$net getITerms]]}]] 0 0]
+        [$driver findITerm A] connect $hub_net
+        [$driver findITerm X] connect $feed
+        $driver setLocation $branch_x $branch_y
+        $driver setPlacementStatus PLACED
         set buffer [odb::dbInst_create $block $leaf_master clock_leaf_corner_$corner_leaves]
         set best [odb::dbNet_create $block clock_leaf_corner_$corner_leaves]
         $best setSigType CLOCK
-        [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+        [$buffer findITerm A] connect $feed
         [$buffer findITerm X] connect $best
         $buffer setLocation {*}[$sibling getLocation]
         $buffer setPlacementStatus PLACED
@@ -498,10 +634,6 @@ proc sta_pin {iterm} {
     return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 # arrivals at the slow corner of the sinks of each head, by head name
 proc head_arrivals {block} {
     set_propagated_clock [all_clocks]
@@ -545,11 +677,12 @@ proc report_heads {block arrivals} {
 }
 
 # balancing
-# each branch driver and clock gate on the hub net is a head. the far branches drive a millimetre of wire and the
-# near ones a few hundred microns, and a clock gate with a few registers behind it is early by about 0.8 ns, so
-# each head takes the drive size and the chain of clock delay cells in front of it that bring its sinks nearest
-# the latest head at full drive. the latency of every choice below the hub net is measured with all heads set
-# alike, and a size and a delay chain are taken to add up
+# the heads are the branch drivers and clock gates on the hub nets and the deep gates on the trunk. the far
+# branches drive a millimetre of wire and the near ones a few hundred microns, and a clock gate with a few
+# registers behind it is early by about 0.8 ns, so each head takes the drive size and the chain of clock delay
+# cells in front of it that bring its sinks' mean arrival nearest the latest head at full drive. the latency
+# below each head's feed is measured for every size and chain with all heads set alike, and a size and a chain
+# are taken to add up
 set drive_sizes {
     branch {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
     gate {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2}
@@ -563,23 +696,30 @@ set delay_chains {
     {sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2}
     sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-set hub_net [$block findNet clock_hub]
-set heads {}
-foreach iterm [$hub_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend heads [$iterm getInst]
+set head_feed {}
+foreach net $hub_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict set head_feed [$iterm getInst] $net
+        }
     }
 }
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && [string match clock_gate_feed_* [[[$inst findITerm CLK] getNet] getName]]} {
+        dict set head_feed $inst [[$inst findITerm CLK] getNet]
+    }
+}
+set heads [dict keys $head_feed]
 
 proc head_kind {head} {
     return [expr {[is_clock_gate $head] ? "gate" : "branch"}]
 }
 
-# a head's delay chain sits beside it, between the hub net and the head's input. sizes count from full drive
+# a head's delay chain sits beside it, between its feed and its input. sizes count from full drive
 set head_chains {}
 set delay_count 0
 proc set_head {head size chain} {
-    global block db hub_net head_chains drive_sizes delay_count
+    global block db head_feed head_chains drive_sizes delay_count
     set sizes [dict get $drive_sizes [head_kind $head]]
     $head swapMaster [$db findMaster [lindex $sizes [expr {min($size, [llength $sizes] - 1)}]]]
     set input [input_of $head]
@@ -594,7 +734,7 @@ proc set_head {head size chain} {
     }
     $input disconnect
     set cells {}
-    set feed $hub_net
+    set feed [dict get $head_feed $head]
     foreach master $chain {
         set cell [odb::dbInst_create $block [$db findMaster $master] clock_delay_$delay_count]
         set net [odb::dbNet_create $block clock_delay_$delay_count]
@@ -623,24 +763,24 @@ proc head_slew {head} {
     return $worst
 }
 
-# mean arrival of each head's sinks, less the arrival on the hub net in front of it
-proc head_latencies {block heads} {
+# arrival at each head's feed and mean arrival of its sinks
+proc head_figures {block heads} {
     global head_chains
     set arrivals [head_arrivals $block]
-    set latencies {}
+    set figures {}
     foreach head $heads {
         set front $head
         if {[dict exists $head_chains $head] && [llength [dict get $head_chains $head]]} {
             set front [lindex [dict get $head_chains $head] 0]
         }
-        set input [clock_arrival [sta_pin [input_of $front]] slow]
-        dict set latencies $head [expr {[mean [dict get $arrivals [$head getName]]] - $input}]
+        set feed [clock_arrival [sta_pin [input_of $front]] slow]
+        dict set figures $head [list $feed [mean [dict get $arrivals [$head getName]]]]
     }
-    return $latencies
+    return $figures
 }
 
-# measured latencies: each size without a delay cell, and each delay cell at full drive. a size whose slew at
-# the slow corner is over the budget is left out, which keeps a third of the limit for the routed wires
+# measured latencies below the feed: each size without a chain, and each chain at full drive. a size whose slew
+# at the slow corner is over the budget is left out, which keeps a third of the limit for the routed wires
 set slew_budget 0.5
 set measured {}
 set slews {}
@@ -652,96 +792,98 @@ for {set size 0} {$size < $size_count} {incr size} {
     foreach head $heads {
         set_head $head $size {}
     }
-    dict for {head latency} [head_latencies $block $heads] {
+    dict for {head figures} [head_figures $block $heads] {
+        lassign $figures feed mean
         if {$size < [llength [dict get $drive_sizes [head_kind $head]]]} {
-            dict set measured $head [list $size {}] $latency
+            dict set measured $head [list $size {}] [expr {$mean - $feed}]
             dict set slews $head $size [head_slew $head]
         }
     }
 }
-foreach delay [lrange $delay_chains 1 end] {
+foreach chain [lrange $delay_chains 1 end] {
     foreach head $heads {
-        set_head $head 0 $delay
+        set_head $head 0 $chain
     }
-    dict for {head latency} [head_latencies $block $heads] {
-        dict set measured $head [list 0 $delay] $latency
+    dict for {head figures} [head_figures $block $heads] {
+        lassign $figures feed mean
+        dict set measured $head [list 0 $chain] [expr {$mean - $feed}]
     }
 }
 
-# predicted latency of every pair of size and delay cell
-proc predicted {head size delay} {
+proc predicted {head size chain} {
     global measured
-    return [expr {[dict get $measured $head [list $size {}]] + [dict get $measured $head [list 0 $delay]] \
+    return [expr {[dict get $measured $head [list $size {}]] + [dict get $measured $head [list 0 $chain]] \
         - [dict get $measured $head [list 0 {}]]}]
 }
-set target 0.0
-foreach head $heads {
-    set target [expr {max($target, [predicted $head 0 {}])}]
-}
-# a choice already measured counts as measured, others as predicted and moved by the head's latest error
+
+# choice nearest the target for a head fed at a given arrival. a choice already measured counts as measured,
+# others as predicted and moved by the head's latest error
 set tried {}
-proc choose {head target {shift 0.0}} {
+proc choose {head target feed {shift 0.0}} {
     global drive_sizes delay_chains tried slews slew_budget
     set best {}
     set best_error 1e30
-    foreach delay $delay_chains {
+    foreach chain $delay_chains {
         for {set size 0} {$size < [llength [dict get $drive_sizes [head_kind $head]]]} {incr size} {
             if {$size > 0 && [dict get $slews $head $size] > $slew_budget} continue
-            if {[dict exists $tried $head [list $size $delay]]} {
-                set latency [dict get $tried $head [list $size $delay]]
+            if {[dict exists $tried $head [list $size $chain]]} {
+                set latency [dict get $tried $head [list $size $chain]]
             } else {
-                set latency [expr {[predicted $head $size $delay] + $shift}]
+                set latency [expr {[predicted $head $size $chain] + $shift}]
             }
-            set error [expr {abs($latency - $target)}]
+            set error [expr {abs($feed + $latency - $target)}]
             if {$error < $best_error - 0.01} {
                 set best_error $error
-                set best [list $size $delay]
+                set best [list $size $chain]
             }
         }
     }
     return $best
 }
+
+# rounds
+# the first round starts with every head at full drive. the feeds' arrivals and slews change with the choices,
+# so each round measures again, sets the target to the latest head at full drive, and moves a head that is off
+# by more than 40 ps
 set choice {}
 foreach head $heads {
-    dict set choice $head [choose $head $target]
-    set_head $head {*}[dict get $choice $head]
+    dict set choice $head {0 {}}
+    set_head $head 0 {}
 }
-
-# correction rounds
-# the hub net's load and slew change with the choices, so each round measures again, moves the target to the
-# latest head at full drive, and shifts the predictions of a head that is off by more than 40 ps by its error
-for {set round 0} {$round < 6} {incr round} {
-    set latencies [head_latencies $block $heads]
+for {set round 0} {$round < 8} {incr round} {
+    set figures [head_figures $block $heads]
     set full {}
-    dict for {head latency} $latencies {
+    dict for {head values} $figures {
         if {[dict get $choice $head] eq {0 {}}} {
-            lappend full $latency
+            lappend full [lindex $values 1]
         }
     }
     if {[llength $full]} {
         set target [tcl::mathfunc::max {*}$full]
     }
     set changed 0
-    dict for {head latency} $latencies {
+    dict for {head values} $figures {
+        lassign $values feed mean
+        set latency [expr {$mean - $feed}]
         dict set tried $head [dict get $choice $head] $latency
-        if {abs($latency - $target) < 0.04} continue
+        if {abs($mean - $target) < 0.04} continue
         set shift [expr {$latency - [predicted $head {*}[dict get $choice $head]]}]
-        set better [choose $head $target $shift]
+        set better [choose $head $target $feed $shift]
         if {$better ne [dict get $choice $head]} {
             dict set choice $head $better
             set_head $head {*}$better
             incr changed
         }
     }
-    puts [format "balancing round %d: target %.3f ns, %d heads changed" $round $target $changed]
+    puts [format "balancing round %d: target %.3f ns at the slow corner, %d heads changed" $round $target $changed]
     if {!$changed} break
 }
 set counts {}
 foreach head $heads {
-    set chain [expr {[dict exists $head_chains $head] ? [lmap cell [dict get $head_chains $head] {[$cell getMaster] getName}] : {}}]
+    set chain [lmap cell [dict get $head_chains $head] {[$cell getMaster] getName}]
     dict incr counts "[[$head getMaster] getName] [expr {[llength $chain] ? $chain : "direct"}]"
 }
-puts [format "balancing: target %.3f ns below the hub net at the slow corner, heads %s" $target $counts]
+puts "balancing: heads $counts"
 
 # legalization
 legalize
