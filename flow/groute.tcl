@@ -33,6 +33,45 @@ proc legalize_around_strip_flops {} {
     }
 }
 
+# clock nets first
+# the global router gives clock nets no precedence: with the floorplan's clock tree it sent a branch driver's net
+# into v2's north segment 1.4 mm round the junction of v2 and h2, for pins 1.15 mm apart. after each full route
+# the clock nets above the leaves lose their routes and are routed again with no capacity limit, so they take
+# their shortest paths past the congested junctions and the signal nets keep theirs
+proc route_clock_nets_first {} {
+    set taken {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set loads {}
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            if {[is_scan_flop [$iterm getInst]] || [[$iterm getInst] isBlock]} {
+                set leaf 1
+            }
+        }
+        if {!$leaf} {
+            lappend taken $net $loads
+        }
+    }
+    global_route -start_incremental
+    foreach {net loads} $taken {
+        foreach iterm $loads {
+            $iterm disconnect
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+    foreach {net loads} $taken {
+        foreach iterm $loads {
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental -allow_congestion -infinite_cap
+    puts "clock nets routed again first: [expr {[llength $taken] / 2}]"
+}
+
 # global route
 # the nets of the worst slack route first and keep their routes while congestion is negotiated: on run r10, the
 # 0.436 pF net u_line_sequencer/_02189_ on the worst path ran 2.2 mm through v1 and the north strip round the
@@ -47,6 +86,7 @@ pin_access
 # the first route only gives repair its parasitics, so it may end with overflow
 global_route -congestion_report_file $report_dir/congestion_first.rpt -verbose -allow_congestion \
     -critical_nets_percentage $groute_critical_nets
+route_clock_nets_first
 estimate_parasitics -global_routing
 report_timing_summary "global route"
 
@@ -72,6 +112,7 @@ global_connect
 # route. what overflow it leaves is counted here and left to the detailed router
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose -allow_congestion \
     -critical_nets_percentage $groute_critical_nets
+route_clock_nets_first
 set overflow 0
 set file [open $report_dir/congestion.rpt]
 foreach line [split [read $file] \n] {
