@@ -268,55 +268,78 @@ foreach iterm $gates {
     incr head
 }
 puts "branches: [dict size $groups] in [dict size $regions] regions, [llength $gates] clock gates, $hub_count hub inverters"
+
+# deep clock gates
+# a gate with more than branch_sinks registers behind it, such as the shadow gate whose registers trail 900 um
+# along h2, gets branch drivers of its own beside it for its groups of registers. it would still be one stage
+# later than the branches on a hub net, so it takes the trunk itself, through an inverter beside it, since the
+# trunk passes along h2 by the gates
+set deep_gates 0
+foreach iterm $gates {
+    set gate [$iterm getInst]
+    set output [[$gate findITerm GCLK] getNet]
+    set members {}
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+            lappend members [list $load {*}[cell_center [$load getInst]]]
+        }
+    }
+    if {[llength $members] <= $branch_sinks} continue
+    set index 0
+    foreach part [split_sinks $members] {
+        set buffer [odb::dbInst_create $block $branch_master clock_branch_gated_${deep_gates}_$index]
+        set net [odb::dbNet_create $block clock_branch_gated_${deep_gates}_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm X] connect $net
+        foreach member $part {
+            set load [lindex $member 0]
+            $load disconnect
+            $load connect $net
+        }
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend tree_nets [$net getName]
+        incr index
+    }
+    set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkinv_4] clock_gate_feed_$deep_gates]
+    set net [odb::dbNet_create $block clock_gate_feed_$deep_gates]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$inverter findITerm A] connect $line
+    [$inverter findITerm Y] connect $net
+    $iterm connect $net
+    $inverter setLocation {*}[$gate getLocation]
+    $inverter setPlacementStatus PLACED
+    $gate setPlacementStatus FIRM
+    incr deep_gates
+}
+puts "deep clock gates: $deep_gates"
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize
 
 # trees below the branches, the clock gates and the msg_clk root
 # the tree builder moves the driver of each net that it is given to the centre of the net's sinks, so the branch
-# drivers stay firm while it runs. the clock gates move beside their registers
+# drivers stay firm while it runs. the other clock gates move beside their registers
 foreach inst [$block getInsts] {
     if {[string match clock_branch_* [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
-set deep {}
 foreach inst [$block getInsts] {
-    if {![is_clock_gate $inst] || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
-    set net [[$inst findITerm GCLK] getNet]
-    lappend tree_nets [$net getName]
-    if {[llength [$net getITerms]] - 1 > $branch_sinks} {
-        lappend deep $inst
-    }
+    if {![is_clock_gate $inst] || [$inst getPlacementStatus] eq "FIRM"} continue
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 lappend tree_nets msg_clk_root
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 -dont_use_dummy_load
 foreach inst [$block getInsts] {
-    if {[string match clock_branch_* [$inst getName]]} {
+    if {[string match clock_branch_* [$inst getName]] || [is_clock_gate $inst]} {
         $inst setPlacementStatus PLACED
     }
 }
 
-# deep clock gates
-# a gate with more than branch_sinks registers behind it needs two tree levels, which left its registers 0.4 ns
-# later than the branches when it sat on a hub net. such a gate takes the trunk itself, through an inverter of
-# its own beside it, since the trunk passes along h2 by the gates
-set deep_gates 0
-foreach inst $deep {
-    set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkinv_4] clock_gate_feed_$deep_gates]
-    set net [odb::dbNet_create $block clock_gate_feed_$deep_gates]
-    $net setSigType CLOCK
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    [$inverter findITerm A] connect $line
-    [$inverter findITerm Y] connect $net
-    $clock_pin connect $net
-    $inverter setLocation {*}[$inst getLocation]
-    $inverter setPlacementStatus PLACED
-    incr deep_gates
-}
-puts "clock gates fed from the trunk: $deep_gates"
 
 # clock buffers among the loads of a net
 proc clock_loads {net} {
@@ -677,7 +700,7 @@ proc report_heads {block arrivals} {
 }
 
 # balancing
-# the heads are the branch drivers and clock gates on the hub nets and the deep gates on the trunk. the far
+# the heads are the branch drivers and clock gates on the hub nets and the branch drivers of the deep gates. the far
 # branches drive a millimetre of wire and the near ones a few hundred microns, and a clock gate with a few
 # registers behind it is early by about 0.8 ns, so each head takes the drive size and the chain of clock delay
 # cells in front of it that bring its sinks' mean arrival nearest the latest head at full drive. the latency
@@ -705,8 +728,8 @@ foreach net $hub_nets {
     }
 }
 foreach inst [$block getInsts] {
-    if {[is_clock_gate $inst] && [string match clock_gate_feed_* [[[$inst findITerm CLK] getNet] getName]]} {
-        dict set head_feed $inst [[$inst findITerm CLK] getNet]
+    if {[string match clock_branch_gated_* [$inst getName]]} {
+        dict set head_feed $inst [[$inst findITerm A] getNet]
     }
 }
 set heads [dict keys $head_feed]
@@ -816,35 +839,28 @@ proc predicted {head size chain} {
         - [dict get $measured $head [list 0 {}]]}]
 }
 
-# choice nearest the target for a head fed at a given arrival. a choice already measured counts as measured,
-# others as predicted and moved by the head's latest error
-set tried {}
+# choice nearest the target for a head fed at a given arrival, with the predictions moved by the head's error
 proc choose {head target feed {shift 0.0}} {
-    global drive_sizes delay_chains tried slews slew_budget
+    global drive_sizes delay_chains slews slew_budget
     set best {}
     set best_error 1e30
     foreach chain $delay_chains {
         for {set size 0} {$size < [llength [dict get $drive_sizes [head_kind $head]]]} {incr size} {
             if {$size > 0 && [dict get $slews $head $size] > $slew_budget} continue
-            if {[dict exists $tried $head [list $size $chain]]} {
-                set latency [dict get $tried $head [list $size $chain]]
-            } else {
-                set latency [expr {[predicted $head $size $chain] + $shift}]
-            }
-            set error [expr {abs($feed + $latency - $target)}]
+            set error [expr {abs($feed + [predicted $head $size $chain] + $shift - $target)}]
             if {$error < $best_error - 0.01} {
                 set best_error $error
                 set best [list $size $chain]
             }
         }
     }
-    return $best
+    return [list $best $best_error]
 }
 
 # rounds
-# the first round starts with every head at full drive. the feeds' arrivals and slews change with the choices,
-# so each round measures again, sets the target to the latest head at full drive, and moves a head that is off
-# by more than 40 ps
+# the first round starts with every head at full drive and takes the latest as the target. the feeds' arrivals
+# and slews change with the choices, so each round measures again, raises the target to the latest head at full
+# drive if that is later, and moves a head that is off by more than 40 ps
 set choice {}
 foreach head $heads {
     dict set choice $head {0 {}}
@@ -858,18 +874,16 @@ for {set round 0} {$round < 8} {incr round} {
             lappend full [lindex $values 1]
         }
     }
-    if {[llength $full]} {
+    if {[llength $full] && ($round == 0 || [tcl::mathfunc::max {*}$full] > $target)} {
         set target [tcl::mathfunc::max {*}$full]
     }
     set changed 0
     dict for {head values} $figures {
         lassign $values feed mean
-        set latency [expr {$mean - $feed}]
-        dict set tried $head [dict get $choice $head] $latency
         if {abs($mean - $target) < 0.04} continue
-        set shift [expr {$latency - [predicted $head {*}[dict get $choice $head]]}]
-        set better [choose $head $target $feed $shift]
-        if {$better ne [dict get $choice $head]} {
+        set shift [expr {$mean - $feed - [predicted $head {*}[dict get $choice $head]]}]
+        lassign [choose $head $target $feed $shift] better error
+        if {$better ne [dict get $choice $head] && $error < abs($mean - $target) - 0.03} {
             dict set choice $head $better
             set_head $head {*}$better
             incr changed
