@@ -70,6 +70,10 @@ proc route_clock_nets_first {} {
     }
     global_route -end_incremental -allow_congestion -infinite_cap
     puts "clock nets routed again first: [expr {[llength $taken] / 2}]"
+
+    # after these routes repair_design stopped with EST-0104 (inconsistent parasitics state) until the placement
+    # estimate had been made once
+    estimate_parasitics -placement
 }
 
 # global route
