@@ -44,9 +44,7 @@ set route_repair_cap_margin 20
 set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # routing
-# clock nets above the leaves may take met2, since with met4 alone for their vertical runs the branch nets into
-# v1 and v2 found no room among the macros' side pins and detoured by up to 1.6 mm round the junctions
-set clock_min_layer met2
+set clock_min_layer met3
 set layer_adjustments {met1 0.1 met2 0.1 met3 0.05 met4 0.05 met5 0.05}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_rounds 3
