@@ -332,8 +332,13 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 lappend tree_nets msg_clk_root
+
+# the tree builder gives each net that it is given a rule of double spacing, and with it the branch net into
+# v2's north segment found no room at the junction of v2 and h2 even when routed first (2,788 um of route for
+# 1,186 um of pins, 1,435 um without the rule)
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 60 -dont_use_dummy_load \
+    -apply_ndr none
 foreach inst [$block getInsts] {
     if {[string match clock_branch_* [$inst getName]] || [is_clock_gate $inst]} {
         $inst setPlacementStatus PLACED
