@@ -134,7 +134,15 @@ latest sign-off run:
   holds no cell in the strips (check_floorplan, run r15).
 
 Work in progress: the new outline has passed every gate before detailed
-routing but the overflow (7 gcells one track over). Its detailed route,
+routing but the overflow (7 gcells one track over). The clock tree stage
+has since been rebuilt from the floorplan (flow/cts.tcl): a trunk from
+the west pin to the hub, one branch driver for each hub quarter and
+channel segment, and the clock nets above the leaves routed again after
+each full global route. On run r13's placement (the outline before) its
+tree stage gave insertion from 2.523 to 2.771 ns at ss (mean 2.653 ns)
+and skew 0.248 ns with placement parasitics, against 3.227 to 4.028 ns
+(mean 3.493 ns) before; runs r14 and r15 used the tree before it, and it
+has not yet been run on the new outline or routed. Its detailed route,
 the repair rounds, the last fixes in one ECO stage and a sign-off run
 come next; the project's own clock report must then show the plan's
 insertion and skew targets on the routed tree.
