@@ -2,10 +2,11 @@ R16: the A1 ECO on run r13's A0
 ===============================
 
 Run: ``make a1-eco a1-gds`` with BACKEND_CPUS=11,12 and BACKEND_CORES=2
-on run r13's A0 build folder (commit 27cb3ae's flow, stamps matching), then
-the sign-off command on level silba_cci_a1 in two parts and the own checks
-on the A1 netlist. The A1 netlist came from ``make a1-synth`` (6,664
-flops, one more than A0's).
+on run r13's A0 build folder (commit 27cb3ae's flow, stamps matching),
+then the sign-off command on level silba_cci_a1 in two parts (the logic,
+layout and timing checks, then DRC and LVS), the own checks on the A1
+netlist, and once the whole command as ``make signoff-a1`` runs it. The A1
+netlist came from ``make a1-synth`` (6,664 flops, one more than A0's).
 
 The ECO
 -------
@@ -89,5 +90,14 @@ Open and not run
   A0 tied to one net. Every other base layer is identical.
 - The A0 misses carry over unchanged: setup on u_line_sequencer, slew and
   capacitance, clock pin slew and the die area.
-- Not run on A1: bench, coverage, mutants, gatesim, size, power and ir
-  (the A1 bench is not in this branch), and the A1 hand-off views.
+
+The whole command on level silba_cci_a1 ended SIGNOFF FAIL. Besides the
+open items above, bench and gatesim fail only the run test=overrange
+(block 417, crc b9a2cce1 against A0's 418d397f), since the A1 design file
+in this branch still holds A0's bench, whose overrange case expects A0's
+out_data. coverage and mutants stop on that run, and record has no row for
+silba_cci_a1 in runs/signoff.csv yet. The other seven runs pass on the RTL,
+the A1 netlist and the ECO's netlist from all four starts. power gives
+138.1 mW on the workload at tt, and ir 0.350% on VDD and 0.328% on VSS.
+``make a1-views`` then wrote the twelve A1 hand-off views, the netlist
+with supply pins among them, to build/flow_a1/handoff in 4 minutes.

@@ -81,7 +81,6 @@ reason = "flops become their scan twins after the floorplan, with scan enables o
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
 reason = "revision A1 is a metal-only ECO made by flow/eco_a1.tcl from spare cells of the routed A0 database"
 
 [[goal]]
