@@ -167,13 +167,18 @@ build/a1/rtl; rtl/ stays frozen, so make still rebuilds A0.
 | ECO (flow/eco_a1.tcl) | 29 spare cells used; 0 cells added, removed, resized or moved; 106 nets rerouted (goal at most 150) | run r16 on run r13's A0 |
 | frozen, equiv, rtl, DRC, LVS of A1 | pass; equiv matched the spare flop to the new register by function | run r16 |
 | A1 timing | within 1 ps of A0's: setup -0.651 ns at ss (A0 -0.652 ns), hold +0.080 ns; the same slew, capacitance and clock pin misses | run r16 |
+| power and IR drop of A1 | 138.1 mW at tt on the workload; VDD 0.350%, VSS 0.328% | run r16 |
 | scan shift and reset simulation on the A1 netlist | pass | run r16 |
 | base-layer comparison (`make compare-base-layers`) | open: li1 differs by 45 slivers of 5 nm where mcon landings of rerouted pins overhang their li1 pins; every other base layer is identical; the check rejects a copy with one cell moved | run r16 |
 | antennas | open: one changed net (u_sample_path/net15456) keeps a met3 ratio of 1112 against 400, since A0 holds no spare diode beside it | run r16 |
 
 Run r16 (runs/r16_a1_eco.rst) applied the ECO to run r13's routed A0,
 the outline before the current one; the ECO finds every site by query and
-runs on any routed A0 database. `make signoff` builds both levels and runs
+runs on any routed A0 database. Its whole sign-off command on silba_cci_a1
+ended SIGNOFF FAIL: besides the open items above, bench and gatesim
+failed only A0's overrange case, since the A1 bench list was not yet in
+that copy of eco/silba_cci_a1.json; the list is there now, and no sign-off
+run of A1 has used it yet. `make signoff` builds both levels and runs
 the command and the own checks on each. Hand-off views for both revisions
 are built by `make views` (A0, build/flow/handoff) and `make a1-views`
 (build/flow_a1/handoff): GDS, abstract LEF, Liberty at ss, tt and ff,
