@@ -26,6 +26,7 @@ r13  27cb3ae sign-off  -0.652 (routed) -2.674         +0.080    2        0 (deck
 r14  d2ee901 groute    +0.82 / -0.690  0 / -4.377     -0.267    17       --             596,830
 r15  dbdc719 groute    +1.60 / -0.020  0 / -0.108     +0.087    7        --             571,280
 r16  10bfa83 A1 ECO    -0.651 (routed) -2.668         +0.080    --       0 (deck)       592,401
+r17  0d1069b groute    +1.60 / +0.261  0 / 0          +0.061    7        --             576,522
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Records
@@ -67,3 +68,5 @@ Records
   layouts that failed and the one that held, and its global route.
 * r16_a1_eco.rst: the A1 ECO from spare cells on run r13's A0, its
   antenna rounds, and the A1 sign-off runs and own checks.
+* r17_tree_on_new_outline.rst: the clock tree from the floorplan on run
+  r15's placement, to global route, with the clock report there.

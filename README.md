@@ -75,10 +75,10 @@ specification (doc/plan.rst, section Floorplan) gives the derivation.
 | die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um) in the flow's outline; sign-off run r12: 3,801,069 um2, open until a sign-off run of the new outline | floorplan stage, runs r14 and r15 |
 | outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um); run r12: 1.476 | check_floorplan, run r15 |
 | region densities | at most 60% | run r15 placed: hub 55.4, h1 52.2, h2 49.8, v1 50.7, v2 17.5%; after the global route's repair: hub 58.1, h1 55.3, h2 53.0, v1 54.5, v2 21.1%; run r12 routed: v1 62.8%, open until routed again | check_floorplan, runs r12 and r15 |
-| placed setup slack at ss_100C_1v60 | at least -0.63 ns | +1.60 ns (placement parasitics); -0.020 ns after the global route's repair, hold +0.087 ns at ff (run r14 without fences: +0.82, -0.690 and -0.267 ns) | runs r14 and r15 |
+| placed setup slack at ss_100C_1v60 | at least -0.63 ns | +1.60 ns (placement parasitics); after the global route's repair -0.020 ns with the old tree (run r15) and +0.261 ns with the new one (run r17), hold +0.087 and +0.061 ns at ff (run r14 without fences: +0.82, -0.690 and -0.267 ns) | runs r14, r15 and r17 |
 | gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | run r15: overflow 7 (open), no detour, regions within 58.1%, setup -0.020 ns, hold +0.087 ns; run r14: overflow 17, 33 detours | `make check-groute`, runs r14 and r15 |
-| clock insertion delay, slow corner | at most 3 ns | 3.493 ns mean after the tree; routed 3.752 mean, 4.592 latest, open | run r12 tree stage and clock report |
-| clock skew | at most 0.3 ns | worst branch 0.534 ns from the mean after the tree; routed 1.148 ns, open | run r12 tree stage and clock report |
+| clock insertion delay, slow corner | at most 3 ns | run r17: 2.687 to 2.986 ns after the tree, 2.711 to 3.067 ns at the global route (clock report); routed run r12: 3.752 mean, 4.592 latest; open | runs r12 and r17 |
+| clock skew | at most 0.3 ns | run r17: 0.299 ns after the tree, 0.357 ns at the global route; routed run r12: 1.148 ns; open | runs r12 and r17 |
 | port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | 0.205 ns after the tree; routed 0.237 ns at ss (own report) | run r12 |
 | clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | routed 0.776 ns at ss on a leaf buffer's input, 1 of 8,277 pins over (own report); 383.41 ps at tt on 33 of 6,999 register pins (spare flops in or moved out of the routing strips, gated u_registers flops), open | run r12 |
 | spare cells | about 3% of cell area, within 75 um | 3.13% placed, 139 clusters, none in the strips (run r15); routed run r12: 3.42%, 44 strip cells beyond 75 um, open until routed again | runs r12 and r15 |
@@ -141,8 +141,13 @@ channel segment, and the clock nets above the leaves routed again after
 each full global route. On run r13's placement (the outline before) its
 tree stage gave insertion from 2.523 to 2.771 ns at ss (mean 2.653 ns)
 and skew 0.248 ns with placement parasitics, against 3.227 to 4.028 ns
-(mean 3.493 ns) before; runs r14 and r15 used the tree before it, and it
-has not yet been run on the new outline or routed. Its detailed route,
+(mean 3.493 ns) before. Run r17 (runs/r17_tree_on_new_outline.rst) put it
+on run r15's placement: 2.687 to 2.986 ns at the tree stage, and at the
+global route 2.711 to 3.067 ns at ss with 0.357 ns of skew (the plan's 3
+and 0.3 ns missed by 67 and 57 ps), port registers within 0.101 ns, no
+clock pin over the SDC's 0.75 ns, and setup +0.261 ns and hold +0.061 ns
+after the global route's repair; the overflow is still 7 gcells, so its
+detailed route was not started. Its detailed route,
 the repair rounds, the last fixes in one ECO stage and a sign-off run
 come next; the project's own clock report must then show the plan's
 insertion and skew targets on the routed tree.
