@@ -39,8 +39,9 @@ one zone of the macro grid while it is placed. At its global route no net
 detours (run r14: 33), setup is -0.020 ns and hold +0.087 ns after repair
 (run r14: -0.690 and -0.267 ns), every region is within 58.1%, and the
 mouths of the channels carry 30 to 40% fewer nets; 7 gcells are one track
-over capacity. Its detailed route had not ended when these figures were
-written, so no sign-off run exists for the new outline yet.
+over capacity. Its detailed route converged more slowly than run r12's
+and was stopped after four iterations, so no sign-off run exists for the
+new outline yet.
 
 Run r15's global-route demand is drawn in doc/images/congestion_r15.png
 by scripts/congestion_map.tcl (blue empty, green, yellow, red full, white
