@@ -45,7 +45,10 @@ set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 
 # routing
 set clock_min_layer met3
-set layer_adjustments {met1 0.1 met2 0.1 met3 0.05 met4 0.05 met5 0.05}
+# the global route keeps met1 and met2 tracks free for the cells' pins. with 0.1 on both, the fenced placement of
+# run r15 left 64,723 met1 shorts after three detailed-route iterations; 0.35 and 0.25 is the most that its
+# global route took without overflow (0.45 and 0.35 left 538)
+set layer_adjustments {met1 0.35 met2 0.25 met3 0.1 met4 0.05 met5 0.05}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_rounds 3
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -34,42 +34,57 @@ proc legalize_around_strip_flops {} {
 }
 
 # clock nets first
-# the global router gives clock nets no precedence: with the floorplan's clock tree it sent a branch driver's net
-# into v2's north segment 1.4 mm round the junction of v2 and h2, for pins 1.15 mm apart. after each full route
-# the clock nets above the leaves lose their routes and are routed again with no capacity limit, so they take
-# their shortest paths past the congested junctions and the signal nets keep theirs
-proc route_clock_nets_first {} {
-    set taken {}
+# the global router gives clock nets no precedence, and a clock net routed again after the signal nets finds the
+# channels taken: on run r18 the trunk then ran 3.5 mm through the west and north strips, 1.1 mm of it on met1
+# and met2, with 1.47 ns of slew at ss. after each full route every net loses its route, the clock nets above
+# the leaves are routed first on the empty grid with no capacity limit, and the signal nets and leaves then
+# route round them (trunk 2.2 mm, mostly met3)
+proc route_clock_before_signals {report} {
+    set clock_nets {}
+    set signal_nets {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
         set loads {}
         set leaf 0
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
+            if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} continue
             lappend loads $iterm
             if {[is_scan_flop [$iterm getInst]] || [[$iterm getInst] isBlock]} {
                 set leaf 1
             }
         }
-        if {!$leaf} {
-            lappend taken $net $loads
+        if {$loads eq ""} continue
+        if {[$net getSigType] eq "CLOCK" && !$leaf} {
+            lappend clock_nets $net $loads
+        } else {
+            lappend signal_nets $net $loads
         }
     }
+
     global_route -start_incremental
-    foreach {net loads} $taken {
+    foreach {net loads} [concat $clock_nets $signal_nets] {
         foreach iterm $loads {
             $iterm disconnect
         }
     }
     global_route -end_incremental -allow_congestion
+
     global_route -start_incremental
-    foreach {net loads} $taken {
+    foreach {net loads} $clock_nets {
         foreach iterm $loads {
             $iterm connect $net
         }
     }
     global_route -end_incremental -allow_congestion -infinite_cap
-    puts "clock nets routed again first: [expr {[llength $taken] / 2}]"
+
+    global_route -start_incremental
+    foreach {net loads} $signal_nets {
+        foreach iterm $loads {
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $report -verbose
+    puts "clock nets routed before the signal nets: [expr {[llength $clock_nets] / 2}]"
 
     # after these routes repair_design stopped with EST-0104 (inconsistent parasitics state) until the placement
     # estimate had been made once
@@ -88,9 +103,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 pin_access
 # the first route only gives repair its parasitics, so it may end with overflow
-global_route -congestion_report_file $report_dir/congestion_first.rpt -verbose -allow_congestion \
-    -critical_nets_percentage $groute_critical_nets
-route_clock_nets_first
+global_route -allow_congestion -critical_nets_percentage $groute_critical_nets
+route_clock_before_signals $report_dir/congestion_first.rpt
 estimate_parasitics -global_routing
 report_timing_summary "global route"
 
@@ -114,9 +128,8 @@ global_connect
 # final global route
 # the incremental routes after repair may leave overflow, so the guides for detailed routing come from a full
 # route. what overflow it leaves is counted here and left to the detailed router
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose -allow_congestion \
-    -critical_nets_percentage $groute_critical_nets
-route_clock_nets_first
+global_route -allow_congestion -critical_nets_percentage $groute_critical_nets
+route_clock_before_signals $report_dir/congestion.rpt
 set overflow 0
 set file [open $report_dir/congestion.rpt]
 foreach line [split [read $file] \n] {
