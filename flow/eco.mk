@@ -15,14 +15,15 @@ a1-eco: $(A1_FLOW_DIR)/final.odb
 
 # the metal-only ECO on the routed A0 database, redone when the content of its inputs changes
 $(A1_FLOW_DIR)/eco.hash: FORCE $(FLOW_DIR)/final.odb
-	@scripts/stamp.sh $@ $(FLOW_DIR)/final.odb flow/eco_a1.tcl flow/route_common.tcl $(BACKEND_COMMON) $(FLOW_SDC)
+	@scripts/stamp.sh $@ $(FLOW_DIR)/final.odb flow/eco_a1.tcl flow/eco_landings.tcl flow/route_common.tcl $(BACKEND_COMMON) \
+		$(FLOW_SDC)
 
 $(A1_FLOW_DIR)/final.odb: $(A1_FLOW_DIR)/eco.hash
 	mkdir -p $(A1_LOGS)
 	BACKEND_DIR=$(A1_FLOW_DIR) /usr/bin/time -f 'elapsed %e s, peak %M KB' taskset -c $(BACKEND_CPUS) \
 		openroad -no_init -exit -threads $(BACKEND_CORES) flow/eco_a1.tcl > $(A1_LOGS)/eco.log 2>&1 \
 		|| (grep -v '^\[INFO' $(A1_LOGS)/eco.log | tail -40; exit 1)
-	@grep -E '^(fill|free spare|change|line_first|spare|nets with|router|eco |after eco|electrical)' $(A1_LOGS)/eco.log
+	@grep -E '^(fill|free spare|change|line_first|spare|nets with|router|antenna round|landings|eco |after eco|electrical)' $(A1_LOGS)/eco.log
 	@tail -1 $(A1_LOGS)/eco.log
 
 $(A1_FLOW_DIR)/final.def $(A1_FLOW_DIR)/final.v: $(A1_FLOW_DIR)/final.odb

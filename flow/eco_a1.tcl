@@ -1,5 +1,6 @@
 source flow/backend.tcl
 source flow/route_common.tcl
+source flow/eco_landings.tcl
 
 # the routed A0 database as signed off, fill included
 read_db $build_dir/final.odb
@@ -43,6 +44,8 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
     dict set wires_before [$net getName] [wire_signature $net]
 }
+record_landings $block
+puts "landings of A0: [dict size $landings_before]"
 
 # fill
 # the routers of A0 ran before the fill went in, so it leaves while the changed nets are routed and comes back
@@ -654,6 +657,49 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     puts "antenna round $round: router violations left: $leftover"
 }
 
+# li1 landings
+# the router may reach a pin of a rerouted net at another access point than A0's router did, and some access
+# points put the via's li1 enclosure 5 nm past the pin (run r16: 45 slivers on li1). those landings are mended
+# after the last route, and the router's own checker must find no violation where they moved
+set rerouted_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
+        lappend rerouted_nets $net
+    }
+}
+set landing_moves {}
+foreach net $rerouted_nets {
+    lappend landing_moves {*}[repair_landings $net]
+}
+set landing_box {}
+foreach move $landing_moves {
+    lassign $move name pin place target reason
+    puts "landing: $name at $pin, [join [lmap value $place {um $value}] {, }] um to [join [lmap value $target {um $value}] {, }] um, $reason"
+    foreach point [list $place $target] {
+        if {![llength $point]} continue
+        lassign $point x y
+        if {![llength $landing_box]} {
+            set landing_box [list $x $y $x $y]
+        }
+        lassign $landing_box x0 y0 x1 y1
+        set landing_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+}
+set landing_markers 0
+if {[llength $landing_box]} {
+    lassign $landing_box x0 y0 x1 y1
+    set margin [dbu 5]
+    drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+        -output_file $report_dir/eco_landings_drc.rpt
+    set landing_markers [router_leftover $report_dir/eco_landings_drc.rpt]
+}
+set landing_failed [llength [lsearch -all -index 4 $landing_moves "no place*"]]
+puts "landings mended: [llength [lsearch -all -index 4 $landing_moves moved*]] moved inside their pin,\
+    [llength [lsearch -all -index 4 $landing_moves *kept]] A0 enclosures kept, $landing_failed without a place,\
+    router checker markers $landing_markers"
+
 # fill back, cell for cell
 foreach entry $fill {
     lassign $entry name master x y orient status
@@ -698,22 +744,21 @@ foreach net [$block getNets] {
     }
 }
 
-# no wire on li1, which stays as in A0
+# li1 as in A0: no wire on li1 but the kept enclosures, and no enclosure that differs from A0's
 set li1_shapes 0
-set path [odb::dbWirePath]
-set shape [odb::dbWirePathShape]
-foreach net $changed {
+foreach net $rerouted_nets {
     if {[$net getWire] eq "NULL"} continue
-    set paths [odb::dbWirePathItr]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $shape]} {
-            set box [$shape cget -shape]
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "li1"} {
-                incr li1_shapes
-            }
+    foreach path [wire_paths [$net getWire]] {
+        if {[[lindex $path 0 1] getName] ne "li1" || [llength [path_landing $path]]} continue
+        set patch [path_patch $path]
+        if {![llength $patch] || ![kept_enclosure $patch]} {
+            incr li1_shapes
         }
     }
+}
+set li1_changes [landing_changes $rerouted_nets]
+foreach change $li1_changes {
+    puts "li1 enclosure differs from A0: $change"
 }
 
 set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
@@ -735,14 +780,15 @@ foreach inst [$block getInsts] {
 }
 
 puts "eco figures: cells_added $added, cells_removed $removed, cells_resized $resized, cells_moved $moved_cells, nets_rerouted $rerouted"
-puts "eco nets: [llength $changed] with changed pins, li1 shapes on them $li1_shapes"
+puts "eco nets: [llength $changed] with changed pins, li1 wires on rerouted nets $li1_shapes, li1 enclosures that differ from A0 [llength $li1_changes]"
 puts "eco antennas: $antennas nets in all, on changed nets [llength $antenna_changed] ([join $antenna_changed { }]), free spare diodes $diodes_free"
 set file [open $report_dir/eco_nets.txt w]
 puts $file [join [lsort $changed_names] \n]
 close $file
-if {$added || $removed || $resized || $moved_cells || $li1_shapes} {
+if {$added || $removed || $resized || $moved_cells || $li1_shapes || [llength $li1_changes] || $landing_failed || $landing_markers} {
     write_db $backend_dir/eco-failed.odb
-    error "the change is not metal-only: $added added, $removed removed, $resized resized, $moved_cells moved, $li1_shapes li1 shapes"
+    error "the change is not metal-only: $added added, $removed removed, $resized resized, $moved_cells moved, $li1_shapes li1 wires,\
+        [llength $li1_changes] li1 enclosures changed, $landing_failed landings without a place, $landing_markers markers where landings moved"
 }
 
 # final database, placed and routed views
