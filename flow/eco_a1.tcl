@@ -590,18 +590,20 @@ foreach net [$block getNets] {
     }
 }
 puts "nets with changed pins: [llength $changed]"
+set changed_names [lmap net $changed {$net getName}]
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 detailed_route_restarting -droute_end_iter $route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1
 set leftover [router_leftover $report_dir/eco_drc.rpt]
 puts "router violations left: $leftover"
 
 # antenna rounds
-# no diode may be added, so a changed net that breaks an antenna rule is routed again on the layers up to the
-# lowest one where it breaks it: its guides on higher layers move down to the highest layer of the same
-# direction at or below it. with no higher layer in its route, the driver's diffusion is joined to that layer's
-# wire before the layer is etched (run on A0 of run r13: three nets broke the side-area ratio on met3 and met4
-# under a hop to met4 or met5). the incremental global route cannot serve here, since it routes again only nets
-# whose pins changed
+# no diode may be added, so a rerouted net that breaks an antenna rule is routed again on the layers up to the
+# lowest one where it breaks it. with no higher layer in its route, the driver's diffusion is joined to that
+# layer's wire before the layer is etched. its guides go onto every layer from met1 up to that one, widened by
+# a gcell on each side, so that the router passes an obstacle on those layers instead of hopping over it (run
+# r16, where the guides only moved down: u_sample_path/net15456 kept a 5 um met4 hop in a one-gcell met2
+# column and stayed at a met3 side-area ratio of 1112 against 400). the incremental global route cannot serve
+# here, since it routes again only nets whose pins changed
 proc antenna_layers {report names} {
     set file [open $report]
     set net {}
@@ -619,36 +621,57 @@ proc antenna_layers {report names} {
     close $file
     return $found
 }
-proc lowered_layer {layer level} {
-    if {![regexp {^met(\d)$} [$layer getName] -> index] || $index <= $level} {
-        return $layer
+proc find_rerouted_nets {} {
+    global wires_before
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
+            lappend nets $net
+        }
     }
-    set target [expr {$level - ($index - $level) % 2}]
-    return [[[ord::get_db] getTech] findLayer met[expr {max(1, $target)}]]
+    return $nets
 }
 set antenna_rounds 3
-set changed_names [lmap net $changed {$net getName}]
+set die [$block getDieArea]
+set tech [$db getTech]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     check_antennas -report_file $report_dir/eco_antennas_$round.rpt
-    set broken [antenna_layers $report_dir/eco_antennas_$round.rpt $changed_names]
-    puts "antenna round $round: changed nets that break a rule: [dict size $broken] ($broken)"
+    set broken [antenna_layers $report_dir/eco_antennas_$round.rpt [lmap net [find_rerouted_nets] {$net getName}]]
+    puts "antenna round $round: rerouted nets that break a rule: [dict size $broken] ($broken)"
     if {![dict size $broken] || $round == $antenna_rounds} break
     dict for {name level} $broken {
         set net [$block findNet $name]
-        set guides {}
+        set boxes {}
+        set gcell 1e9
         foreach guide [$net getGuides] {
             set box [$guide getBox]
-            set via [$guide getViaLayer]
-            dict set guides [list [lowered_layer [$guide getLayer] $level] \
-                [expr {$via eq "NULL" ? "NULL" : [lowered_layer $via $level]}] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]
+            lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested]]
+            set gcell [expr {min($gcell, [$box dx], [$box dy])}]
             odb::dbGuide_destroy $guide
         }
+        set guides {}
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1 congested
+            if {![string match met* $layer]} {
+                dict set guides [list $layer $x0 $y0 $x1 $y1] $congested
+                continue
+            }
+            set x0 [expr {max([$die xMin], $x0 - $gcell)}]
+            set y0 [expr {max([$die yMin], $y0 - $gcell)}]
+            set x1 [expr {min([$die xMax], $x1 + $gcell)}]
+            set y1 [expr {min([$die yMax], $y1 + $gcell)}]
+            for {set index 1} {$index <= max(2, $level)} {incr index} {
+                dict set guides [list met$index $x0 $y0 $x1 $y1] $congested
+            }
+        }
         dict for {key congested} $guides {
-            lassign $key layer via x0 y0 x1 y1
+            lassign $key layer x0 y0 x1 y1
             set rect [odb::Rect]
             $rect init $x0 $y0 $x1 $y1
-            odb::dbGuide_create $net $layer [expr {$via eq "NULL" ? $layer : $via}] $rect $congested
+            odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $rect $congested
         }
         odb::dbWire_destroy [$net getWire]
     }
@@ -661,14 +684,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 # the router may reach a pin of a rerouted net at another access point than A0's router did, and some access
 # points put the via's li1 enclosure 5 nm past the pin (run r16: 45 slivers on li1). those landings are mended
 # after the last route, and the router's own checker must find no violation where they moved
-set rerouted_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
-        lappend rerouted_nets $net
-    }
-}
+set rerouted_nets [find_rerouted_nets]
 set landing_moves {}
 foreach net $rerouted_nets {
     lappend landing_moves {*}[repair_landings $net]
@@ -735,14 +751,7 @@ dict for {name state} $cells_after {
         incr added
     }
 }
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
-        incr rerouted
-    }
-}
+set rerouted [llength [find_rerouted_nets]]
 
 # li1 as in A0: no wire on li1 but the kept enclosures, and no enclosure that differs from A0's
 set li1_shapes 0
@@ -765,10 +774,11 @@ set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
 set file [open $report_dir/eco_antennas.rpt]
 set antenna_text [read $file]
 close $file
-set antenna_changed {}
+set rerouted_names [lmap net $rerouted_nets {$net getName}]
+set antenna_rerouted {}
 foreach {all name} [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $antenna_text] {
-    if {$name in $changed_names} {
-        lappend antenna_changed $name
+    if {$name in $rerouted_names} {
+        lappend antenna_rerouted $name
     }
 }
 set diodes_free 0
@@ -781,7 +791,7 @@ foreach inst [$block getInsts] {
 
 puts "eco figures: cells_added $added, cells_removed $removed, cells_resized $resized, cells_moved $moved_cells, nets_rerouted $rerouted"
 puts "eco nets: [llength $changed] with changed pins, li1 wires on rerouted nets $li1_shapes, li1 enclosures that differ from A0 [llength $li1_changes]"
-puts "eco antennas: $antennas nets in all, on changed nets [llength $antenna_changed] ([join $antenna_changed { }]), free spare diodes $diodes_free"
+puts "eco antennas: $antennas nets in all, on rerouted nets [llength $antenna_rerouted] ([join $antenna_rerouted { }]), free spare diodes $diodes_free"
 set file [open $report_dir/eco_nets.txt w]
 puts $file [join [lsort $changed_names] \n]
 close $file
