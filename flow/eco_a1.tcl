@@ -597,13 +597,13 @@ set leftover [router_leftover $report_dir/eco_drc.rpt]
 puts "router violations left: $leftover"
 
 # antenna rounds
-# no diode may be added, so a rerouted net that breaks an antenna rule is routed again on the layers up to the
-# lowest one where it breaks it. with no higher layer in its route, the driver's diffusion is joined to that
-# layer's wire before the layer is etched. its guides go onto every layer from met1 up to that one, widened by
-# a gcell on each side, so that the router passes an obstacle on those layers instead of hopping over it (run
-# r16, where the guides only moved down: u_sample_path/net15456 kept a 5 um met4 hop in a one-gcell met2
-# column and stayed at a met3 side-area ratio of 1112 against 400). the incremental global route cannot serve
-# here, since it routes again only nets whose pins changed
+# no diode may be added, so a rerouted net that breaks an antenna rule is routed again over guides on every
+# layer from met1 up to the lowest one where it breaks it, widened by a gcell on each side. with no higher layer
+# in its route, the driver's diffusion is joined to that layer's wire before the layer is etched. the router
+# may still leave the guides for a higher layer, so each round checks again (run r16, where the guides only
+# moved down: u_sample_path/net15456 kept a 5 um met4 hop in a one-gcell met2 column and a met3 side-area ratio
+# of 1112 against 400; with the widened guides it took met4 elsewhere and broke no rule). the incremental
+# global route cannot serve here, since it routes again only nets whose pins changed
 proc antenna_layers {report names} {
     set file [open $report]
     set net {}
