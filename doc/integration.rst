@@ -173,6 +173,8 @@ its final.odb and final.def there.
    make views BACKEND_DIR=build/flow_a1      # A1, into build/flow_a1/handoff
    make compare-base-layers                  # base layers of A0 against A1
    make compare-base-layers-bad              # the comparison fails on a moved cell
+   make check-landings                       # li1 of A1's via landings against A0's
+   make check-landings-bad                   # the check fails on a landing moved past its pin
 
 ``make views`` builds the GDS first, and rebuilds every view when the
 database, the view scripts or the constraints change. Each folder's
