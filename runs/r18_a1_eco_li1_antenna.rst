@@ -53,6 +53,8 @@ Results
    PASS  drc          3 of 3 items passed, 978 s  (drc_violations 0)
    OPEN  antenna      0 of 1 items passed, 85 s
    frozen figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 101
+   goals (--only frozen,goals): cells_added, cells_removed, cells_resized, cells_moved and nets_rerouted pass;
+   the bench and die-area goals error, since their checks were not run
 
 The antenna report is the same, line for line, as A0's in run r13's
 sign-off: 45 nets with 55 violated ratios. No net that the ECO rerouted
