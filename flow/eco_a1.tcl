@@ -1,5 +1,6 @@
 source flow/backend.tcl
 source flow/route_common.tcl
+source flow/eco_landings.tcl
 
 # the routed A0 database as signed off, fill included
 read_db $build_dir/final.odb
@@ -43,6 +44,8 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
     dict set wires_before [$net getName] [wire_signature $net]
 }
+record_landings $block
+puts "landings of A0: [dict size $landings_before]"
 
 # fill
 # the routers of A0 ran before the fill went in, so it leaves while the changed nets are routed and comes back
@@ -587,18 +590,20 @@ foreach net [$block getNets] {
     }
 }
 puts "nets with changed pins: [llength $changed]"
+set changed_names [lmap net $changed {$net getName}]
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 detailed_route_restarting -droute_end_iter $route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1
 set leftover [router_leftover $report_dir/eco_drc.rpt]
 puts "router violations left: $leftover"
 
 # antenna rounds
-# no diode may be added, so a changed net that breaks an antenna rule is routed again on the layers up to the
-# lowest one where it breaks it: its guides on higher layers move down to the highest layer of the same
-# direction at or below it. with no higher layer in its route, the driver's diffusion is joined to that layer's
-# wire before the layer is etched (run on A0 of run r13: three nets broke the side-area ratio on met3 and met4
-# under a hop to met4 or met5). the incremental global route cannot serve here, since it routes again only nets
-# whose pins changed
+# no diode may be added, so a rerouted net that breaks an antenna rule is routed again over guides on every
+# layer from met1 up to the lowest one where it breaks it, widened by a gcell on each side. with no higher layer
+# in its route, the driver's diffusion is joined to that layer's wire before the layer is etched. the router
+# may still leave the guides for a higher layer, so each round checks again (run r16, where the guides only
+# moved down: u_sample_path/net15456 kept a 5 um met4 hop in a one-gcell met2 column and a met3 side-area ratio
+# of 1112 against 400; with the widened guides it took met4 elsewhere and broke no rule). the incremental
+# global route cannot serve here, since it routes again only nets whose pins changed
 proc antenna_layers {report names} {
     set file [open $report]
     set net {}
@@ -616,36 +621,57 @@ proc antenna_layers {report names} {
     close $file
     return $found
 }
-proc lowered_layer {layer level} {
-    if {![regexp {^met(\d)$} [$layer getName] -> index] || $index <= $level} {
-        return $layer
+proc find_rerouted_nets {} {
+    global wires_before
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
+            lappend nets $net
+        }
     }
-    set target [expr {$level - ($index - $level) % 2}]
-    return [[[ord::get_db] getTech] findLayer met[expr {max(1, $target)}]]
+    return $nets
 }
 set antenna_rounds 3
-set changed_names [lmap net $changed {$net getName}]
+set die [$block getDieArea]
+set tech [$db getTech]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     check_antennas -report_file $report_dir/eco_antennas_$round.rpt
-    set broken [antenna_layers $report_dir/eco_antennas_$round.rpt $changed_names]
-    puts "antenna round $round: changed nets that break a rule: [dict size $broken] ($broken)"
+    set broken [antenna_layers $report_dir/eco_antennas_$round.rpt [lmap net [find_rerouted_nets] {$net getName}]]
+    puts "antenna round $round: rerouted nets that break a rule: [dict size $broken] ($broken)"
     if {![dict size $broken] || $round == $antenna_rounds} break
     dict for {name level} $broken {
         set net [$block findNet $name]
-        set guides {}
+        set boxes {}
+        set gcell 1e9
         foreach guide [$net getGuides] {
             set box [$guide getBox]
-            set via [$guide getViaLayer]
-            dict set guides [list [lowered_layer [$guide getLayer] $level] \
-                [expr {$via eq "NULL" ? "NULL" : [lowered_layer $via $level]}] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]
+            lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested]]
+            set gcell [expr {min($gcell, [$box dx], [$box dy])}]
             odb::dbGuide_destroy $guide
         }
+        set guides {}
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1 congested
+            if {![string match met* $layer]} {
+                dict set guides [list $layer $x0 $y0 $x1 $y1] $congested
+                continue
+            }
+            set x0 [expr {max([$die xMin], $x0 - $gcell)}]
+            set y0 [expr {max([$die yMin], $y0 - $gcell)}]
+            set x1 [expr {min([$die xMax], $x1 + $gcell)}]
+            set y1 [expr {min([$die yMax], $y1 + $gcell)}]
+            for {set index 1} {$index <= max(2, $level)} {incr index} {
+                dict set guides [list met$index $x0 $y0 $x1 $y1] $congested
+            }
+        }
         dict for {key congested} $guides {
-            lassign $key layer via x0 y0 x1 y1
+            lassign $key layer x0 y0 x1 y1
             set rect [odb::Rect]
             $rect init $x0 $y0 $x1 $y1
-            odb::dbGuide_create $net $layer [expr {$via eq "NULL" ? $layer : $via}] $rect $congested
+            odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $rect $congested
         }
         odb::dbWire_destroy [$net getWire]
     }
@@ -653,6 +679,42 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set leftover [router_leftover $report_dir/eco_drc.rpt]
     puts "antenna round $round: router violations left: $leftover"
 }
+
+# li1 landings
+# the router may reach a pin of a rerouted net at another access point than A0's router did, and some access
+# points put the via's li1 enclosure 5 nm past the pin (run r16: 45 slivers on li1). those landings are mended
+# after the last route, and the router's own checker must find no violation where they moved
+set rerouted_nets [find_rerouted_nets]
+set landing_moves {}
+foreach net $rerouted_nets {
+    lappend landing_moves {*}[repair_landings $net]
+}
+set landing_box {}
+foreach move $landing_moves {
+    lassign $move name pin place target reason
+    puts "landing: $name at $pin, [join [lmap value $place {um $value}] {, }] um to [join [lmap value $target {um $value}] {, }] um, $reason"
+    foreach point [list $place $target] {
+        if {![llength $point]} continue
+        lassign $point x y
+        if {![llength $landing_box]} {
+            set landing_box [list $x $y $x $y]
+        }
+        lassign $landing_box x0 y0 x1 y1
+        set landing_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+}
+set landing_markers 0
+if {[llength $landing_box]} {
+    lassign $landing_box x0 y0 x1 y1
+    set margin [dbu 5]
+    drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+        -output_file $report_dir/eco_landings_drc.rpt
+    set landing_markers [router_leftover $report_dir/eco_landings_drc.rpt]
+}
+set landing_failed [llength [lsearch -all -index 4 $landing_moves "no place*"]]
+puts "landings mended: [llength [lsearch -all -index 4 $landing_moves moved*]] moved inside their pin,\
+    [llength [lsearch -all -index 4 $landing_moves *kept]] A0 enclosures kept, $landing_failed without a place,\
+    router checker markers $landing_markers"
 
 # fill back, cell for cell
 foreach entry $fill {
@@ -689,41 +751,34 @@ dict for {name state} $cells_after {
         incr added
     }
 }
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
-        incr rerouted
-    }
-}
+set rerouted [llength [find_rerouted_nets]]
 
-# no wire on li1, which stays as in A0
+# li1 as in A0: no wire on li1 but the kept enclosures, and no enclosure that differs from A0's
 set li1_shapes 0
-set path [odb::dbWirePath]
-set shape [odb::dbWirePathShape]
-foreach net $changed {
+foreach net $rerouted_nets {
     if {[$net getWire] eq "NULL"} continue
-    set paths [odb::dbWirePathItr]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $shape]} {
-            set box [$shape cget -shape]
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "li1"} {
-                incr li1_shapes
-            }
+    foreach path [wire_paths [$net getWire]] {
+        if {[[lindex $path 0 1] getName] ne "li1" || [llength [path_landing $path]]} continue
+        set patch [path_patch $path]
+        if {![llength $patch] || ![kept_enclosure $patch]} {
+            incr li1_shapes
         }
     }
+}
+set li1_changes [landing_changes $rerouted_nets]
+foreach change $li1_changes {
+    puts "li1 enclosure differs from A0: $change"
 }
 
 set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
 set file [open $report_dir/eco_antennas.rpt]
 set antenna_text [read $file]
 close $file
-set antenna_changed {}
+set rerouted_names [lmap net $rerouted_nets {$net getName}]
+set antenna_rerouted {}
 foreach {all name} [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $antenna_text] {
-    if {$name in $changed_names} {
-        lappend antenna_changed $name
+    if {$name in $rerouted_names} {
+        lappend antenna_rerouted $name
     }
 }
 set diodes_free 0
@@ -735,14 +790,15 @@ foreach inst [$block getInsts] {
 }
 
 puts "eco figures: cells_added $added, cells_removed $removed, cells_resized $resized, cells_moved $moved_cells, nets_rerouted $rerouted"
-puts "eco nets: [llength $changed] with changed pins, li1 shapes on them $li1_shapes"
-puts "eco antennas: $antennas nets in all, on changed nets [llength $antenna_changed] ([join $antenna_changed { }]), free spare diodes $diodes_free"
+puts "eco nets: [llength $changed] with changed pins, li1 wires on rerouted nets $li1_shapes, li1 enclosures that differ from A0 [llength $li1_changes]"
+puts "eco antennas: $antennas nets in all, on rerouted nets [llength $antenna_rerouted] ([join $antenna_rerouted { }]), free spare diodes $diodes_free"
 set file [open $report_dir/eco_nets.txt w]
 puts $file [join [lsort $changed_names] \n]
 close $file
-if {$added || $removed || $resized || $moved_cells || $li1_shapes} {
+if {$added || $removed || $resized || $moved_cells || $li1_shapes || [llength $li1_changes] || $landing_failed || $landing_markers} {
     write_db $backend_dir/eco-failed.odb
-    error "the change is not metal-only: $added added, $removed removed, $resized resized, $moved_cells moved, $li1_shapes li1 shapes"
+    error "the change is not metal-only: $added added, $removed removed, $resized resized, $moved_cells moved, $li1_shapes li1 wires,\
+        [llength $li1_changes] li1 enclosures changed, $landing_failed landings without a place, $landing_markers markers where landings moved"
 }
 
 # final database, placed and routed views
