@@ -70,6 +70,6 @@ Records
   antenna rounds, and the A1 sign-off runs and own checks.
 * r17_tree_on_new_outline.rst: the clock tree from the floorplan on run
   r15's placement, to global route, with the clock report there.
-* r18_a1_eco_li1_antenna.rst: the A1 ECO again on run r13's A0, with the
+* r19_a1_eco_li1_antenna.rst: the A1 ECO again on run r13's A0, with the
   li1 landings mended and widened guides in the antenna rounds, and the
   layout checks of the sign-off command on it.

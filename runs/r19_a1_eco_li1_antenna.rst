@@ -1,4 +1,4 @@
-R18: the A1 ECO again, with li1 landings mended and widened antenna guides
+R19: the A1 ECO again, with li1 landings mended and widened antenna guides
 ==========================================================================
 
 Run: ``make a1-eco a1-gds`` of commit 14199b7 with BACKEND_CPUS=0,1,14 and

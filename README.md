@@ -170,14 +170,14 @@ build/a1/rtl; rtl/ stays frozen, so make still rebuilds A0.
 |---|---|---|
 | A1 bench against the model's A1 revision | 11 of 11 runs pass on the patched RTL (four A1 cases: single, burst, first and last sample of a line, writes stopped and resumed, a cut first pass from random memory; seven A0 cases that hold in A1), 22.2 s | `signoff run --only lock,design,bench` with a temporary configuration of eco/silba_cci_a1.json, before signoff/silba_cci_a1.toml existed |
 | mutants of the two changes | 11 of 11 caught, each by its named A1 run (signoff/silba_cci_a1.faults.toml) | faults check, same temporary configuration |
-| ECO (flow/eco_a1.tcl) | 29 spare cells used; 0 cells added, removed, resized or moved; 101 nets rerouted (goal at most 150); 21 li1 landings moved inside their pins and 22 A0 enclosures kept; 26.7 min on three threads | run r18 on run r13's A0 (run r16: 106 nets) |
-| frozen, equiv, rtl, DRC, LVS of A1 | pass; equiv matched the spare flop to the new register by function | run r16; frozen, DRC, LVS and routing again in run r18 |
+| ECO (flow/eco_a1.tcl) | 29 spare cells used; 0 cells added, removed, resized or moved; 101 nets rerouted (goal at most 150); 21 li1 landings moved inside their pins and 22 A0 enclosures kept; 26.7 min on three threads | run r19 on run r13's A0 (run r16: 106 nets) |
+| frozen, equiv, rtl, DRC, LVS of A1 | pass; equiv matched the spare flop to the new register by function | run r16; frozen, DRC, LVS and routing again in run r19 |
 | A1 timing | within 1 ps of A0's: setup -0.651 ns at ss (A0 -0.652 ns), hold +0.080 ns; the same slew, capacitance and clock pin misses | run r16 |
 | power and IR drop of A1 | 138.1 mW at tt on the workload; VDD 0.350%, VSS 0.328% | run r16 |
 | scan shift and reset simulation on the A1 netlist | pass | run r16 |
-| base-layer comparison (`make compare-base-layers`) | pass: every base layer identical, li1 among them; the check rejects a copy with one cell moved (run r16: 45 li1 slivers where landings of rerouted pins overhung their pins) | run r18 |
-| li1 landings (`make check-landings`) | pass: every L1M1 landing's li1 enclosure as in A0; the check rejects a copy with one landing moved 5 nm past its pin | run r18 |
-| antennas | open: A0's own 45 nets, the same as in run r13's sign-off; no rerouted net breaks a rule (run r16: u_sample_path/net15456 at a met3 ratio of 1112 against 400) | run r18 |
+| base-layer comparison (`make compare-base-layers`) | pass: every base layer identical, li1 among them; the check rejects a copy with one cell moved (run r16: 45 li1 slivers where landings of rerouted pins overhung their pins) | run r19 |
+| li1 landings (`make check-landings`) | pass: every L1M1 landing's li1 enclosure as in A0; the check rejects a copy with one landing moved 5 nm past its pin | run r19 |
+| antennas | open: A0's own 45 nets, the same as in run r13's sign-off; no rerouted net breaks a rule (run r16: u_sample_path/net15456 at a met3 ratio of 1112 against 400) | run r19 |
 
 Run r16 (runs/r16_a1_eco.rst) applied the ECO to run r13's routed A0,
 the outline before the current one; the ECO finds every site by query and
@@ -186,8 +186,8 @@ ended SIGNOFF FAIL: besides the open items above, bench and gatesim
 failed only A0's overrange case, since the A1 bench list was not yet in
 that copy of eco/silba_cci_a1.json; the list is there now, and no sign-off
 run of A1 has used it yet. `make signoff` builds both levels and runs
-the command and the own checks on each. Run r18
-(runs/r18_a1_eco_li1_antenna.rst) made the ECO again with the li1 landings
+the command and the own checks on each. Run r19
+(runs/r19_a1_eco_li1_antenna.rst) made the ECO again with the li1 landings
 mended and the antenna rounds' widened guides, and ran frozen, DRC, LVS,
 routing and antenna on it; its views and the rest of the command were not
 run. Hand-off views for both revisions
@@ -219,7 +219,7 @@ targets:
 |---|---|
 | `make bench` | lock, design and bench only |
 | `make place` | synthesis through global placement, into build/flow |
-| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case), then the same for A1 (ECO, views, `signoff run signoff/silba_cci_a1.toml`, scan shift, reset simulation, base-layer comparison, li1 landing comparison); A0 alone took about two and a half hours from a clean checkout on 15 cores (runs r11 and r13), and the ECO about an hour on two threads (run r16) and 27 minutes on three (run r18); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case), then the same for A1 (ECO, views, `signoff run signoff/silba_cci_a1.toml`, scan shift, reset simulation, base-layer comparison, li1 landing comparison); A0 alone took about two and a half hours from a clean checkout on 15 cores (runs r11 and r13), and the ECO about an hour on two threads (run r16) and 27 minutes on three (run r19); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make check-groute` | the gates before detailed routing on the global route (overflow, detours, setup and hold after repair, region densities and unit fences) and the channel traffic table; `make check-groute-bad` shows it rejects a detoured net |
 | `make a1-rtl`, `make a1-synth`, `make a1` | the A1 RTL copy, its synthesis into build/flow_a1, and the ECO with its GDS |
 | `make views`, `make a1-views` | hand-off views of A0 and A1 |
