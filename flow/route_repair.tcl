@@ -35,6 +35,161 @@ set antenna_route_rounds 0
 set route_repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1
     sky130_fd_sc_hd__clkbuf_2}
 
+# clock balance
+# the tree stage balances its heads (branch drivers and clock gates) on placement wires, and the routed wires make
+# some branches late: on run r18's global route every leaf of clock_branch_h1_east_0 arrived at 3.02 to 3.135 ns
+# at ss, past the plan's 3 ns, and clock_branch_h1_east_3 at 2.80 ns. a head whose latest sink is late gets
+# faster cells in the delay chain in front of it. only the chain cells' masters change, so no net is made or
+# taken away, and the repair round legalizes the cells and routes the nets at their pins again
+set clock_chain_masters {
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
+proc clock_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# clock pins of registers and macros below a cell of the tree
+proc clock_sinks {inst} {
+    set sinks {}
+    set output [clock_output $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+        return $sinks
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[$load isBlock] || [is_scan_flop $load]} {
+            lappend sinks [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
+        } elseif {[clock_output $load] ne ""} {
+            lappend sinks {*}[clock_sinks $load]
+        }
+    }
+    return $sinks
+}
+
+proc input_of_head {head} {
+    foreach name {CLK A} {
+        set iterm [$head findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    error "clock head [$head getName] has no clock input"
+}
+
+proc latest_arrival {pins} {
+    sta::worst_slack -max
+    set latest 0.0
+    foreach pin $pins {
+        set time [clock_arrival $pin slow]
+        if {$time ne "" && $time > $latest} {
+            set latest $time
+        }
+    }
+    return $latest
+}
+
+# every combination of chain masters, one list per combination
+proc chain_choices {length} {
+    global clock_chain_masters
+    if {$length == 0} {
+        return {{}}
+    }
+    set choices {}
+    foreach rest [chain_choices [expr {$length - 1}]] {
+        foreach master $clock_chain_masters {
+            lappend choices [concat [list $master] $rest]
+        }
+    }
+    return $choices
+}
+
+proc balance_clock_heads {limit} {
+    global clock_chain_masters
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+
+    # heads with a delay chain in front of them
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![string match clock_delay_* [$inst getName]]} continue
+        foreach iterm [[[clock_output $inst] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || [string match clock_delay_* [$load getName]]} continue
+            set chain {}
+            set cell $inst
+            while {$cell ne "" && [string match clock_delay_* [$cell getName]]} {
+                set chain [linsert $chain 0 $cell]
+                set net [[$cell findITerm A] getNet]
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                set cell [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+            }
+            dict set chains $load $chain
+        }
+    }
+
+    # latest sink of each head, all measured before any change. the nets at a swapped cell can lose their
+    # parasitics, so a choice is judged by the delay from the chain's input to the head's input alone
+    set late {}
+    dict for {head chain} $chains {
+        set sinks [clock_sinks $head]
+        if {![llength $sinks]} continue
+        set latest [latest_arrival $sinks]
+        if {$latest > $limit} {
+            dict set late $head [list $chain [llength $sinks] $latest]
+        }
+    }
+
+    set changed 0
+    dict for {head entry} $late {
+        lassign $entry chain sink_count latest
+        set chain_input [sta::find_pin [[lindex $chain 0] getName]/A]
+        set head_input [sta::find_pin [$head getName]/[[[input_of_head $head] getMTerm] getName]]
+        set original [lmap cell $chain {[$cell getMaster] getName}]
+        set delays {}
+        foreach choice [chain_choices [llength $chain]] {
+            foreach cell $chain master $choice {
+                $cell swapMaster [$db findMaster $master]
+            }
+            sta::worst_slack -max
+            dict set delays $choice [expr {[clock_arrival $head_input slow] - [clock_arrival $chain_input slow]}]
+        }
+        set best $original
+        set best_time $latest
+        dict for {choice delay} $delays {
+            set time [expr {$latest - [dict get $delays $original] + $delay}]
+            # latest within the limit, or earliest while none is
+            if {($time <= $limit && ($best_time > $limit || $time > $best_time)) || ($best_time > $limit && $time < $best_time)} {
+                set best $choice
+                set best_time $time
+            }
+        }
+        foreach cell $chain master $best {
+            $cell swapMaster [$db findMaster $master]
+        }
+        if {$best ne $original} {
+            incr changed
+        }
+        puts [format "clock head %s: %d sinks, latest %.3f ns, chain %s, %.3f ns expected with %s" [$head getName] \
+            $sink_count $latest [string map {sky130_fd_sc_hd__ {}} $original] $best_time \
+            [string map {sky130_fd_sc_hd__ {}} $best]]
+    }
+    puts "clock heads with a faster chain: $changed"
+    return $changed
+}
+
 foreach corner {slow fast} {
     read_spef -corner $corner $backend_dir/${repair_input_spef}_$corner.spef
 }
@@ -130,6 +285,8 @@ if {$repair} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     set_dont_use [concat $dont_use $route_repair_dont_use]
     global_route -start_incremental
+
+    balance_clock_heads [expr {$clock_insertion_limit - 0.03}]
 
     # on the extracted parasitics: sizing of the cells on extracted nets, buffers where sizing is not enough,
     # and setup repair by sizing and pin swaps only, since a buffer, a clone or a removed buffer would leave a
