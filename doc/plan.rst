@@ -713,42 +713,47 @@ spare clusters and the clock tree.
 Channel traffic
 ~~~~~~~~~~~~~~~
 
-The table gives, from run r15's global route, the nets whose guides pass
+The table gives, from run r18's global route, the nets whose guides pass
 each channel segment and mouth, with the units that drive most of them,
 and the tracks that the area offers across its height (met1, met3, met5)
-and along its width (met2, met4) after the router's layer adjustment.
-Run r14 had the same outline without fences.
+and along its width (met2, met4) after the router's layer adjustment
+(0.35, 0.25, 0.1, 0.05 and 0.05 on met1 to met5; run r15 had 0.1 and
+0.05, hence its larger track counts). Runs r15 and r18 share the fenced
+placement, and run r14 had the same outline without fences.
 
-========= ============= ======= ======= ==============================================
-area      tracks        nets    nets    largest units (run r15)
-          across/along  r15     r14
-========= ============= ======= ======= ==============================================
-h1W       554 / 2,041   6,508   5,267   downconverter 5,812, top 380, store 265
-h1C       554 / 2,041   8,776   7,707   gain and LMS 6,417, updater 1,044, store 632
-h1E       554 / 2,041   6,831   7,615   interpolator 6,221, top 436, store 134
-h2W       613 / 2,041   7,217   6,197   carrier tracker 3,331, carrier NCO 3,234
-h2C       613 / 2,041   7,463   6,388   gain and LMS 6,226, top 564, store 337
-h2E       613 / 2,041   6,417   5,192   remodulator 5,816, store 263, top 258
-v1S       1,799 / 343   2,731   2,271   downconverter 2,457, top 215
-v1M       1,799 / 343   3,853   3,441   sync slicer 3,215, top 337
-v1N       1,799 / 343   1,720   2,306   packet port 1,501, top 160
-v2S       1,799 / 343   138     3,372   top 81, spares 20, store 20
-v2M       1,799 / 343   2,309   3,914   registers 1,610, top 460
-v2N       1,799 / 343   77      2,618   store 28, top 27, spares 20
-hub       1,799 / 2,041 25,221  25,495  gain and LMS 10,589, line sequencer 6,223
-mouth1    554 / 343     434     577     top 242, store 61, downconverter 52
-mouth2    613 / 343     416     668     top 168, carrier tracker 76, packet port 66
-mouth3    554 / 343     374     585     top 274, store 58, interpolator 20
-mouth4    613 / 343     359     603     top 184, store 85, gain and LMS 26
-========= ============= ======= ======= ==============================================
+========= ============= ======= ======= ======= ==============================================
+area      tracks        nets    nets    nets    largest units (run r18)
+          across/along  r18     r15     r14
+========= ============= ======= ======= ======= ==============================================
+h1W       450 / 1,818   6,563   6,508   5,267   downconverter 5,813, top 426, store 273
+h1C       450 / 1,818   8,779   8,776   7,707   gain and LMS 6,417, updater 1,044, store 635
+h1E       450 / 1,818   6,872   6,831   7,615   interpolator 6,221, top 477, store 134
+h2W       499 / 1,818   7,284   7,217   6,197   carrier tracker 3,332, carrier NCO 3,236, top 463
+h2C       499 / 1,818   7,488   7,463   6,388   gain and LMS 6,224, top 585, store 335
+h2E       499 / 1,818   6,470   6,417   5,192   remodulator 5,829, top 298, store 263
+v1S       1,463 / 305   2,820   2,731   2,271   downconverter 2,457, top 275, store 57
+v1M       1,463 / 305   3,831   3,853   3,441   sync slicer 3,218, top 314, timing tracker 61
+v1N       1,463 / 305   1,777   1,720   2,306   packet port 1,501, top 200, store 32
+v2S       1,463 / 305   131     138     3,372   top 73, spares 20, store 20
+v2M       1,463 / 305   2,276   2,309   3,914   registers 1,616, top 442, line sequencer 63
+v2N       1,463 / 305   115     77      2,618   store 43, top 28, spares 20
+hub       1,463 / 1,818 25,386  25,221  25,495  gain and LMS 10,591, line sequencer 6,225, timing tracker 4,067
+mouth1    450 / 305     428     434     577     top 228, store 69, downconverter 52
+mouth2    499 / 305     388     416     668     top 167, carrier tracker 75, store 49
+mouth3    450 / 305     346     374     585     top 248, store 58, interpolator 19
+mouth4    499 / 305     381     359     603     top 178, store 91, registers 32
+========= ============= ======= ======= ======= ==============================================
 
 "top" counts the buffers of the reset, test and scan enable trees and of
 repair, which carry no unit's name. mouth1 and mouth2 are v1's crossings
 of h1 and h2, mouth3 and mouth4 v2's. With the fences the mouths carry
 30 to 40% fewer nets, and what crosses them is mostly the buffer trees and
-the store's bank reads. No net is routed over three times its pins'
-half-perimeter plus 200 um (run r14: 33), and the global route ends with
-7 gcells one track over capacity, all in v2M and v1M.
+the store's bank reads. Run r15's global route ended with 7 gcells one
+track over capacity, all in v2M and v1M, and no net routed over three
+times its pins' half-perimeter plus 200 um (run r14: 33). Run r18's ends
+with 26 gcells one track over, horizontal, in h2W, h2E and h1W beside the
+macros' pin rows, and 20 nets over that length, which run through the
+strips round h2 (runs/r18_route_adjustments.rst).
 
 Clock tree and power grid
 -------------------------
@@ -758,6 +763,13 @@ from which the tree serves the channels. The macro clock pins hang on the
 register tree. Targets at the slow corner: insertion delay at most 3 ns,
 skew at most 0.3 ns between registers, and port registers within 0.3 ns of
 their mean. msg_clk has a small tree at the north end of v1.
+
+Each branch driver and clock gate on the hub nets (a head) has a delay
+chain in front of it, chosen at the tree stage on placement wires so that
+the heads' sinks arrive together. The global route routes the clock nets
+above the leaves first, on an empty grid. The repair rounds after detailed
+routing measure each head's latest sink on the extracted wires and give a
+head that is later than 2.97 ns faster cells in its chain.
 
 The grid has met1 followpins, met4 straps in the channels and the hub, met5
 straps across the whole core and over the macros, and a core ring on met4

@@ -27,6 +27,9 @@ r14  d2ee901 groute    +0.82 / -0.690  0 / -4.377     -0.267    17       --     
 r15  dbdc719 groute    +1.60 / -0.020  0 / -0.108     +0.087    7        --             571,280
 r16  10bfa83 A1 ECO    -0.651 (routed) -2.668         +0.080    --       0 (deck)       592,401
 r17  0d1069b groute    +1.60 / +0.261  0 / 0          +0.061    7        --             576,522
+r18  c1afe85 groute    +1.60 / +0.297  0 / 0          +0.061    26       --             580,395
+r19  fb81962 A1 ECO    --              --             --        --       0 (deck)       592,401
+r20  c1afe85 placement +0.51 / --       --             --        --       --             --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Records
@@ -70,6 +73,13 @@ Records
   antenna rounds, and the A1 sign-off runs and own checks.
 * r17_tree_on_new_outline.rst: the clock tree from the floorplan on run
   r15's placement, to global route, with the clock report there.
+* r18_route_adjustments.rst: the global route's layer adjustments and
+  the clock nets routed first on an empty grid, its gates, and the first
+  detailed route's slow convergence traced to a global placement that
+  stopped at an overflow of 0.194.
 * r19_a1_eco_li1_antenna.rst: the A1 ECO again on run r13's A0, with the
   li1 landings mended and widened guides in the antenna rounds, and the
   layout checks of the sign-off command on it.
+* r20_placement_resize_revert.rst: a placement trial in which the
+  timing-driven mode keeps none of the resizer's changes, so that the
+  placer reaches its target overflow; not adopted.

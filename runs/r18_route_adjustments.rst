@@ -90,3 +90,54 @@ The late sinks are whole branches: every leaf of clock_branch_h1_east_0
 arrives at 3.02 to 3.135 ns, and those of clock_branch_h1_east_3 at 2.80
 ns. The leaves whose latest sink is after 3.0 ns hold 555 of the 6,848
 sinks.
+
+Detailed route
+--------------
+
+The first detailed route (stage route_unrepaired, 12 threads, 20
+iterations at most) converges faster than run r15's but still far slower
+than run r12's:
+
+.. code-block:: text
+
+   iteration        0        1        2        3        4
+   run r18     85,222   66,736   62,111   39,842   29,467
+   run r15    117,390   98,893   93,526   59,589       --
+   run r12     81,850   56,063   54,295   11,662       --
+
+Iteration 0 of run r18 had 45,727 met1 shorts (run r15: 71,660) and
+iteration 3 25,012. Iterations 3 and 4 took about 19 minutes each.
+
+Where the router works
+----------------------
+
+Cell pins per 13.8 um bin (scripts run by hand on the placed databases,
+every pin of every standard cell counted):
+
+============================== ============ ============
+pins in a bin                  run r18      run r13
+============================== ============ ============
+200 to 249                     490          92
+250 and more                   114          2
+densest bin, cell area         106%         140%
+============================== ============ ============
+
+The densest bins are unit logic packed to 90 to 106% of the bin
+(u_carrier_tracker in h2W, u_gain_lms and u_line_sequencer in the hub,
+u_remodulator in h2E, u_interpolator in h1E), not the macro pin cells.
+The placement that runs r15 and r18 share ended its global placement at
+an overflow of 0.194, not the 0.1 it aims at:
+
+.. code-block:: text
+
+   [INFO GPL-0053] Target density 0.9938 exceeds the maximum allowed 0.9900.
+   [INFO GPL-0055] Reverting inflation values and target density from the iteration with minimum observed routing congestion.
+   [WARNING GPL-0999] Revert to iter:  481 overflow: 0.194 HPWL: 2152863637
+   [INFO GPL-1012] Total routability artificial inflation: 0.00 (+0.00%)
+
+The routability mode gave up at once (the top-level region holds the
+macros, the fixed fillers of the mouths and empty zones, and little else,
+so its inflation asked for a density over 0.99), and the placer then
+reverted to an earlier iteration on a divergence. Run r13's placement,
+with no fences, inflated cells by 44% in the same mode (final placement
+area +44.34%), which spread the dense logic that the router had to reach.

@@ -35,19 +35,37 @@ places the design in an outline of 3.692 mm2 (run r14,
 runs/r14_outline_inside_goal.rst): the routing strips carry routing only,
 and every macro input and read bit has its buffer or register beside its
 pin. Run r15 (runs/r15_unit_fences.rst, commit dbdc719) holds each unit to
-one zone of the macro grid while it is placed. At its global route no net
-detours (run r14: 33), setup is -0.020 ns and hold +0.087 ns after repair
-(run r14: -0.690 and -0.267 ns), every region is within 58.1%, and the
-mouths of the channels carry 30 to 40% fewer nets; 7 gcells are one track
-over capacity. Its detailed route converged more slowly than run r12's
-and was stopped after four iterations, so no sign-off run exists for the
-new outline yet.
+one zone of the macro grid while it is placed, and the mouths of the
+channels carry 30 to 40% fewer nets than without fences. Its first
+detailed route converged slowly and was stopped.
 
-Run r15's global-route demand is drawn in doc/images/congestion_r15.png
+Run r18 (runs/r18_route_adjustments.rst, commit c1afe85) is the latest
+run of the new outline. Its global route keeps 35% of met1 and 25% of met2
+free for the cells' pins (it kept 10%), and routes the clock nets above
+the leaves first on an empty grid after each full route, since a clock
+net routed after the signal nets took a 3.5 mm detour. At the global
+route setup is +0.297 ns at ss and hold +0.061 ns at ff after repair,
+every region is within 59.2%, and the clock report gives 2.794 to 3.135
+ns of insertion at ss with 0.342 ns of skew and no clock pin over the
+SDC's slew limit; 26 gcells are one track over and 20 nets run over three
+times their half-perimeter plus 200 um, so two gates miss. Its first
+detailed route went from 85,222 violations to 19,710 in eight iterations
+(run r15: 59,589 after four; run r12: 11,662 after four), too slowly to
+reach sign-off in this run. The cause found is the placement: the global
+placement of runs r15 and r18 stops at an overflow of 0.194 when its
+timing-driven mode keeps the resizer's changes and the placer takes the
+jump for a divergence, so unit logic sits packed to 90 to 106% in small
+bins. A placement trial that keeps none of those changes (run r20,
+runs/r20_placement_resize_revert.rst) reached the target overflow and
+halved the densest bins, but leaves h1 at 59.9% and three macro input
+buffers 43 um from their pins, so it is not yet in the flow. No sign-off
+run of the new outline exists.
+
+Run r18's global-route demand is drawn in doc/images/congestion_r18.png
 by scripts/congestion_map.tcl (blue empty, green, yellow, red full, white
-over the track estimate; macros grey): the units sit in their zones, the
-mouths and v2's outer segments carry little, and the hub column and the
-channel segments hold the busy areas.
+over the track estimate; macros grey). That picture counts every guide
+along a gcell as a track, so it overstates the demand beside the router's
+own count.
 
 ## RTL freeze
 
@@ -72,14 +90,14 @@ specification (doc/plan.rst, section Floorplan) gives the derivation.
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | sign-off runs r11 and r12, runs/r03_mutants.rst |
 | cells | about 68,000 synthesized at TAPS 2 (specification, section Floorplan); at most 76,000 (locked) | 67,856 in the synthesized netlist | sign-off runs r09 to r12 |
 | standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.557 mm2 placed, 0.592 mm2 routed | run r12 |
-| utilization | about 45% | 42.8% placed, 45.7% after the global route's repair (run r15); run r12: 41.0% placed, 45.5% routed | check_floorplan, runs r12 and r15 |
+| utilization | about 45% | 42.8% placed, 46.4% after the global route's repair (run r18); run r12: 41.0% placed, 45.5% routed | check_floorplan, runs r12, r15 and r18 |
 | die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um) in the flow's outline; sign-off run r12: 3,801,069 um2, open until a sign-off run of the new outline | floorplan stage, runs r14 and r15 |
 | outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um); run r12: 1.476 | check_floorplan, run r15 |
-| region densities | at most 60% | run r15 placed: hub 55.4, h1 52.2, h2 49.8, v1 50.7, v2 17.5%; after the global route's repair: hub 58.1, h1 55.3, h2 53.0, v1 54.5, v2 21.1%; run r12 routed: v1 62.8%, open until routed again | check_floorplan, runs r12 and r15 |
-| placed setup slack at ss_100C_1v60 | at least -0.63 ns | +1.60 ns (placement parasitics); after the global route's repair -0.020 ns with the old tree (run r15) and +0.261 ns with the new one (run r17), hold +0.087 and +0.061 ns at ff (run r14 without fences: +0.82, -0.690 and -0.267 ns) | runs r14, r15 and r17 |
-| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | run r15: overflow 7 (open), no detour, regions within 58.1%, setup -0.020 ns, hold +0.087 ns; run r14: overflow 17, 33 detours | `make check-groute`, runs r14 and r15 |
-| clock insertion delay, slow corner | at most 3 ns | run r17: 2.687 to 2.986 ns after the tree, 2.711 to 3.067 ns at the global route (clock report); routed run r12: 3.752 mean, 4.592 latest; open | runs r12 and r17 |
-| clock skew | at most 0.3 ns | run r17: 0.299 ns after the tree, 0.357 ns at the global route; routed run r12: 1.148 ns; open | runs r12 and r17 |
+| region densities | at most 60% | run r15 placed: hub 55.4, h1 52.2, h2 49.8, v1 50.7, v2 17.5%; after the global route's repair (run r18): hub 59.2, h1 56.1, h2 53.8, v1 56.1, v2 20.6%; run r12 routed: v1 62.8%, open until routed again | check_floorplan, runs r12, r15 and r18 |
+| placed setup slack at ss_100C_1v60 | at least -0.63 ns | +1.60 ns (placement parasitics); after the global route's repair -0.020 ns with the old tree (run r15), +0.261 ns with the new one (run r17) and +0.297 ns with the new global-route settings (run r18), hold +0.087, +0.061 and +0.061 ns at ff (run r14 without fences: +0.82, -0.690 and -0.267 ns) | runs r14, r15, r17 and r18 |
+| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | run r18: 26 gcells one track over and 20 long nets (both open), regions within 59.2%, setup +0.297 ns, hold +0.061 ns; run r15: overflow 7, no detour; run r14: overflow 17, 33 detours | `make check-groute`, runs r14, r15 and r18 |
+| clock insertion delay, slow corner | at most 3 ns | 2.687 to 2.986 ns after the tree (runs r17 and r18); at the global route 2.711 to 3.067 ns (run r17) and 2.794 to 3.135 ns (run r18) in the clock report; routed run r12: 3.752 mean, 4.592 latest; open | runs r12, r17 and r18 |
+| clock skew | at most 0.3 ns | 0.299 ns after the tree; at the global route 0.357 ns (run r17) and 0.342 ns (run r18); routed run r12: 1.148 ns; open | runs r12, r17 and r18 |
 | port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | 0.205 ns after the tree; routed 0.237 ns at ss (own report) | run r12 |
 | clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | routed 0.776 ns at ss on a leaf buffer's input, 1 of 8,277 pins over (own report); 383.41 ps at tt on 33 of 6,999 register pins (spare flops in or moved out of the routing strips, gated u_registers flops), open | run r12 |
 | spare cells | about 3% of cell area, within 75 um | 3.13% placed, 139 clusters, none in the strips (run r15); routed run r12: 3.42%, 44 strip cells beyond 75 um, open until routed again | runs r12 and r15 |
@@ -134,24 +152,23 @@ latest sign-off run:
   routing strips with 44 beyond 75 um of a spare cluster; the new outline
   holds no cell in the strips (check_floorplan, run r15).
 
-Work in progress: the new outline has passed every gate before detailed
-routing but the overflow (7 gcells one track over). The clock tree stage
-has since been rebuilt from the floorplan (flow/cts.tcl): a trunk from
-the west pin to the hub, one branch driver for each hub quarter and
-channel segment, and the clock nets above the leaves routed again after
-each full global route. On run r13's placement (the outline before) its
-tree stage gave insertion from 2.523 to 2.771 ns at ss (mean 2.653 ns)
-and skew 0.248 ns with placement parasitics, against 3.227 to 4.028 ns
-(mean 3.493 ns) before. Run r17 (runs/r17_tree_on_new_outline.rst) put it
-on run r15's placement: 2.687 to 2.986 ns at the tree stage, and at the
-global route 2.711 to 3.067 ns at ss with 0.357 ns of skew (the plan's 3
-and 0.3 ns missed by 67 and 57 ps), port registers within 0.101 ns, no
-clock pin over the SDC's 0.75 ns, and setup +0.261 ns and hold +0.061 ns
-after the global route's repair; the overflow is still 7 gcells, so its
-detailed route was not started. Its detailed route,
-the repair rounds, the last fixes in one ECO stage and a sign-off run
-come next; the project's own clock report must then show the plan's
-insertion and skew targets on the routed tree.
+Work in progress: the new outline to a routed database. The clock tree
+stage was rebuilt from the floorplan (flow/cts.tcl): a trunk from the
+west pin to the hub, one branch driver for each hub quarter and channel
+segment, delay chains that balance the branches, and the clock nets above
+the leaves routed first at the global route. Its tree stage gives 2.687
+to 2.986 ns at ss on the new outline (runs r17 and r18), and its global
+route 2.794 to 3.135 ns with 0.342 ns of skew (run r18): whole branches
+are late, every leaf of clock_branch_h1_east_0 at 3.02 to 3.135 ns. The
+repair rounds after detailed routing now give a late branch faster cells
+in its delay chain, measured on the extracted wires; on run r18's global
+route that choice brings 17 of 18 late heads under 2.97 ns, and
+clock_branch_h2_east_3 stays at 3.039 ns with the fastest chain. This
+step has not yet run on a routed database. Next come a placement that
+reaches its target overflow within the region and pin-distance rules
+(run r20), its detailed route, the repair rounds and a sign-off run; the
+project's own clock report must then show the plan's insertion and skew
+targets on the routed tree.
 
 The block is one flat level, so there is no hierarchy and no flat-timing
 check across levels.
