@@ -62,7 +62,13 @@ Open before it can be taken
 
 - h1 is placed at 59.9% against the plan's 60%, and the global route's
   repair added about 3 points in run r15, so the density gate would fail.
-  The inflation pushes hub-column cells into h1C.
+  The inflation pushes the hub column's cells south into h1C, which holds
+  70.9% of its area in cells (runs r15 and r18: 46.9%), while the hub
+  itself falls from 53.7 to 51.6% (zone figures from the placed databases,
+  cell centres in each zone's box). The hub column is one fence over h1C,
+  the hub and h2C, so the placer may move cells freely along it; a cap on
+  the inflated density or a fence for each of the three zones would hold
+  h1C.
 - Legalization moved three input buffers of u_bank_1 to 43 um from their
   pins (first din0[15]), which check_floorplan rejects. They are placed
   again only after global placement; holding them in place through the
