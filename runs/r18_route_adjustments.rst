@@ -100,13 +100,16 @@ than run r12's:
 
 .. code-block:: text
 
-   iteration        0        1        2        3        4
-   run r18     85,222   66,736   62,111   39,842   29,467
-   run r15    117,390   98,893   93,526   59,589       --
-   run r12     81,850   56,063   54,295   11,662       --
+   iteration        0        1        2        3        4        5        6        7
+   run r18     85,222   66,736   62,111   39,842   29,467   25,258   22,224   19,710
+   run r15    117,390   98,893   93,526   59,589       --       --       --       --
+   run r12     81,850   56,063   54,295   11,662       --       --       --       --
 
-Iteration 0 of run r18 had 45,727 met1 shorts (run r15: 71,660) and
-iteration 3 25,012. Iterations 3 and 4 took about 19 minutes each.
+Iteration 0 of run r18 had 45,727 met1 shorts (run r15: 71,660),
+iteration 3 25,012 and iteration 7 11,451. Iterations 3 to 7 took 19 to
+12 minutes each, and each cut the count by only 11 to 26%. The route was
+stopped in its ninth iteration, 1 h 53 min in, to free the cores for the
+placement that the next section points to, so it left no database.
 
 Where the router works
 ----------------------

@@ -50,8 +50,8 @@ ns of insertion at ss with 0.342 ns of skew and no clock pin over the
 SDC's slew limit; 26 gcells are one track over and 20 nets run over three
 times their half-perimeter plus 200 um, so two gates miss. Its first
 detailed route went from 85,222 violations to 19,710 in eight iterations
-(run r15: 59,589 after four; run r12: 11,662 after four), too slowly to
-reach sign-off in this run. The cause found is the placement: the global
+(run r15: 59,589 after four; run r12: 11,662 after four) and was stopped,
+since at that pace it would not have reached a clean route. The cause found is the placement: the global
 placement of runs r15 and r18 stops at an overflow of 0.194 when its
 timing-driven mode keeps the resizer's changes and the placer takes the
 jump for a divergence, so unit logic sits packed to 90 to 106% in small
