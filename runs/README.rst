@@ -30,6 +30,8 @@ r17  0d1069b groute    +1.60 / +0.261  0 / 0          +0.061    7        --     
 r18  c1afe85 groute    +1.60 / +0.297  0 / 0          +0.061    26       --             580,395
 r19  fb81962 A1 ECO    --              --             --        --       0 (deck)       592,401
 r20  c1afe85 placement +0.51 / --       --             --        --       --             --
+r21  8aa80ff placement +0.81 / --       --             --        --       --             --
+r22  8aa80ff placement +0.74 / -3.999  -- / -236.6    +0.071    --       --             --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Records
@@ -83,3 +85,7 @@ Records
 * r20_placement_resize_revert.rst: a placement trial in which the
   timing-driven mode keeps none of the resizer's changes, so that the
   placer reaches its target overflow; not adopted.
+* r21_placement_converged.rst: two placements that reach the target
+  overflow (no kept resizer changes, no routability mode; then the macro
+  pin cells held and a target density of 0.55), with their density and
+  pin-reach figures; not adopted.

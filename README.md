@@ -58,8 +58,13 @@ jump for a divergence, so unit logic sits packed to 90 to 106% in small
 bins. A placement trial that keeps none of those changes (run r20,
 runs/r20_placement_resize_revert.rst) reached the target overflow and
 halved the densest bins, but leaves h1 at 59.9% and three macro input
-buffers 43 um from their pins, so it is not yet in the flow. No sign-off
-run of the new outline exists.
+buffers 43 um from their pins, so it is not yet in the flow. Runs r21
+and r22 (runs/r21_placement_converged.rst) left the routability mode out
+as well: both reached the target, and run r22, with the macro pin cells
+held while legalized and a target density of 0.55, has 267 such bins
+against 562. It still leaves the hub at 58.5% placed and one read capture
+register 46 um from its pin, so the flow keeps run r18's placement. No
+sign-off run of the new outline exists.
 
 Run r18's global-route demand is drawn in doc/images/congestion_r18.png
 by scripts/congestion_map.tcl (blue empty, green, yellow, red full, white
@@ -166,7 +171,7 @@ route that choice brings 17 of 18 late heads under 2.97 ns, and
 clock_branch_h2_east_3 stays at 3.039 ns with the fastest chain. This
 step has not yet run on a routed database. Next come a placement that
 reaches its target overflow within the region and pin-distance rules
-(run r20), its detailed route, the repair rounds and a sign-off run; the
+(runs r20 to r22), its detailed route, the repair rounds and a sign-off run; the
 project's own clock report must then show the plan's insertion and skew
 targets on the routed tree.
 
