@@ -34,6 +34,9 @@ r21  8aa80ff placement +0.81 / --       --             --        --       --    
 r22  8aa80ff placement +0.74 / -3.999  -- / -236.6    +0.071    --       --             --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
+Runs r20 to r22 ran the flow of the commit given with the placement change
+that each record describes; none of these changes is in the flow.
+
 Records
 -------
 
