@@ -51,8 +51,8 @@ SDC's slew limit; 26 gcells are one track over and 20 nets run over three
 times their half-perimeter plus 200 um, so two gates miss. Its first
 detailed route went from 85,222 violations to 19,710 in eight iterations
 (run r15: 59,589 after four; run r12: 11,662 after four) and was stopped,
-since at that pace it would not have reached a clean route. The cause found is the placement: the global
-placement of runs r15 and r18 stops at an overflow of 0.194 when its
+since at that pace it would not have reached a clean route. The cause
+found is the placement: the global placement of runs r15 and r18 stops at an overflow of 0.194 when its
 timing-driven mode keeps the resizer's changes and the placer takes the
 jump for a divergence, so unit logic sits packed to 90 to 106% in small
 bins. A placement trial that keeps none of those changes (run r20,
@@ -61,8 +61,8 @@ halved the densest bins, but leaves h1 at 59.9% and three macro input
 buffers 43 um from their pins, so it is not yet in the flow. Runs r21
 and r22 (runs/r21_placement_converged.rst) left the routability mode out
 as well: both reached the target, and run r22, with the macro pin cells
-held while legalized and a target density of 0.55, has 267 such bins
-against 562. It still leaves the hub at 58.5% placed and one read capture
+held while legalized and a target density of 0.55, has 267 bins of
+13.8 um with 200 pins or more, against 562. It still leaves the hub at 58.5% placed and one read capture
 register 46 um from its pin, so the flow keeps run r18's placement. No
 sign-off run of the new outline exists.
 
