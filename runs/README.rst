@@ -32,10 +32,25 @@ r19  fb81962 A1 ECO    --              --             --        --       0 (deck
 r20  c1afe85 placement +0.51 / --       --             --        --       --             --
 r21  8aa80ff placement +0.81 / --       --             --        --       --             --
 r22  8aa80ff placement +0.74 / -3.999  -- / -236.6    +0.071    --       --             --
+r23  2e27460 placement --              --             --        --       --             --
+r24  2e27460 placement --              --             --        --       --             --
+r25  2e27460 groute    +1.47 / -1.513  0 / -36.89     +0.068    1,098    --             --
+r26  2e27460 groute    -- / -2.870     -- / -50.11    +0.074    0        --             --
+r27  2e27460 placement --              --             --        --       --             --
+r28  2e27460 placement --              --             --        --       --             --
+r29  2e27460 placement -0.32 / --      --             --        --       --             --
+r30  2e27460 groute    +0.51 / -15.809 -- / -429.3    +0.073    7,436    --             --
+r31  2e27460 cts       +0.15 / --      --             --        --       --             --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
 that each record describes; none of these changes is in the flow.
+Runs r23 to r31 did the same (runs/r23_placement_dense_bins.rst). Runs
+r23, r24, r27 and r28 stopped in the placement stage, and r31 after the
+tree. The global-route figures of runs r25, r26 and r30 are those of the
+first route, before any repair, and their overflow is that route's. Run
+r26 and the slack of run r29 come from placements finished by hand in a
+session of their own (the record says how).
 
 Records
 -------
@@ -92,3 +107,8 @@ Records
   overflow (no kept resizer changes, no routability mode; then the macro
   pin cells held and a target density of 0.55), with their density and
   pin-reach figures; not adopted.
+* r23_placement_dense_bins.rst: runs r23 to r31, nine placement trials
+  against the dense bins of run r18's placement (no revert, pin cells
+  held, cell padding, a second placement with and without fences, no empty
+  zones, the routability mode working inside the fences), with pin counts
+  by bin, zone containment and first global routes; none adopted.
