@@ -55,16 +55,21 @@ since at that pace it would not have reached a clean route. The cause
 found is the placement: the global placement of runs r15 and r18 stops at an overflow of 0.194 when its
 timing-driven mode keeps the resizer's changes and the placer takes the
 jump for a divergence, so unit logic sits packed to 90 to 106% in small
-bins. A placement trial that keeps none of those changes (run r20,
-runs/r20_placement_resize_revert.rst) reached the target overflow and
-halved the densest bins, but leaves h1 at 59.9% and three macro input
-buffers 43 um from their pins, so it is not yet in the flow. Runs r21
-and r22 (runs/r21_placement_converged.rst) left the routability mode out
-as well: both reached the target, and run r22, with the macro pin cells
-held while legalized and a target density of 0.55, has 267 bins of
-13.8 um with 200 pins or more, against 562. It still leaves the hub at 58.5% placed and one read capture
-register 46 um from its pin, so the flow keeps run r18's placement. No
-sign-off run of the new outline exists.
+bins. Runs r20 to r31 (runs/r20_placement_resize_revert.rst,
+runs/r21_placement_converged.rst, runs/r23_placement_dense_bins.rst)
+tried to spread those bins while the units stay in their zones: no kept
+resizer changes, the macro pin cells held, a free site beside every cell,
+a second placement with and without fences, no empty zones, and the
+routability mode working inside the fences. By scripts/pin_density.tcl
+run r18's placement has 637 bins of 13.8 um with 200 pins or more (run
+r13's, on the old outline, where run r12's flow routed in 36 minutes,
+has 95). Every placement that spread
+them either made the first global route overflow (run r22: 788 gcells,
+run r25: 1,098, run r30: 7,436, with 18 to 30% more wire than run r18's)
+or, placed without fences, took the units out of their zones (run r26:
+75 dense bins and no overflow, but the registers wholly out of v2M). The
+flow therefore keeps run r18's placement, and no sign-off run of the new
+outline exists.
 
 Run r18's global-route demand is drawn in doc/images/congestion_r18.png
 by scripts/congestion_map.tcl (blue empty, green, yellow, red full, white
