@@ -41,13 +41,16 @@ r28  2e27460 placement --              --             --        --       --     
 r29  2e27460 placement -0.32 / --      --             --        --       --             --
 r30  2e27460 groute    +0.51 / -15.809 -- / -429.3    +0.073    7,436    --             --
 r31  2e27460 cts       +0.15 / --      --             --        --       --             --
+r32a 2e27460 groute    +1.30 / -16.409 -- / -685.1    +0.089    82,935   --             --
+r32b 2e27460 groute    -0.22 / -27.293 -- / -554.5    +0.061    11,586   --             --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
 that each record describes; none of these changes is in the flow.
-Runs r23 to r31 did the same (runs/r23_placement_dense_bins.rst). Runs
+Runs r23 to r32 did the same (runs/r23_placement_dense_bins.rst); run r32
+also made h1 and h2 20.7 um taller, outside the die-area goal. Runs
 r23, r24, r27 and r28 stopped in the placement stage, and r31 after the
-tree. The global-route figures of runs r25, r26 and r30 are those of the
+tree. The global-route figures of runs r25, r26, r30 and r32 are those of the
 first route, before any repair, and their overflow is that route's. Run
 r26 and the slack of run r29 come from placements finished by hand in a
 session of their own (the record says how).
@@ -107,8 +110,9 @@ Records
   overflow (no kept resizer changes, no routability mode; then the macro
   pin cells held and a target density of 0.55), with their density and
   pin-reach figures; not adopted.
-* r23_placement_dense_bins.rst: runs r23 to r31, nine placement trials
+* r23_placement_dense_bins.rst: runs r23 to r32, ten placement trials
   against the dense bins of run r18's placement (no revert, pin cells
   held, cell padding, a second placement with and without fences, no empty
-  zones, the routability mode working inside the fences), with pin counts
+  zones, the routability mode working inside the fences, taller
+  channels), with pin counts
   by bin, zone containment and first global routes; none adopted.

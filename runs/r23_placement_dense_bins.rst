@@ -1,8 +1,9 @@
-R23 to R28: the placement's stop at 0.194 and the dense bins
+R23 to R32: the placement's stop at 0.194 and the dense bins
 ============================================================
 
-Runs r23 to r28 place the design with the flow on six threads, from run
-r15's floorplan (the same outline, fences and macro pin cells), to treat
+Runs r23 to r32 place the design with the flow on six to eight threads,
+from run r15's floorplan (the same outline, fences and macro pin cells;
+run r32 alone changes the outline), to treat
 the dense placement that made run r18's detailed route slow (run r18's
 record, section Detailed route). Each starts from the flow of commit
 2e27460 with the change that its section describes.
@@ -205,6 +206,43 @@ its first route, to free its cores, once run r30's figures were known.
 With the cells inflated inside the fences the first route needs 30% more
 wire than run r18's and overflows in 7,436 gcells.
 
+Run r32: taller channels (trial outside the goal)
+-------------------------------------------------
+
+To see whether the outline is what binds, h1 and h2 were both made 20.7
+um (three macro pin pitches) taller: a die of 2,340.0 by 1,618.4 um,
+3,787,088 um2, against the goal's 3,700,000 and run r12's 3,801,069. Two
+placements ran on seven threads each: the flow's own (r32a) and run r30's
+(r32b). Both passed check_floorplan.
+
+============================== ============== ============== ==============
+figure                         run r18        run r32a       run r32b
+============================== ============== ============== ==============
+routability inflation          0%             +17.6%         +70.9%
+global placement stops at      0.194          0.192          0.194
+bins of 250 pins or more       130            46             105
+bins of 200 pins or more       637            347            295
+setup at ss after placement    +1.60 ns       +1.30 ns       -0.22 ns
+largest legalization move      371.8 um       696.7 um       215.7 um
+regions hub/h1/h2/v1/v2        55/52/50/51/18 54/55/44/51/18 48/54/46/52/18
+first global route: overflow   0              82,935         11,586
+first global route: usage      44.26%         65.19%         57.63%
+first global route: wire       4,106,817 um   6,349,407 um   5,551,691 um
+setup at ss, first route       -2.052 ns      -16.409 ns     -27.293 ns
+============================== ============== ============== ==============
+
+With the taller channels the routability mode of the flow's own
+placement inflated cells for the first time (+17.6%), and the placer
+still stopped at 0.192 when it kept the resizer's buffers. Both first
+global routes ended with congestion (GRT-0115), far worse than on the
+goal's outline, and both stages were stopped in their repair. Taller
+channels alone do not make the design routable: run r32a's placement,
+the flow's own with more room, needed 55% more wire than run r18's at its
+first route. Why the first route of every placement other than run r18's
+needs so much more wire than the half-perimeter growth suggests (runs
+r22, r25, r30, r32) was not found in this run set; the congestion maps of
+those routes were not drawn.
+
 What the runs show
 ------------------
 
@@ -213,6 +251,7 @@ padding (r25), by the routability mode inside the fences (r30) or without
 fences (r26, r29), or by reaching the target overflow without kept
 buffers (r22), lengthens the wires enough that the first global route
 overflows (788 to 7,436 gcells) or, without fences, takes the units out of
-their zones. The one placement whose first route has no overflow is run
+their zones, and taller channels (run r32) made the first route worse,
+not better. The one placement whose first route has no overflow is run
 r18's, whose dense bins leave its detailed route at 19,710 violations
 after eight iterations. None of the placement changes is in the flow.
