@@ -52,8 +52,8 @@ also made h1 and h2 20.7 um taller, outside the die-area goal. Runs
 r23, r24, r27 and r28 stopped in the placement stage, and r31 after the
 tree. The global-route figures of runs r25, r26, r30 and r32 are those of the
 first route, before any repair, and their overflow is that route's. Run
-r26 and the slack of run r29 come from placements finished by hand in a
-session of their own (the record says how).
+r26 and the slack of run r29 come from placements finished in diagnostic
+sessions outside the flow (the record says how).
 
 Records
 -------

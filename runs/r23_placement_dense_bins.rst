@@ -15,8 +15,8 @@ them with 250 or more; run r13's placement (the old outline, a clean rebuild
 of run r12's flow; run r12's first detailed route converged in 36 minutes,
 with 11,662 violations after four iterations and none after eleven) has 95
 and 5; run r22's has 352 and 40. Run r18's record gives
-562 from an earlier count whose script was not kept. By zone, run r18's
-637 bins lie in the hub (170), h2E (93), h1C (90), h2W (84), h1E (74),
+562 from an earlier count whose script was not kept. By zone (a
+diagnostic script, not kept), run r18's 637 bins lie in the hub (170), h2E (93), h1C (90), h2W (84), h1E (74),
 h2C (46), v1M (34), h1W (30), v1S (15) and v2M (1).
 
 Run r23: no revert on divergence
@@ -58,7 +58,8 @@ Run r25: one free site beside every cell
 The flow's placement with the legalizer keeping one free site on the
 right of every cell (``set_placement_padding -global -right 1``) and the
 macro pin cells held as in run r24. A trial legalization of run r18's
-placed database, made by hand, had shown the effect of the padding alone:
+placed database, in a diagnostic session outside the flow, had shown the
+effect of the padding alone:
 the bins of 250 pins or more fell from 130 to 7 and the wirelength rose
 by 11%; with one site on each side it rose by 52%.
 
@@ -82,13 +83,14 @@ by half-perimeter), and the global route needed 18% more wire and could
 not settle. Its electrical repair had not finished one iteration after
 six minutes, as in run r22, and the stage was stopped.
 
-Run r26: a second placement without fences (trial by hand)
-----------------------------------------------------------
+Run r26: a second placement without fences (diagnostic session)
+---------------------------------------------------------------
 
 Run r18's placed database, with the 600 macro pin cells locked, placed
 again without fences from its own positions (``global_placement
 -skip_initial_place -routability_driven -density 0.58``, no timing-driven
-mode) and legalized, in a session by hand on four threads. The
+mode) and legalized, in a diagnostic session outside the flow on four
+threads. The
 routability mode now ran: 3,004 iterations, +26.5% inflation.
 
 ============================== ============== ==============
@@ -147,15 +149,15 @@ second global placement (``-skip_initial_place -routability_driven``)
 started from the first's positions. Two versions ran: one without any
 fence (routability inflation +17.0%, 2,341 iterations), and one that kept
 the fences of the three units in v1 and v2 (+50.6%, 731 iterations). Both
-stopped in the placement's repair with RSZ-3006, since the macro pin cells
-were don't-touch and repair could not buffer nets that they load (the
-second on u_store/captured[37], a load of the capture register's scan
-input). The second version's global placement was saved, and its repair
-and legalization were then done by hand (pin cells given their own masters
-back and locked) on three threads:
+stopped in the placement's repair with RSZ-3006, since macro pin cells
+were don't-touch (all of them in a first try, the read captures alone in
+a second) and repair could not buffer nets that they load (in the second
+try u_store/captured[37], a load of a capture register's scan input). The second version's global placement was saved, and its repair
+and legalization were then run in a diagnostic session (pin cells given
+their own masters back and locked) on three threads:
 
 ============================== ==============
-figure                         run r29, by hand
+figure                         run r29        
 ============================== ==============
 bins of 250 pins or more       23
 bins of 200 pins or more       224
