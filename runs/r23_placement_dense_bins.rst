@@ -16,7 +16,8 @@ of run r12's flow; run r12's first detailed route converged in 36 minutes,
 with 11,662 violations after four iterations and none after eleven) has 95
 and 5; run r22's has 352 and 40. Run r18's record gives
 562 from an earlier count whose script was not kept. By zone (a
-diagnostic script, not kept), run r18's 637 bins lie in the hub (170), h2E (93), h1C (90), h2W (84), h1E (74),
+diagnostic script, not kept), run r18's 637 bins lie in the hub (170), h2E
+(93), h1C (90), h2W (84), h1E (74),
 h2C (46), v1M (34), h1W (30), v1S (15) and v2M (1).
 
 Run r23: no revert on divergence
@@ -152,7 +153,8 @@ the fences of the three units in v1 and v2 (+50.6%, 731 iterations). Both
 stopped in the placement's repair with RSZ-3006, since macro pin cells
 were don't-touch (all of them in a first try, the read captures alone in
 a second) and repair could not buffer nets that they load (in the second
-try u_store/captured[37], a load of a capture register's scan input). The second version's global placement was saved, and its repair
+try u_store/captured[37], a load of a capture register's scan input). The
+second version's global placement was saved, and its repair
 and legalization were then run in a diagnostic session (pin cells given
 their own masters back and locked) on three threads:
 
