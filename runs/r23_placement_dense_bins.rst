@@ -241,11 +241,23 @@ still stopped at 0.192 when it kept the resizer's buffers. Both first
 global routes ended with congestion (GRT-0115), far worse than on the
 goal's outline, and both stages were stopped in their repair. Taller
 channels alone do not make the design routable: run r32a's placement,
-the flow's own with more room, needed 55% more wire than run r18's at its
-first route. Why the first route of every placement other than run r18's
-needs so much more wire than the half-perimeter growth suggests (runs
-r22, r25, r30, r32) was not found in this run set; the congestion maps of
-those routes were not drawn.
+the flow's own with more room, ends with 3,206,489 um of half-perimeter
+wirelength after legalization (run r18: 2,245,956 um, +43%; the
+routability inflation and a legalization move of up to 697 um spread it),
+and its first route needs 55% more wire.
+
+Where the extra wire comes from
+-------------------------------
+
+The first route's wire follows the placement's wirelength, with some ten
+points more for the detours of congestion: run r25 +7.7% half-perimeter
+and +18% routed, run r30 +19% and +29% (2,675,162 um after legalization),
+run r32a +43% and +55%. A diagnostic session on run r30's tree database
+routed it once without the step that routes the clock nets first: 7,295
+gcells over and 5,284,475 um of wire, against 7,436 and 5,319,741 um with
+that step, so the clock nets routed first are not the cause. Run r18's
+placement is the one that keeps the wirelength low, and it does so by
+leaving the units packed.
 
 What the runs show
 ------------------

@@ -70,8 +70,8 @@ or, placed without fences, took the units out of their zones (run r26:
 75 dense bins and no overflow, but the registers wholly out of v2M).
 Channels 20.7 um taller (run r32, a die of 3.787 mm2, outside the goal)
 made the first global route worse, not better (11,586 and 82,935 gcells
-over), so the cause of the extra wire in those routes is still to be
-found. The flow therefore keeps run r18's placement, and no sign-off run
+over): each of those placements has 8 to 43% more wirelength than run
+r18's, and the routed wire follows it. The flow therefore keeps run r18's placement, and no sign-off run
 of the new outline exists.
 
 Run r18's global-route demand is drawn in doc/images/congestion_r18.png
