@@ -710,6 +710,42 @@ v2N
 The placed figures are cell area over zone area in run r15, before the
 spare clusters and the clock tree.
 
+The fenced placement is the first placement of logic that the plan's
+region table gives, not the last. Inside the fences the global placement
+stops at an overflow of 0.194 and leaves the units packed: 637 bins of
+13.8 um with 200 pins or more (run r18; run r13's placement, whose
+detailed route converged, had 95), and a first detailed route that still
+had 19,710 violations after eight iterations. Spreading the units inside
+their fences, by padding or by the routability mode, lengthened the
+wires until the first global route overflowed (runs r25, r30, r32 and
+r34). The flow therefore places the design a second time, without fences,
+from the fenced positions (flow/spread.tcl): the routability mode at
+work, a target density of 0.58, the macro pin cells on signal nets locked
+so that they stay within reach of their pins. Congestion then moves cells
+out of the zones, and v2, which the fenced placement leaves at 18%, takes
+the hub's overflow, as the region table has it. check_floorplan holds the
+first placement to the zones (at least 95% of each unit's cell area) and
+reports the final shares, which have no limit:
+
+====================================== =========== =========================================
+units                                  zones       final placement (run r37)
+====================================== =========== =========================================
+gain and LMS, line sequencer, template h1C, hub,   73.9% in the zones, the rest in v2
+updater, timing tracker                h2C
+sync slicer                            v1M         55.1%, the rest in the hub
+registers                              v2M         none; 69.8% in the hub, the rest in h2C
+                                                   and v1
+interpolator                           h1E         80.3%, the rest in the hub and v2
+remodulator                            h2E         87.6%, the rest in v2N
+carrier NCO and tracker                h2W         75.7%, the rest in v1M and v1N
+packet port                            v1N         95.1%
+====================================== =========== =========================================
+
+The second placement spreads the dense bins (75 of 200 pins or more, none
+of 250) for 1.5% more wirelength than the fenced one, its global route
+has no overflow, and its first detailed route converges (runs r35 and
+r37). What crosses the mouths is in the table below.
+
 Channel traffic
 ~~~~~~~~~~~~~~~
 

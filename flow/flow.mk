@@ -12,14 +12,15 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 RTL_INCLUDES = $(shell python3 -c 'import glob, json, sys; print(" ".join(sorted(name for folder in json.load(open(sys.argv[1])).get("inc") or [] for name in glob.glob(folder + "/*.vh"))))' $(DESIGN_JSON))
 FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/geometry.tcl scripts/stamp.sh
 
-.PHONY: synth floorplan tapcell scan pdn place place-report check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan tapcell scan pdn place spread place-report check-floorplan check-floorplan-bad early FORCE
 
 synth: $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 tapcell: $(FLOW_DIR)/tapcell.odb
 scan: $(FLOW_DIR)/scan.odb
 pdn: $(FLOW_DIR)/pdn.odb
-place: $(FLOW_DIR)/place.odb
+place: $(FLOW_DIR)/spread.odb
+spread: $(FLOW_DIR)/spread.odb
 
 # run-time views
 $(FLOW_DIR)/views.hash: FORCE
@@ -69,26 +70,35 @@ $(eval $(call flow_stage,tapcell,floorplan,tapcell,))
 $(eval $(call flow_stage,scan,tapcell,scan_replace,))
 $(eval $(call flow_stage,pdn,scan,pdn,))
 $(eval $(call flow_stage,place,pdn,place,$(FLOW_SDC)))
+# the second placement runs on four threads, the count that gave run r26's placement
+$(FLOW_DIR)/spread.hash: FORCE $(FLOW_DIR)/place.odb
+	@scripts/stamp.sh $@ $(FLOW_DIR)/place.odb flow/spread.tcl $(FLOW_COMMON)
+
+$(FLOW_DIR)/spread.odb: $(FLOW_DIR)/spread.hash
+	mkdir -p $(FLOW_LOGS)
+	/usr/bin/time -f 'elapsed %e s, peak %M KB' openroad -no_init -exit -threads 4 flow/spread.tcl \
+		> $(FLOW_LOGS)/spread.log 2>&1 || (tail -40 $(FLOW_LOGS)/spread.log; exit 1)
+	@tail -1 $(FLOW_LOGS)/spread.log
 
 # checks on the placed design
-place-report: $(FLOW_DIR)/place.odb
+place-report: $(FLOW_DIR)/spread.odb
 	$(OPENROAD_RUN) flow/shift_check.tcl > $(FLOW_LOGS)/shift_check.log 2>&1 \
 		|| (grep -v '^\[INFO' $(FLOW_LOGS)/shift_check.log | tail -30; exit 1)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/place_report.tcl > $(FLOW_LOGS)/place_report.log 2>&1 \
 		|| (grep -v '^\[INFO' $(FLOW_LOGS)/place_report.log | tail -40; exit 1)
 	@grep -E "^(setup|worst path|  [a-z_]+ ->|Total|place report|FAIL)" $(FLOW_LOGS)/place_report.log
 
-check-floorplan: $(FLOW_DIR)/place.odb
-	CHECK_DB=$(FLOW_DIR)/place.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
+check-floorplan: $(FLOW_DIR)/spread.odb
+	CHECK_DB=$(FLOW_DIR)/spread.odb CHECK_FIRST_DB=$(FLOW_DIR)/place.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(ok|MISS|check_floorplan)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
 
 # one bad input of check_floorplan: $(1) is the script that breaks a copy of the placed design, $(2) the copy's
 # name, $(3) the miss that the check must report on it, $(4) what the copy holds
 define floorplan_bad_case
-	BREAK_SOURCE=$(FLOW_DIR)/place.odb BREAK_TARGET=$(FLOW_DIR)/check_bad/$(2).odb \
+	BREAK_SOURCE=$(FLOW_DIR)/spread.odb BREAK_TARGET=$(FLOW_DIR)/check_bad/$(2).odb \
 		openroad -no_init -exit scripts/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
 		|| (tail -20 $(FLOW_LOGS)/$(1).log; exit 1)
-	CHECK_DB=$(FLOW_DIR)/check_bad/$(2).odb openroad -no_init -exit scripts/check_floorplan.tcl \
+	CHECK_DB=$(FLOW_DIR)/check_bad/$(2).odb CHECK_FIRST_DB=$(FLOW_DIR)/place.odb openroad -no_init -exit scripts/check_floorplan.tcl \
 		> $(FLOW_LOGS)/check_floorplan_$(2).log 2>&1; \
 		status=$$?; grep -E '^MISS' $(FLOW_LOGS)/check_floorplan_$(2).log; \
 		if [ $$status -eq 0 ]; then echo "check_floorplan passed $(4)"; exit 1; fi; \
@@ -97,14 +107,24 @@ define floorplan_bad_case
 	@echo "check_floorplan rejects $(4)"
 endef
 
-# the check must fail on a copy of the placed design with bank 0 flipped, on one with an li1 wire, and on one
-# with a macro pin's buffer moved away
-check-floorplan-bad: $(FLOW_DIR)/place.odb
+# the check must fail on a copy of the placed design with bank 0 flipped, on one with an li1 wire, on one
+# with a macro pin's buffer moved away, and on a copy of the first placement with a unit moved out of its zone
+check-floorplan-bad: $(FLOW_DIR)/spread.odb
 	$(call floorplan_bad_case,flip_macro,place_flipped,^MISS  bank 0 orientation,the flipped macro)
 	$(call floorplan_bad_case,add_li1_wire,place_li1,^MISS  pins and wires on met1 to met5 only,the li1 wire)
 	$(call floorplan_bad_case,move_pin_cell,place_far_pin_cell,^MISS  macro input drivers,the moved pin buffer)
+	BREAK_SOURCE=$(FLOW_DIR)/place.odb BREAK_TARGET=$(FLOW_DIR)/check_bad/place_first_unit_moved.odb \
+		openroad -no_init -exit scripts/move_unit.tcl > $(FLOW_LOGS)/move_unit.log 2>&1 \
+		|| (tail -20 $(FLOW_LOGS)/move_unit.log; exit 1)
+	CHECK_FIRST_DB=$(FLOW_DIR)/check_bad/place_first_unit_moved.odb CHECK_DB=$(FLOW_DIR)/spread.odb \
+		openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_unit_moved.log 2>&1; \
+		status=$$?; grep -E '^MISS' $(FLOW_LOGS)/check_floorplan_unit_moved.log; \
+		if [ $$status -eq 0 ]; then echo "check_floorplan passed the moved unit"; exit 1; fi; \
+		grep -q '^MISS  units u_registers: first placement' $(FLOW_LOGS)/check_floorplan_unit_moved.log \
+		|| (echo "check_floorplan failed, but not on the moved unit"; exit 1)
+	@echo "check_floorplan rejects the moved unit"
 
-early: $(FLOW_DIR)/place.odb
-	signoff run signoff/silba_cci.toml -j $(FLOW_CORES) --early $(FLOW_DIR)/place.odb --out build/signoff-early
+early: $(FLOW_DIR)/spread.odb
+	signoff run signoff/silba_cci.toml -j $(FLOW_CORES) --early $(FLOW_DIR)/spread.odb --out build/signoff-early
 
 FORCE:

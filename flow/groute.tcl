@@ -128,16 +128,22 @@ global_connect
 # final global route
 # the incremental routes after repair may leave overflow, so the guides for detailed routing come from a full
 # route. what overflow it leaves is counted here and left to the detailed router
+# the router writes its congestion report only when some gcell is over, so the count comes from the total row
+# of its own final congestion table, which the last route prints; without that row the stage stops
 global_route -allow_congestion -critical_nets_percentage $groute_critical_nets
-route_clock_before_signals $report_dir/congestion.rpt
-set overflow 0
-set file [open $report_dir/congestion.rpt]
+file delete -force $report_dir/congestion.rpt $report_dir/groute_final_route.log
+tee -file $report_dir/groute_final_route.log "route_clock_before_signals $report_dir/congestion.rpt"
+set overflow ""
+set file [open $report_dir/groute_final_route.log]
 foreach line [split [read $file] \n] {
-    if {[regexp {overflow:(\d+)} $line -> count]} {
-        incr overflow $count
+    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> count]} {
+        set overflow $count
     }
 }
 close $file
+if {$overflow eq ""} {
+    error "no total row of the router's final congestion table in $report_dir/groute_final_route.log"
+}
 puts "final global route overflow: $overflow"
 
 # antennas

@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/sdc_check.tcl
 
-read_db $build_dir/place.odb
+read_db $build_dir/spread.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set report_dir $build_dir/reports

@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/sdc_check.tcl
 
-read_db $build_dir/place.odb
+read_db $build_dir/spread.odb
 set report_dir $build_dir/reports
 file mkdir $report_dir
 

@@ -43,6 +43,10 @@ r30  2e27460 groute    +0.51 / -15.809 -- / -429.3    +0.073    7,436    --     
 r31  2e27460 cts       +0.15 / --      --             --        --       --             --
 r32a 2e27460 groute    +1.30 / -16.409 -- / -685.1    +0.089    82,935   --             --
 r32b 2e27460 groute    -0.22 / -27.293 -- / -554.5    +0.061    11,586   --             --
+r33  abd63fa groute    -- / -4.041     -- / -275.2    --        14,387   --             --
+r34  abd63fa groute    --              --             --        --       --             --
+r35  abd63fa routing   -- / +0.027     -- / 0         +0.079    0        0 (router)     --
+r36  abd63fa groute    -3.72 / -4.897  -7.36 / -68.12 +0.078    17       --             --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -54,6 +58,13 @@ tree. The global-route figures of runs r25, r26, r30 and r32 are those of the
 first route, before any repair, and their overflow is that route's. Run
 r26 and the slack of run r29 come from placements finished in diagnostic
 sessions outside the flow (the record says how).
+
+Runs r33 to r36 (runs/r33_second_placement.rst) ran the flow of commit
+abd63fa with the change that the record gives. Run r33's figures are
+those of its first route. Run r34's two global routes ended their first
+route with congestion and were stopped before its table. Run r35's
+figures are its global route's after repair and its first detailed
+route's violation count, on run r26's placement.
 
 Records
 -------
@@ -116,3 +127,7 @@ Records
   zones, the routability mode working inside the fences, taller
   channels), with pin counts
   by bin, zone containment and first global routes; none adopted.
+* r33_second_placement.rst: runs r33 to r36, wider layer adjustments at
+  the global route, padding of the dense bins only, run r26's placement
+  through the flow's global and first detailed route, and the second
+  placement inside the placement session.
