@@ -749,47 +749,45 @@ r37). What crosses the mouths is in the table below.
 Channel traffic
 ~~~~~~~~~~~~~~~
 
-The table gives, from run r18's global route, the nets whose guides pass
-each channel segment and mouth, with the units that drive most of them,
-and the tracks that the area offers across its height (met1, met3, met5)
-and along its width (met2, met4) after the router's layer adjustment
-(0.35, 0.25, 0.1, 0.05 and 0.05 on met1 to met5; run r15 had 0.1 and
-0.05, hence its larger track counts). Runs r15 and r18 share the fenced
-placement, and run r14 had the same outline without fences.
+The table gives, from run r37's global route (the second placement), the
+nets whose guides pass each channel segment and mouth, with the units that
+drive most of them, and the tracks that the area offers across its height
+(met1, met3, met5) and along its width (met2, met4) after the router's
+layer adjustment (0.35, 0.25, 0.1, 0.05 and 0.05 on met1 to met5). Run
+r18's column is the fenced placement alone, and run r14 had the same
+outline without fences or a fenced first placement.
 
 ========= ============= ======= ======= ======= ==============================================
-area      tracks        nets    nets    nets    largest units (run r18)
-          across/along  r18     r15     r14
+area      tracks        nets    nets    nets    largest units (run r37)
+          across/along  r37     r18     r14
 ========= ============= ======= ======= ======= ==============================================
-h1W       450 / 1,818   6,563   6,508   5,267   downconverter 5,813, top 426, store 273
-h1C       450 / 1,818   8,779   8,776   7,707   gain and LMS 6,417, updater 1,044, store 635
-h1E       450 / 1,818   6,872   6,831   7,615   interpolator 6,221, top 477, store 134
-h2W       499 / 1,818   7,284   7,217   6,197   carrier tracker 3,332, carrier NCO 3,236, top 463
-h2C       499 / 1,818   7,488   7,463   6,388   gain and LMS 6,224, top 585, store 335
-h2E       499 / 1,818   6,470   6,417   5,192   remodulator 5,829, top 298, store 263
-v1S       1,463 / 305   2,820   2,731   2,271   downconverter 2,457, top 275, store 57
-v1M       1,463 / 305   3,831   3,853   3,441   sync slicer 3,218, top 314, timing tracker 61
-v1N       1,463 / 305   1,777   1,720   2,306   packet port 1,501, top 200, store 32
-v2S       1,463 / 305   131     138     3,372   top 73, spares 20, store 20
-v2M       1,463 / 305   2,276   2,309   3,914   registers 1,616, top 442, line sequencer 63
-v2N       1,463 / 305   115     77      2,618   store 43, top 28, spares 20
-hub       1,463 / 1,818 25,386  25,221  25,495  gain and LMS 10,591, line sequencer 6,225, timing tracker 4,067
-mouth1    450 / 305     428     434     577     top 228, store 69, downconverter 52
-mouth2    499 / 305     388     416     668     top 167, carrier tracker 75, store 49
-mouth3    450 / 305     346     374     585     top 248, store 58, interpolator 19
-mouth4    499 / 305     381     359     603     top 178, store 91, registers 32
+h1W       450 / 1,818   6,322   6,563   5,267   downconverter 5,685, top 329, store 268
+h1C       450 / 1,818   6,863   8,779   7,707   gain and LMS 2,962, updater 2,013, store 674
+h1E       450 / 1,818   5,990   6,872   7,615   interpolator 5,152, top 499, gain and LMS 154
+h2W       499 / 1,818   5,350   7,284   6,197   carrier NCO 3,247, carrier tracker 1,509, top 367
+h2C       499 / 1,818   5,540   7,488   6,388   gain and LMS 4,367, top 480, store 354
+h2E       499 / 1,818   8,393   6,470   5,192   remodulator 5,666, gain and LMS 1,750, sample path 339
+v1S       1,463 / 305   2,691   2,820   2,271   downconverter 2,389, top 238, store 34
+v1M       1,463 / 305   4,344   3,831   3,441   sync slicer 2,115, carrier tracker 1,148, registers 632
+v1N       1,463 / 305   2,606   1,777   2,306   packet port 1,433, carrier tracker 782, top 256
+v2S       1,463 / 305   2,798   131     3,372   gain and LMS 1,795, interpolator 770, top 161
+v2M       1,463 / 305   4,216   2,276   3,914   gain and LMS 3,705, top 374, interpolator 37
+v2N       1,463 / 305   3,019   115     2,618   gain and LMS 2,578, top 214, remodulator 189
+hub       1,463 / 1,818 21,799  25,386  25,495  gain and LMS 6,258, line sequencer 6,191, timing tracker 4,029
+mouth1    450 / 305     443     428     577     top 212, downconverter 142, store 61
+mouth2    499 / 305     519     388     668     top 170, carrier tracker 165, registers 73
+mouth3    450 / 305     535     346     585     top 255, gain and LMS 183, interpolator 57
+mouth4    499 / 305     515     381     603     gain and LMS 279, top 154, store 61
 ========= ============= ======= ======= ======= ==============================================
 
 "top" counts the buffers of the reset, test and scan enable trees and of
 repair, which carry no unit's name. mouth1 and mouth2 are v1's crossings
-of h1 and h2, mouth3 and mouth4 v2's. With the fences the mouths carry
-30 to 40% fewer nets, and what crosses them is mostly the buffer trees and
-the store's bank reads. Run r15's global route ended with 7 gcells one
-track over capacity, all in v2M and v1M, and no net routed over three
-times its pins' half-perimeter plus 200 um (run r14: 33). Run r18's ends
-with 26 gcells one track over, horizontal, in h2W, h2E and h1W beside the
-macros' pin rows, and 20 nets over that length, which run through the
-strips round h2 (runs/r18_route_adjustments.rst).
+of h1 and h2, mouth3 and mouth4 v2's. The second placement lets 3 to 55%
+more nets through the mouths than the fenced one, 8 to 23% fewer than run
+r14's placement without fences, and spreads the hub's load over v2. Run r37's global route ends with no gcell over capacity, and one net
+routed over three times its pins' half-perimeter plus 200 um (net12848,
+1,815 um for pins 519 um apart). Run r18's ended with 26 gcells one
+track over and 20 such nets.
 
 Clock tree and power grid
 -------------------------
