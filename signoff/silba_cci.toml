@@ -77,6 +77,6 @@ reason = "flops become their scan twins after the floorplan, with scan enables o
 
 [power]
 # generated: the feed points that flow/pdn.tcl writes to build/flow/reports/power_sources.toml, copied here
-# whenever the outline changes (run r10: h2 27.6 um taller)
-sources.VDD = [["met5", 106.240, 1602.700], ["met5", 306.240, 1602.700], ["met5", 506.240, 1602.700], ["met5", 706.240, 1602.700], ["met5", 906.240, 1602.700], ["met5", 1106.240, 1602.700], ["met5", 1306.240, 1602.700], ["met5", 1506.240, 1602.700], ["met5", 1706.240, 1602.700], ["met5", 1906.240, 1602.700], ["met5", 2106.240, 1602.700], ["met5", 2306.240, 1602.700], ["met5", 106.240, 10.260], ["met5", 306.240, 10.260], ["met5", 506.240, 10.260], ["met5", 706.240, 10.260], ["met5", 906.240, 10.260], ["met5", 1106.240, 10.260], ["met5", 1306.240, 10.260], ["met5", 1506.240, 10.260], ["met5", 1706.240, 10.260], ["met5", 1906.240, 10.260], ["met5", 2106.240, 10.260], ["met5", 2306.240, 10.260], ["met4", 2347.840, 107.760], ["met4", 2347.840, 307.760], ["met4", 2347.840, 507.760], ["met4", 2347.840, 707.760], ["met4", 2347.840, 907.760], ["met4", 2347.840, 1107.760], ["met4", 2347.840, 1307.760], ["met4", 2347.840, 1507.760], ["met4", 8.740, 107.760], ["met4", 8.740, 307.760], ["met4", 8.740, 507.760], ["met4", 8.740, 707.760], ["met4", 8.740, 907.760], ["met4", 8.740, 1107.760], ["met4", 8.740, 1307.760], ["met4", 8.740, 1507.760]]
-sources.VSS = [["met5", 113.240, 1595.700], ["met5", 313.240, 1595.700], ["met5", 513.240, 1595.700], ["met5", 713.240, 1595.700], ["met5", 913.240, 1595.700], ["met5", 1113.240, 1595.700], ["met5", 1313.240, 1595.700], ["met5", 1513.240, 1595.700], ["met5", 1713.240, 1595.700], ["met5", 1913.240, 1595.700], ["met5", 2113.240, 1595.700], ["met5", 2313.240, 1595.700], ["met5", 113.240, 17.260], ["met5", 313.240, 17.260], ["met5", 513.240, 17.260], ["met5", 713.240, 17.260], ["met5", 913.240, 17.260], ["met5", 1113.240, 17.260], ["met5", 1313.240, 17.260], ["met5", 1513.240, 17.260], ["met5", 1713.240, 17.260], ["met5", 1913.240, 17.260], ["met5", 2113.240, 17.260], ["met5", 2313.240, 17.260], ["met4", 2340.840, 114.760], ["met4", 2340.840, 314.760], ["met4", 2340.840, 514.760], ["met4", 2340.840, 714.760], ["met4", 2340.840, 914.760], ["met4", 2340.840, 1114.760], ["met4", 2340.840, 1314.760], ["met4", 2340.840, 1514.760], ["met4", 15.740, 114.760], ["met4", 15.740, 314.760], ["met4", 15.740, 514.760], ["met4", 15.740, 714.760], ["met4", 15.740, 914.760], ["met4", 15.740, 1114.760], ["met4", 15.740, 1314.760], ["met4", 15.740, 1514.760]]
+# whenever the outline changes (run r14: the outline inside the die-area goal)
+sources.VDD = [["met5", 106.240, 1567.340], ["met5", 306.240, 1567.340], ["met5", 506.240, 1567.340], ["met5", 706.240, 1567.340], ["met5", 906.240, 1567.340], ["met5", 1106.240, 1567.340], ["met5", 1306.240, 1567.340], ["met5", 1506.240, 1567.340], ["met5", 1706.240, 1567.340], ["met5", 1906.240, 1567.340], ["met5", 2106.240, 1567.340], ["met5", 2306.240, 1567.340], ["met5", 106.240, 10.260], ["met5", 306.240, 10.260], ["met5", 506.240, 10.260], ["met5", 706.240, 10.260], ["met5", 906.240, 10.260], ["met5", 1106.240, 10.260], ["met5", 1306.240, 10.260], ["met5", 1506.240, 10.260], ["met5", 1706.240, 10.260], ["met5", 1906.240, 10.260], ["met5", 2106.240, 10.260], ["met5", 2306.240, 10.260], ["met4", 2331.280, 107.760], ["met4", 2331.280, 307.760], ["met4", 2331.280, 507.760], ["met4", 2331.280, 707.760], ["met4", 2331.280, 907.760], ["met4", 2331.280, 1107.760], ["met4", 2331.280, 1307.760], ["met4", 2331.280, 1507.760], ["met4", 8.740, 107.760], ["met4", 8.740, 307.760], ["met4", 8.740, 507.760], ["met4", 8.740, 707.760], ["met4", 8.740, 907.760], ["met4", 8.740, 1107.760], ["met4", 8.740, 1307.760], ["met4", 8.740, 1507.760]]
+sources.VSS = [["met5", 113.240, 1560.340], ["met5", 313.240, 1560.340], ["met5", 513.240, 1560.340], ["met5", 713.240, 1560.340], ["met5", 913.240, 1560.340], ["met5", 1113.240, 1560.340], ["met5", 1313.240, 1560.340], ["met5", 1513.240, 1560.340], ["met5", 1713.240, 1560.340], ["met5", 1913.240, 1560.340], ["met5", 2113.240, 1560.340], ["met5", 2313.240, 1560.340], ["met5", 113.240, 17.260], ["met5", 313.240, 17.260], ["met5", 513.240, 17.260], ["met5", 713.240, 17.260], ["met5", 913.240, 17.260], ["met5", 1113.240, 17.260], ["met5", 1313.240, 17.260], ["met5", 1513.240, 17.260], ["met5", 1713.240, 17.260], ["met5", 1913.240, 17.260], ["met5", 2113.240, 17.260], ["met5", 2313.240, 17.260], ["met4", 2324.280, 114.760], ["met4", 2324.280, 314.760], ["met4", 2324.280, 514.760], ["met4", 2324.280, 714.760], ["met4", 2324.280, 914.760], ["met4", 2324.280, 1114.760], ["met4", 2324.280, 1314.760], ["met4", 2324.280, 1514.760], ["met4", 15.740, 114.760], ["met4", 15.740, 314.760], ["met4", 15.740, 514.760], ["met4", 15.740, 714.760], ["met4", 15.740, 914.760], ["met4", 15.740, 1114.760], ["met4", 15.740, 1314.760], ["met4", 15.740, 1514.760]]
