@@ -47,6 +47,7 @@ r33  abd63fa groute    -- / -4.041     -- / -275.2    --        14,387   --     
 r34  abd63fa groute    --              --             --        --       --             --
 r35  abd63fa routing   -- / +0.027     -- / 0         +0.079    0        0 (router)     --
 r36  abd63fa groute    -3.72 / -4.897  -7.36 / -68.12 +0.078    17       --             --
+r37  867f3e4 sign-off  +0.193 (routed) 0              +0.058    0        0 (deck)       584,507
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -65,6 +66,11 @@ those of its first route. Run r34's two global routes ended their first
 route with congestion and were stopped before its table. Run r35's
 figures are its global route's after repair and its first detailed
 route's violation count, on run r26's placement.
+
+Run r37 (runs/r37_spread_stage.rst) is the flow with the second placement
+as a stage of its own, to a routed database and a sign-off run; its
+overflow is the global route's after repair, its area sign-off's cell
+area.
 
 Records
 -------
@@ -131,3 +137,6 @@ Records
   the global route, padding of the dense bins only, run r26's placement
   through the flow's global and first detailed route, and the second
   placement inside the placement session.
+* r37_spread_stage.rst: the second placement as a flow stage, its global
+  and detailed routes, the repair rounds, the sign-off run (SIGNOFF OPEN:
+  antenna and slew) and the own checks on the routed database.

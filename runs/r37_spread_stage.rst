@@ -81,3 +81,102 @@ First detailed route
 counts as run r35's on seven threads. After it, on the extracted wires:
 setup -0.345 ns at ss (0.612 ns in all), hold +0.075 ns at ff, 314 slew
 misses, no capacitance miss, 376 antenna nets.
+
+Repair rounds and final stage
+-----------------------------
+
+Each round repairs on the extracted wires of the stage before it, adds
+diodes to the nets that break an antenna rule, and routes the changed
+nets again (flow/route_repair.tcl).
+
+============================== ============== ============== ==============
+figure                         first route    round 1        round 2
+============================== ============== ============== ==============
+router violations              0              0              0
+setup at ss                    -0.345 ns      -0.020 ns      +0.004 ns
+hold at ff                     +0.075 ns      +0.084 ns      +0.083 ns
+slew / capacitance misses      314 / 0        128 / 1        112 / 0
+antenna nets                   376            109            22
+cells added                    --             112            21
+stage time (twelve threads)    23 min         14 min         10 min
+============================== ============== ============== ==============
+
+Both rounds' legalization moved a few repair buffers far: in round 1 five
+cells more than 50 um, the farthest wire15866 (buf_16) 349.2 um; in
+round 2 four, the farthest wire15887 (buf_16) 350.0 um. The final stage
+fills the rows and writes the final database: 75,945 standard cells
+(581,264 um2) besides fill, taps and 1,296 diodes.
+
+The first sign-off run on it stopped equiv, crossings and the other
+checks that read a netlist: the tree stage names the output net of each
+of its upper-level cells after the cell (clock_branch_corner_0 and 145
+more), and yosys rejects a netlist with a cell and a wire of one name.
+The final stage now gives those nets the suffix _net (commit 867f3e4);
+nothing else changed, and the rest of that run passed routing, DRC, LVS,
+power, slack and clocks. Its ir check could not place the power feed
+points, which were still those of the old outline; they were copied from
+the power grid stage's list (commit 2958a26).
+
+Sign-off
+--------
+
+``signoff run signoff/silba_cci.toml -j 12 --record`` on cores 2 to 13,
+with the configuration and pending list of commit 2958a26, on the final
+database of commit 867f3e4's flow (this build folder, not a clean
+checkout). It wrote runs/signoff.csv.
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed
+         22 nets break an antenna rule: net13689 on met5 at u_remodulator/place13689/A (ratio 4598.69,
+         at most 3482.36), scan_in_4_chain on met4, u_registers/host_line_len[23] on met3 and 19 more
+   OPEN  electrical   15 of 19 items passed
+         slew/func and slew/shift at ss_100C_1v60: 128 pins over; worst u_remodulator/place12924/A 1.259 ns
+         slew/func and slew/shift at tt_025C_1v80: 47 pins over; worst u_remodulator/place12924/A 0.8816 ns
+   PASS  slack        45 of 45 items passed   (setup +0.193 ns, hold +0.058 ns at the worst corners)
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      5 of 5 items passed     (0 router violations, 2,950,704 um, 533,793 vias)
+   PASS  drc          3 of 3 items passed     (0 markers)
+   PASS  lvs          10 of 10 items passed
+   PASS  power        4 of 4 items passed     (139.64 mW at tt)
+   PASS  ir           2 of 2 items passed     (0.385%, 6.93 mV)
+   PASS  goals        4 of 4 items passed     (die 3,691,616 um2)
+   SIGNOFF OPEN silba_cci (not signed off): 27 passed; open: antenna, electrical; not applicable: frozen,
+   rebuilt, levels, faults, record
+
+Own checks
+----------
+
+On the same final database (``make check-spares check-spares-bad
+check-final-floorplan scan-shift scan-shift-bad reset-sim reset-sim-bad
+views clock-report clock-report-bad clock-slew-bad``):
+
+.. code-block:: text
+
+   check_spares: build/flow/final.odb passes (139 clusters, 2.87% of 581264 um2, farthest cell 70.9 um,
+   0 cells beyond 75.0 um); check_spares rejects the missing cluster
+   MISS  region v1  density 60.3% of 130010 um2, limit 60%   (hub 56.1, h1 53.0, h2 51.0, v2 53.8%)
+   ok    routing strips hold no cells (0 cells)
+   check_floorplan: 1 misses in build/flow/final.odb
+   SCAN PASS: 4451 bits compared over 712 cycles (16 chains); scan shift rejects the cut chain
+   reset simulation passes; it rejects the unreset out_lock
+   ok    func adc_clk insertion 2.939 ns at ss_100C_1v60 (at most 3.0)
+   MISS  func adc_clk skew 0.312 ns at ss_100C_1v60 (at most 0.3)
+   ok    func adc_clk port registers within 0.141 ns of the mean at ss_100C_1v60 (at most 0.3)
+   MISS  func adc_clk slew 0.794 ns at ss_100C_1v60 (at most 0.75) on clkbuf_4_15_0_clock_branch_h1_east_3/A
+         of net clock_branch_h1_east_3_net, 8588 clock pins checked, 16 above
+   ok    func adc_clk slew 0.531 ns at tt_025C_1v80 (at most 0.75)
+   clock_report: 2 misses in func mode on build/flow/final.odb
+   clock_report: 2 misses in shift mode on build/flow/final.odb (the same skew and slew)
+   clock report rejects the late capture register; it rejects the downsized clock leaf buffer
+
+The clock report gives adc_clk 2.627 to 2.939 ns at ss (mean 2.791 ns),
+1.444 to 1.659 ns at tt and 0.953 to 1.099 ns at ff; the macro clock
+pins lie within -0.089 to +0.128 ns of the register mean at ss. msg_clk
+is 1.030 to 1.080 ns at ss.
+
+What is open after run r37: 22 antenna nets and 128 slew misses
+(sign-off), the skew 12 ps over and one branch net's slew (clock report),
+v1 at 60.3% (check_floorplan) and one detoured net at the global route.
+The closure issue's scripted ECO stage for the last violations has not
+been written.
