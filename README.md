@@ -198,8 +198,21 @@ run. Hand-off views for both revisions
 are built by `make views` (A0, build/flow/handoff) and `make a1-views`
 (build/flow_a1/handoff): GDS, abstract LEF, Liberty at ss, tt and ff,
 netlists with and without supply pins, SPEF at each corner and the SDC of
-each mode; doc/integration.rst tells how to take them. Release 1.0 waits
-for a routed A0 database of the current outline.
+each mode; doc/integration.rst tells how to take them.
+
+On run r37's routed A0 (the current outline), `make a1-gds` (commit
+867f3e4's flow, three threads, 44 minutes) ran the ECO to its end: 30
+spare cells used, 0 cells added, removed, resized or moved, 103 nets
+rerouted (73 with changed pins), no rerouted net breaking an antenna
+rule after three antenna rounds, and the design's 22 antenna nets those
+of A0. The stage then stopped at its own metal-only guard: after the li1
+landings of the rerouted pins were mended (10 moved inside their pin, 13
+A0 enclosures kept), the router's checker found 15 markers in the boxes
+round the moves (8 metal spacing and 7 non-sufficient-metal markers on li1, all
+on the row at y = 1,064.6 um). The cause is not yet traced, so revision
+A1 has no database on the current outline, no sign-off run and no views
+of it. Release 1.0 waits for A1 on run r37's A0 and for a clean-checkout
+`make signoff`.
 
 ## Using the repository
 
