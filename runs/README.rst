@@ -140,3 +140,6 @@ Records
 * r37_spread_stage.rst: the second placement as a flow stage, its global
   and detailed routes, the repair rounds, the sign-off run (SIGNOFF OPEN:
   antenna and slew) and the own checks on the routed database.
+* r38_a1_eco_on_r37.rst: the A1 ECO on run r37's A0, which stopped at
+  its metal-only guard on 15 checker markers that A0's own database
+  already has.

@@ -208,8 +208,11 @@ rule after three antenna rounds, and the design's 22 antenna nets those
 of A0. The stage then stopped at its own metal-only guard: after the li1
 landings of the rerouted pins were mended (10 moved inside their pin, 13
 A0 enclosures kept), the router's checker found 15 markers in the boxes
-round the moves (8 metal spacing and 7 non-sufficient-metal markers on li1, all
-on the row at y = 1,064.6 um). The cause is not yet traced, so revision
+round the moves (8 metal spacing and 7 non-sufficient-metal markers on
+li1). The same check on A0's final database finds the same 15 markers in
+the same box, so they are A0's own (sign-off's DRC deck passes A0), and
+the guard, which counts every marker in the box, must count only those
+that A0 lacks (run r38, runs/r38_a1_eco_on_r37.rst). Until then revision
 A1 has no database on the current outline, no sign-off run and no views
 of it. Release 1.0 waits for A1 on run r37's A0 and for a clean-checkout
 `make signoff`.
