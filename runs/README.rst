@@ -48,6 +48,7 @@ r34  abd63fa groute    --              --             --        --       --     
 r35  abd63fa routing   -- / +0.027     -- / 0         +0.079    0        0 (router)     --
 r36  abd63fa groute    -3.72 / -4.897  -7.36 / -68.12 +0.078    17       --             --
 r37  867f3e4 sign-off  +0.193 (routed) 0              +0.058    0        0 (deck)       584,507
+r38  867f3e4 A1 ECO    --              --             --        --       --             --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -70,7 +71,8 @@ route's violation count, on run r26's placement.
 Run r37 (runs/r37_spread_stage.rst) is the flow with the second placement
 as a stage of its own, to a routed database and a sign-off run; its
 overflow is the global route's after repair, its area sign-off's cell
-area.
+area. Run r38 is the A1 ECO on run r37's A0, which stopped at its guard
+(runs/r38_a1_eco_on_r37.rst).
 
 Records
 -------
