@@ -41,8 +41,10 @@ runs/r21_placement_converged.rst, runs/r23_placement_dense_bins.rst,
 runs/r33_second_placement.rst) tried to spread those bins with the units
 held in their zones (no kept resizer changes, held pin cells, padding,
 the routability mode inside the fences, taller channels, wider
-global-route margins); each made the first global route overflow, by 788
-to 82,935 gcells. Since run r37 the fenced placement is the first
+global-route margins); each made the first global route overflow (788 to
+82,935 gcells where counted). The one placement whose first route had no
+overflow was run r26's, a second placement without fences in a
+diagnostic session. Since run r37 the fenced placement is the first
 placement of logic that the plan's region table gives, and a stage of
 its own (flow/spread.tcl) places the design once more without fences,
 with the routability mode at work and the macro pin cells locked. The
