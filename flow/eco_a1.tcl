@@ -703,18 +703,69 @@ foreach move $landing_moves {
         set landing_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
     }
 }
+# the checker's markers in that box, each as its type, layer and box
+proc router_markers {report} {
+    set markers {}
+    set type {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {[regexp {^violation type: (.*)$} $line -> found]} {
+            set type $found
+        } elseif {[regexp {^bbox = (.*) on Layer (\S+)$} $line -> box layer]} {
+            if {$type eq ""} {
+                error "marker without a type in $report: $line"
+            }
+            lappend markers [list $type $layer $box]
+            set type {}
+        }
+    }
+    close $file
+    if {[llength $markers] != [router_leftover $report]} {
+        error "$report: [router_leftover $report] markers, [llength $markers] read with their box"
+    }
+    return $markers
+}
+
+# A0's own markers in the same box come from the same check on A0's final database, in a session of its own,
+# and only the markers that A0 lacks count against the landings
 set landing_markers 0
+set landing_markers_a0 0
 if {[llength $landing_box]} {
     lassign $landing_box x0 y0 x1 y1
     set margin [dbu 5]
-    drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
-        -output_file $report_dir/eco_landings_drc.rpt
-    set landing_markers [router_leftover $report_dir/eco_landings_drc.rpt]
+    set check_box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    drt::check_drc -box $check_box -output_file $report_dir/eco_landings_drc.rpt
+    set file [open $report_dir/eco_landings_drc_a0.tcl w]
+    puts $file "source flow/backend.tcl"
+    puts $file "read_db $build_dir/final.odb"
+    puts $file "set_layer_rules"
+    puts $file "drt::check_drc -box {$check_box} -output_file $report_dir/eco_landings_drc_a0.rpt"
+    close $file
+    file delete $report_dir/eco_landings_drc_a0.rpt
+    if {[catch {exec openroad -no_init -exit -threads [ord::thread_count] $report_dir/eco_landings_drc_a0.tcl \
+            > $report_dir/eco_landings_drc_a0.log 2>@1} message]} {
+        error "the check of A0's box stopped: $message (log $report_dir/eco_landings_drc_a0.log)"
+    }
+    if {![file exists $report_dir/eco_landings_drc_a0.rpt]} {
+        error "the check of A0's box wrote no report (log $report_dir/eco_landings_drc_a0.log)"
+    }
+    set markers_a0 [router_markers $report_dir/eco_landings_drc_a0.rpt]
+    set landing_markers_a0 [llength $markers_a0]
+    set file [open $report_dir/eco_landings_drc_new.rpt w]
+    foreach marker [router_markers $report_dir/eco_landings_drc.rpt] {
+        if {$marker ni $markers_a0} {
+            incr landing_markers
+            puts $file $marker
+            puts "landing marker not in A0: $marker"
+        }
+    }
+    close $file
 }
 set landing_failed [llength [lsearch -all -index 4 $landing_moves "no place*"]]
 puts "landings mended: [llength [lsearch -all -index 4 $landing_moves moved*]] moved inside their pin,\
     [llength [lsearch -all -index 4 $landing_moves *kept]] A0 enclosures kept, $landing_failed without a place,\
-    router checker markers $landing_markers"
+    router checker markers not in A0 $landing_markers (A0's own in the same box $landing_markers_a0)"
 
 # fill back, cell for cell
 foreach entry $fill {
