@@ -179,6 +179,31 @@ proc clock_root {iterm} {
     return [list {} $inversions]
 }
 
+# nets that bear the name of a cell take the suffix _net. the tree stage gives each buffer and inverter of the
+# tree's upper levels an output net of the cell's own name (flow/cts.tcl), which a Verilog netlist cannot hold
+# (yosys stopped on clock_branch_corner_0 in sign-off's netlist of run r37), and which a SPEF cannot name either:
+# read_spef takes a node such as clock_branch_h1_east_3:148 for a pin of the cell, drops it with STA-1652, and
+# in the repair rounds of run r37 the 146 such nets lost parasitics so (the log shows 65 of them before its
+# message limit; clock_branch_h1_east_3 read 0 fF of wire on 1,577 um of route). returns the number of nets
+# renamed
+proc rename_nets_apart_from_cells {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} continue
+        set new_name ${name}_net
+        while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+            append new_name _1
+        }
+        if {![$net rename $new_name]} {
+            error "net $name could not be renamed $new_name"
+        }
+        incr renamed
+    }
+    return $renamed
+}
+
 proc is_scan_flop {inst} {
     return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm CLK] ne "NULL"}]
 }

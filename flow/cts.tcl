@@ -911,4 +911,5 @@ global_connect
 
 report_heads $block [head_arrivals $block]
 
+puts "tree nets renamed apart from their cells: [rename_nets_apart_from_cells]"
 write_db $backend_dir/cts_tree.odb

@@ -1,6 +1,6 @@
 source flow/backend.tcl
 
-read_db $backend_dir/route.odb
+read_db $backend_dir/eco.odb
 
 # fill
 # plain fill only, since decap placed after routing can break spacing to the wires
@@ -24,23 +24,9 @@ dict for {kind count} $counts {
 report_design_area
 
 # names
-# the tree stage gives each buffer and inverter of the tree's upper levels an output net of the cell's own name
-# (flow/cts.tcl), which a Verilog netlist cannot hold: yosys stopped on a cell and a wire of one name in sign-off's
-# netlist of run r37 (clock_branch_corner_0). each such net takes the suffix _net
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-        append new_name _1
-    }
-    if {![$net rename $new_name]} {
-        error "net $name could not be renamed $new_name"
-    }
-    incr renamed
-}
-puts "nets renamed apart from a cell of the same name: $renamed"
+# the tree stage renames its nets apart from its cells (rename_nets_apart_from_cells); any net that still bears a
+# cell's name here would stop yosys on sign-off's netlist, so the same rule runs once more
+puts "nets renamed apart from a cell of the same name: [rename_nets_apart_from_cells]"
 
 # final database, placed and routed views
 write_db $backend_dir/final.odb
