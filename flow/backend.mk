@@ -11,7 +11,7 @@ BACKEND_COMMON := flow/backend.tcl flow/backend_settings.tcl $(FLOW_COMMON)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
-.PHONY: spares stitch cts groute route final gds views backend check-spares check-spares-bad scan-shift \
+.PHONY: spares stitch cts groute route eco final gds views backend check-spares check-spares-bad scan-shift \
 	scan-shift-bad reset-sim reset-sim-bad clock-report clock-report-bad clock-slew-bad check-final-floorplan \
 	compare-base-layers compare-base-layers-bad check-groute check-groute-bad own-checks signoff
 
@@ -20,6 +20,7 @@ stitch: $(BACKEND_DIR)/stitch.odb
 cts: $(BACKEND_DIR)/cts.odb
 groute: $(BACKEND_DIR)/groute.odb
 route: $(BACKEND_DIR)/route.odb
+eco: $(BACKEND_DIR)/eco.odb
 final: $(BACKEND_DIR)/final.odb
 gds: $(BACKEND_DIR)/final.gds
 views: $(HANDOFF)/views.done
@@ -33,7 +34,7 @@ $(BACKEND_DIR)/$(1).hash: FORCE $(2)
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/$(1).hash
 	mkdir -p $(BACKEND_LOGS)
 	$(BACKEND_RUN) flow/$(3).tcl > $(BACKEND_LOGS)/$(1).log 2>&1 || (grep -v '^\[INFO' $(BACKEND_LOGS)/$(1).log | tail -40; exit 1)
-	@grep -E '^(spare|chain|[0-9]+ +(adc|msg)_clk|after|global route|ungated|adc_clk|port registers|idle|detailed route|repair|electrical|antenna round|antenna nets|router violations|routing round|nets with new)' $(BACKEND_LOGS)/$(1).log || true
+	@grep -E '^(spare|chain|[0-9]+ +(adc|msg)_clk|after|global route|ungated|adc_clk|port registers|idle|detailed route|repair|electrical|antenna round|antenna nets|router violations|routing round|nets with new|eco)' $(BACKEND_LOGS)/$(1).log || true
 	@tail -1 $(BACKEND_LOGS)/$(1).log
 endef
 
@@ -50,11 +51,16 @@ $(eval $(call backend_stage,route_repaired,$(BACKEND_DIR)/route_unrepaired.odb,r
 	$(BACKEND_DIR)/route_slow.spef $(BACKEND_DIR)/route_fast.spef))
 $(eval $(call backend_stage,route,$(BACKEND_DIR)/route_repaired.odb,route_repair_2,$(REPAIR_COMMON) \
 	$(BACKEND_DIR)/route_repaired_slow.spef $(BACKEND_DIR)/route_repaired_fast.spef))
-$(eval $(call backend_stage,final,$(BACKEND_DIR)/route.odb,finish,))
+# the closing ECO on the second round's route and parasitics: repeaters on the nets still over the slew limit and
+# diodes on the nets still breaking an antenna rule, with only the changed nets routed again
+$(eval $(call backend_stage,eco,$(BACKEND_DIR)/route.odb,eco,flow/route_common.tcl $(FLOW_SDC) \
+	$(BACKEND_DIR)/route_final_slow.spef $(BACKEND_DIR)/route_final_fast.spef))
+$(eval $(call backend_stage,final,$(BACKEND_DIR)/eco.odb,finish,))
 
 $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v: $(BACKEND_DIR)/final.odb
 $(BACKEND_DIR)/route_slow.spef $(BACKEND_DIR)/route_fast.spef: $(BACKEND_DIR)/route_unrepaired.odb
 $(BACKEND_DIR)/route_repaired_slow.spef $(BACKEND_DIR)/route_repaired_fast.spef: $(BACKEND_DIR)/route_repaired.odb
+$(BACKEND_DIR)/route_final_slow.spef $(BACKEND_DIR)/route_final_fast.spef: $(BACKEND_DIR)/route.odb
 
 # the final database of the folder. make brings A0's up to date through the stages above; any other folder
 # (the A1 ECO's, or a test copy) must already hold final.odb and final.def, which a content stamp then stands for

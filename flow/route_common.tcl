@@ -88,6 +88,48 @@ proc unroute_extension_nets {} {
     return $count
 }
 
+# antenna diodes on the routed wires. the spare clusters' tie nets are dont_touch, and repair_antennas refuses a
+# diode on such a net (ODB-0373), so the flag is lifted while diodes go in. returns the nets that gained a diode
+proc insert_diodes {} {
+    global antenna_diode
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    set untouchable {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend untouchable $net
+        }
+    }
+    repair_antennas $antenna_diode -iterations 1
+    foreach net $untouchable {
+        $net setDoNotTouch 1
+    }
+    global_connect
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets $net 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc unroute {nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 # parasitics of the routed wires, one extraction for each corner
 set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 proc extract_corners {label} {
