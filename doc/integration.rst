@@ -11,33 +11,33 @@ packets and the registers.
 Outline and pins
 ----------------
 
-The block is 2,356.58 by 1,612.96 um. The signal pins touch the die edge,
+The block is 2,340.02 by 1,577.60 um. The signal pins touch the die edge,
 as 0.8 by 0.3 um rectangles on met3 at the west and east and 0.14 by
 0.485 um on met2 at the north and south. The positions below are pin centres in um from
-the lower left corner of the die, taken from the final database of run r12
-(rebuilt in run r13), and the abstract LEF gives every pin exactly.
+the lower left corner of the die, taken from the final database of run r40,
+and the abstract LEF gives every pin exactly.
 
 ================= ===== ===== ========== ========================
 pin               dir   edge  layer      position (um)
 ================= ===== ===== ========== ========================
-adc_clk           in    west  met3       y 1146.82
-adc_data[9:0]     in    west  met3       y 1012.18 to 1027.14
-adc_ovr           in    west  met3       y 1024.42
-adc_rst_n         in    west  met3       y 1025.78
-out_data[11:0]    out   east  met3       y 1012.18 to 1028.50
-out_lock          out   east  met3       y 1016.26
-msg_clk           in    north met2       x 807.07
-msg_rst_n         in    north met2       x 810.75
-msg_in_data[7:0]  in    north met2       x 808.91 to 823.63
-msg_in_valid      in    north met2       x 824.55
-msg_in_ready      out   north met2       x 822.71
-msg_out_data[7:0] out   north met2       x 807.99 to 825.47
-msg_out_valid     out   north met2       x 826.39
-msg_out_ready     in    north met2       x 818.11
-scan_en           in    south met2       x 818.11
-test_mode         in    south met2       x 819.03
-scan_in[15:0]     in    south met2       x 732.55 to 1543.99
-scan_out[15:0]    out   south met2       x 819.95 to 1536.63
+adc_clk           in    west  met3       y 1119.62
+adc_data[9:0]     in    west  met3       y 998.58 to 1013.54
+adc_ovr           in    west  met3       y 1010.82
+adc_rst_n         in    west  met3       y 1012.18
+out_data[11:0]    out   east  met3       y 998.58 to 1014.90
+out_lock          out   east  met3       y 1002.66
+msg_clk           in    north met2       x 798.79
+msg_rst_n         in    north met2       x 802.47
+msg_in_data[7:0]  in    north met2       x 800.63 to 815.35
+msg_in_valid      in    north met2       x 816.27
+msg_in_ready      out   north met2       x 814.43
+msg_out_data[7:0] out   north met2       x 799.71 to 817.19
+msg_out_valid     out   north met2       x 818.11
+msg_out_ready     in    north met2       x 809.83
+scan_en           in    south met2       x 809.83
+test_mode         in    south met2       x 810.75
+scan_in[15:0]     in    south met2       x 724.27 to 1535.71
+scan_out[15:0]    out   south met2       x 811.67 to 1528.35
 VDD, VSS          inout ring  met4, met5 the ring and every strap
 ================= ===== ===== ========== ========================
 
@@ -64,9 +64,9 @@ Line timing locks 9 to 98 lines after the interferer is present, depending
 on its phase (specification, section Expected performance), and each class
 is then cancelled once its template has had USE_PASSES passes.
 
-The clock tree of adc_clk is inside the block. As routed in run r12 its
-insertion delay at ss_100C_1v60 is 3.752 ns on average and at most
-4.592 ns. The Liberty views include it in every arc that starts or ends
+The clock tree of adc_clk is inside the block. As routed in run r40 its
+insertion delay at ss_100C_1v60 is 2.795 ns on average and at most
+2.960 ns (1.573 and 1.668 ns at tt, 1.044 and 1.106 ns at ff). The Liberty views include it in every arc that starts or ends
 at a register, so the chip needs no clock latency of its own for the
 block.
 
@@ -119,11 +119,11 @@ signoff/silba_cci.toml). The chip's grid must reach the ring at least at
 those points.
 
 The static drop limit is the specification's 3% per rail, for the chip's
-grid and the block together, since their drops add. In sign-off run r12
-the block alone, with ideal supplies at its feed points, drops 0.350% on
-VDD and 0.328% on VSS at the workload's power (138.0 mW at tt), with 4 mW
-added for each macro. The chip's grid may therefore drop at most 2.65% on
-VDD and 2.67% on VSS up to the ring.
+grid and the block together, since their drops add. In sign-off run r40
+the block alone, with ideal supplies at its feed points, drops 0.386% on
+VDD and 0.378% on VSS at the workload's power (140.0 mW at tt), with 4 mW
+added for each macro. The chip's grid may therefore drop at most 2.61% on
+VDD and 2.62% on VSS up to the ring.
 
 Revisions A0 and A1
 -------------------

@@ -810,6 +810,30 @@ straps across the whole core and over the macros, and a core ring on met4
 and met5, fed only at the ring. The static drop limit of 3% per rail holds
 at the workload's power with 4 mW added for each macro.
 
+Closing ECO
+-----------
+
+After the two repair rounds, one ECO stage on the routed database
+(flow/eco.tcl) takes the last violations, following the rounds of
+``signoff help closing``, section ECOs: only new cells are placed, every
+other cell is locked, and only the nets at new cells lose their wires
+and are routed again. It reads the second round's extracted parasitics.
+
+- Slew: each signal net with a pin at 85% of the 0.75 ns limit or more
+  gets repeaters (buf_16) spaced about 350 um apart between its driver
+  and its sinks' centre. Each repeater goes to the place in the
+  channels, off the macros, their 10 um halo and the routing strips,
+  whose distances to the driver and to the sinks come nearest to its
+  share of the way. A net shorter than 175 um gets one buffer (buf_8)
+  beside its driver instead, since its slew comes from the driver.
+- Clock nets get no repeater in the ECO: a repeater delays its branch's
+  sinks against the rest of the tree, and the tree stage owns the
+  branches' balance.
+- Antennas: up to three rounds of diodes on the nets that still break a
+  rule, each routed again inside an incremental global route.
+
+The stage fails if the router leaves a violation.
+
 Timing budgets
 --------------
 

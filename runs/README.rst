@@ -49,6 +49,8 @@ r35  abd63fa routing   -- / +0.027     -- / 0         +0.079    0        0 (rout
 r36  abd63fa groute    -3.72 / -4.897  -7.36 / -68.12 +0.078    17       --             --
 r37  867f3e4 sign-off  +0.193 (routed) 0              +0.058    0        0 (deck)       584,507
 r38  867f3e4 A1 ECO    --              --             --        --       --             --
+r39  6fdcf7b A1 ECO    --              --             +0.058    --       0 (router)     --
+r40  d297b7e sign-off  +0.148 (routed) 0              +0.081    0        0 (deck)       586,215
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -72,7 +74,10 @@ Run r37 (runs/r37_spread_stage.rst) is the flow with the second placement
 as a stage of its own, to a routed database and a sign-off run; its
 overflow is the global route's after repair, its area sign-off's cell
 area. Run r38 is the A1 ECO on run r37's A0, which stopped at its guard
-(runs/r38_a1_eco_on_r37.rst).
+(runs/r38_a1_eco_on_r37.rst). Run r39 is the same ECO with its guard
+changed, whose hold figure is the ECO stage's own at ff. Run r40
+(runs/r40_closing_eco.rst) adds the closing ECO stage; its figures are
+sign-off's, and its area sign-off's cell area.
 
 Records
 -------
@@ -145,3 +150,9 @@ Records
 * r38_a1_eco_on_r37.rst: the A1 ECO on run r37's A0, which stopped at
   its metal-only guard on 15 checker markers that A0's own database
   already has.
+* r39_a1_guard_on_r37.rst: the A1 ECO's guard counting only markers that
+  A0 lacks, tried on run r37's A0, and the base-layer comparison of that
+  trial.
+* r40_closing_eco.rst: the tree's nets named apart from its cells, the
+  closing ECO stage in two versions, and the sign-off run and own checks
+  on its result.

@@ -2,16 +2,16 @@ name,figure,value
 silba_cci,bench_latency_cycles,3
 silba_cci,bench_sample_interval_clocks,1
 silba_cci,bench_update_interval_clocks,10
-silba_cci,cell_area_um2,584507
+silba_cci,cell_area_um2,586215
 silba_cci,core_area_um2,3.52768e+06
 silba_cci,die_area_um2,3.69162e+06
 silba_cci,excepted_endpoints,6098
 silba_cci,exceptions,16
-silba_cci,hold_slack_ns,0.057603
+silba_cci,hold_slack_ns,0.080806
 silba_cci,max_delays_ns,12.5
 silba_cci,period_ns,12.5
-silba_cci,power_mw,139.638
-silba_cci,setup_slack_ns,0.192649
+silba_cci,power_mw,139.991
+silba_cci,setup_slack_ns,0.147723
 silba_cci,synth_cells,67856
 silba_cci,timed_endpoints,35733
-silba_cci,wire_length_um,2.9507e+06
+silba_cci,wire_length_um,2.96294e+06

@@ -10,26 +10,33 @@ level, silba_cci, on sky130hd at 80 MHz at the slow corner, with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros (revision A0). A metal-only
 revision A1 follows.
 
-![routed silba_cci, run r37](doc/images/route_r37.png)
+![routed silba_cci, run r40](doc/images/route_r40.png)
 
 The picture (drawn from the GDS by scripts/gds_image.py) is the routed
-design of run r37 (runs/r37_spread_stage.rst), at the frozen RTL, in the
+design of run r40 (runs/r40_closing_eco.rst), at the frozen RTL, in the
 outline inside the die-area goal: the eight macros in a three by three
 grid around the hub, the logic in the hub and the channels, and the
 routing strips round the grid free of cells.
 
 The design is **not signed off**. The RTL is frozen at commit a855993.
-The latest sign-off run is run r37's, on the routed database that the
-flow of commit 867f3e4 built (``make spread groute final gds`` in the
-project's build folder, not a clean checkout), with the power feed points
-of commit 2958a26. It ended SIGNOFF OPEN: 27 checks pass, among them
-lock, bench, equiv, gatesim, slack (setup +0.193 ns and hold +0.058 ns
-at the worst corners), clocks, routing, DRC (no marker), LVS, power
-(139.6 mW at tt on the workload), IR drop (0.385%, 6.9 mV) and goals,
-the die-area goal among them (3,691,616 um2 against at most 3,700,000).
-Antenna (22 nets) and electrical (128 slew misses at ss) are open, on
-the pending list. Its figures are in runs/signoff.csv. The own checks
-on that database are in the table below and in the record.
+The latest sign-off run is run r40's: `make signoff SIGNOFF_FLAGS=--record`
+of commit d297b7e in the project's build folder, not a clean checkout.
+Its routed database now ends with a closing ECO stage (flow/eco.tcl). It
+ended SIGNOFF FAIL, and the only failed check is antenna, for a stale
+pending row: no net breaks an antenna rule, and the row covered
+nothing. That row is gone since. 27 checks pass, among them:
+
+- lock, bench, equiv and gatesim;
+- slack: setup +0.148 ns and hold +0.081 ns at the worst corners;
+- clocks, routing, DRC (no marker) and LVS;
+- power, 140.0 mW at tt on the workload;
+- IR drop;
+- goals, the die-area goal among them (3,691,616 um2 against at most
+  3,700,000).
+
+Electrical is open, on the pending list: 42 slew misses at ss, 21 at tt
+and 15 at ff. Its figures are in runs/signoff.csv. The own checks on
+that database are in the table below and in the record.
 
 How the new outline came to route: the flow places each unit inside a
 fence of its zone first (run r15), and the global placement then stops at
@@ -82,32 +89,32 @@ specification (doc/plan.rst, section Floorplan) gives the derivation.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| bench_latency_cycles | at most 4 | 3 | bench, sign-off run r37 |
-| bench_sample_interval_clocks | at most 1 | 1 | bench, sign-off run r37 |
-| bench_update_interval_clocks | at most 10 | 10 | bench, sign-off run r37 |
-| bench (eight runs against the model) | pass | pass | sign-off run r37 |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off run r37 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 16 of 20 (80%) | sign-off run r37, runs/r03_mutants.rst |
-| cells | about 68,000 synthesized at TAPS 2 (specification, section Floorplan); at most 76,000 (locked) | 67,856 in the synthesized netlist | sign-off run r37 |
-| standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.536 mm2 placed, 0.585 mm2 routed | sign-off run r37 |
-| utilization | about 45% | 42.8% placed, 48.2% routed (0.603 mm2 of cells, diodes and repair buffers included, over 1.251 mm2) | check_floorplan, run r37 |
-| die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um), pass | sign-off run r37 (run r12: 3,801,069 um2) |
-| outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um) | check_floorplan, run r37 |
-| region densities | at most 60% | placed hub 50, h1 47, h2 45, v1 55, v2 47%; after the global route's repair hub 55.5, h1 52.2, h2 49.9, v1 59.9, v2 53.1%; routed hub 56.1, h1 53.0, h2 51.0, v1 60.3 (open), v2 53.8% | check_floorplan, run r37 |
-| units in their zones | the first placement at least 95% of each unit's area | 99.4 to 100%; the final placement keeps 0 to 95.1% (specification, section Floorplan) | check_floorplan, run r37 |
-| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | `make check-groute`, run r37 |
-| first detailed route | converges | 0 violations after ten iterations, 19 minutes on twelve threads | run r37 |
-| clock insertion delay, slow corner | at most 3 ns | 2.627 to 2.939 ns routed (tree stage 2.517 to 2.762 ns) | clock report, run r37 (run r12: 4.592 ns) |
-| clock skew | at most 0.3 ns | 0.312 ns routed at ss, open | clock report, run r37 (run r12: 1.148 ns) |
-| port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | within 0.141 ns at ss, 0.116 at tt, 0.081 at ff | clock report and sign-off clocks, run r37 |
-| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | sign-off's clocks pass; own report 0.794 ns at ss on 16 of 8,588 clock pins (the inputs of one branch net, clock_branch_h1_east_3_net), 0.531 ns at tt, open | sign-off run r37, clock report |
-| spare cells | about 3% of cell area, within 75 um | 2.87% of routed cell area, 139 clusters, none in the strips, farthest cell 70.9 um | check_spares, run r37 |
-| scan chains | one clock per chain, balanced | 15 of 455 or 456 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 (4,451 bits over 712 cycles) | scan shift, run r37 |
-| setup and hold, routed | no negative slack | setup +0.193 ns at the worst corner, hold +0.058 ns, pass | sign-off run r37 |
-| slew and capacitance | Liberty and SDC limits | 128 pins over 0.75 ns at ss and 47 at tt (worst u_remodulator/place12924/A, 1.259 ns), no capacitance miss, open | sign-off run r37 |
-| antennas | none | 22 nets, open | sign-off run r37 |
-| routing, DRC, LVS | clean | pass | sign-off run r37 |
-| static IR drop, power | 3% per rail | 0.385% on the worse rail (6.9 mV), ideal supplies at the 40 feed points; 139.6 mW at tt on the workload | sign-off run r37 |
+| bench_latency_cycles | at most 4 | 3 | bench, sign-off run r40 |
+| bench_sample_interval_clocks | at most 1 | 1 | bench, sign-off run r40 |
+| bench_update_interval_clocks | at most 10 | 10 | bench, sign-off run r40 |
+| bench (eight runs against the model) | pass | pass | sign-off run r40 |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off run r40 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 16 of 20 (80%) | sign-off run r40, runs/r03_mutants.rst |
+| cells | about 68,000 synthesized at TAPS 2 (specification, section Floorplan); at most 76,000 (locked) | 67,856 in the synthesized netlist | sign-off run r40 |
+| standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.536 mm2 placed, 0.586 mm2 routed | sign-off run r40 |
+| utilization | about 45% | 42.8% placed, 48.3% routed (0.605 mm2 of cells, diodes, repair buffers and ECO repeaters included, over 1.251 mm2) | check_floorplan, runs r37 (placed) and r40 (routed) |
+| die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um), pass | sign-off run r40 (run r12: 3,801,069 um2) |
+| outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um) | check_floorplan, run r40 |
+| region densities | at most 60% | placed hub 50, h1 47, h2 45, v1 55, v2 47%; after the global route's repair hub 55.5, h1 52.2, h2 49.9, v1 59.9, v2 53.1%; routed hub 56.1, h1 53.1, h2 51.3, v1 60.4 (open), v2 54.2% | check_floorplan, runs r37 and r40 (the same placement and global route) |
+| units in their zones | the first placement at least 95% of each unit's area | 99.4 to 100%; the final placement keeps 0 to 95.1% (specification, section Floorplan) | check_floorplan, runs r37 and r40 |
+| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | `make check-groute`, runs r37 and r40 |
+| first detailed route | converges | 0 violations; run r37: after ten iterations, 19 minutes on twelve threads; run r40: 18 minutes | runs r37 and r40 |
+| clock insertion delay, slow corner | at most 3 ns | 2.648 to 2.960 ns routed (tree stage 2.517 to 2.762 ns) | clock report, run r40 (run r12: 4.592 ns) |
+| clock skew | at most 0.3 ns | 0.312 ns routed at ss, open | clock report, run r40 (run r12: 1.148 ns) |
+| port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | within 0.158 ns at ss, 0.117 at tt, 0.082 at ff | clock report and sign-off clocks, run r40 |
+| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | sign-off's clocks pass; own report 0.809 ns at ss on 16 of 8,588 clock pins (the loads of one branch net, clock_branch_h1_east_3_net), 0.543 ns at tt, open | sign-off run r40, clock report |
+| spare cells | about 3% of cell area, within 75 um | 2.87% of routed cell area, 139 clusters, none in the strips, farthest cell 70.9 um | check_spares, run r40 |
+| scan chains | one clock per chain, balanced | 15 of 455 or 456 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 (4,451 bits over 712 cycles) | scan shift, run r40 |
+| setup and hold, routed | no negative slack | setup +0.148 ns at the worst corner, hold +0.081 ns, pass | sign-off run r40 |
+| slew and capacitance | Liberty and SDC limits | 42 pins over 0.75 ns at ss, 21 at tt and 15 at ff (worst u_remodulator/eco_repeater_1115913/A, 1.795 ns); no capacitance miss; open after three attempts (run r37: 128 at ss) | sign-off run r40 |
+| antennas | none | none, pass (run r37: 22 nets) | sign-off run r40 |
+| routing, DRC, LVS | clean | pass | sign-off run r40 |
+| static IR drop, power | 3% per rail | 0.386% on the worse rail (6.95 mV), ideal supplies at the 40 feed points; 140.0 mW at tt on the workload | sign-off run r40 |
 
 Cancellation figures from the reference model, which the bench holds the
 RTL to on every cycle, are in the specification (doc/plan.rst, section
@@ -120,44 +127,69 @@ Closed: the specification and interface, the design review table, the
 full-size RTL (frozen), the bit-exact reference model and its test cases,
 the self-checking bench, coverage and mutants in CI, the constraints of
 both modes, the crossing schemes, the flow to GDS and hand-off views,
-and the outline inside the die-area goal, now routed. In sign-off run r37
-every check passes but antenna and electrical, which are open (below).
-The own checks on run r37's final database: check_spares passes (no cell
-beyond 75 um of a cluster, none in the routing strips), scan shift passes
-all 16 chains, the four-state reset simulation passes, and each rejects
-its bad input; check_floorplan and the clock report each miss (below)
-and reject their bad inputs. The planned size is met: the frozen RTL
-synthesizes to 67,856 cells (about 68,000 planned) of 0.434 mm2; the
-specification (section Floorplan) gives why the count is 1.8 times the
-first estimate.
+and the outline inside the die-area goal, now routed. The closing ECO
+stage on the routed database is written and in the flow (flow/eco.tcl):
+it cleared every antenna net and cut the slew misses from 130 to 42 by
+the flow's count. In sign-off run r40 every check passes but
+electrical, which is open (below), and antenna. Antenna failed only on
+its stale pending row, which is now removed. The own checks on run
+r40's final database:
 
-Open, each listed in signoff/pending with its figure from run r37:
+- check_spares passes: no cell beyond 75 um of a cluster, none in the
+  routing strips.
+- scan shift passes all 16 chains.
+- the four-state reset simulation passes.
+- check_floorplan and the clock report each miss (below).
 
-- antennas: 22 nets after diodes in two repair rounds (worst net13689 on
-  met5, ratio 4,599 against 3,482);
-- slew: 128 pins over 0.75 ns at ss and 47 at tt, worst 1.259 ns on
-  u_remodulator/place12924/A; no capacitance miss;
-- the clock tree as routed: skew 0.312 ns at ss against 0.3 ns, and 16
-  clock pins of one branch net at 0.794 ns of slew at ss against the
-  SDC's 0.75 ns (own clock report; sign-off's clock checks pass);
-- region density: v1 at 60.3% routed against 60%;
-- the gate before detailed routing on detours: one net (net12848) routed
-  over three times its pins' half-perimeter plus 200 um at the global
-  route;
-- chroma is cancelled by only 1.7 dB, a limit of the decimation filter at
-  the plan's template rate.
+Each own check rejects its bad inputs. The planned size is met: the
+frozen RTL synthesizes to 67,856 cells (about 68,000 planned) of
+0.434 mm2. The specification (section Floorplan) gives why the count is
+1.8 times the first estimate.
 
-Not done yet: a scripted ECO stage on the routed database for the last
-antenna and slew misses (the closure issue's step after the repair
-rounds), `make signoff SIGNOFF_FLAGS=--record` on a clean checkout, and
-revision A1 on run r37's A0 (below).
+Open, each listed in signoff/pending with its figure from run r40:
 
-Known weaknesses: the second placement's result depends on its session
-and thread count (run r36), so a change upstream can move it to a worse
-result, which the global route's gates then show. The global-route stage
-also left a file with a garbled one-character name in the working folder
-in run r37, holding one line of the router's congestion report; the
-cause is not yet traced.
+- slew: 42 pins over 0.75 ns at ss, 21 at tt and 15 at ff, worst
+  1.795 ns on u_remodulator/eco_repeater_1115913/A. There is no
+  capacitance miss. Three attempts are recorded: the repair rounds, and
+  the ECO with two placements of its repeaters (runs/r40_closing_eco.rst).
+  The worst nets run from v2 north to h2 east. They are routed round the
+  die through the north and east routing strips on met1 and met2
+  instead of through mouth4, about 2.3 mm for pins 350 um apart, so
+  splitting them does not bring them under the limit.
+- the clock tree as routed, in the own clock report:
+  - skew 0.312 ns at ss against 0.3 ns;
+  - 0.809 ns of slew at ss on the 16 clock pins of one branch net,
+    against the SDC's 0.75 ns. Its driver sits in the hub, about
+    1,000 um from its loads.
+  - Sign-off's clock checks pass.
+- region density: v1 at 60.4% routed against 60%.
+- the gate before detailed routing on detours: one net (net12848) is
+  routed over three times its pins' half-perimeter plus 200 um at the
+  global route.
+- chroma is cancelled by only 1.7 dB, a limit of the decimation filter
+  at the plan's template rate.
+
+Not done yet: `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout, and release 1.0 (below).
+
+Known weaknesses:
+
+- The second placement's result depends on its session and thread count
+  (run r36). A change upstream can so move it to a worse result, which
+  the global route's gates then show.
+- Each incremental global route that is given
+  `-congestion_report_file` and still finds overflow writes its report
+  under a garbled name in the working folder, and not under the name
+  given. In run r40 that was the global-route stage, the repair
+  rounds and the ECO. The name is the text of a freed pointer, such as
+  `_e00f00b512560000_p_odb__dbInst`. The flow's overflow gate reads the
+  router's own log table instead, so no figure depends on those files.
+  The option is still passed, so such files still appear; none is
+  committed.
+- The flow's constraints leave scan_en free, so the flow's own setup
+  figure after repair shows a max-delay path from scan_en to
+  u_packet_port's SCE pins (-0.384 ns in run r40's ECO). Sign-off holds
+  scan_en constant in each mode and does not time that path.
 
 The block is one flat level, so there is no hierarchy and no flat-timing
 check across levels.
