@@ -603,7 +603,12 @@ puts "router violations left: $leftover"
 # may still leave the guides for a higher layer, so each round checks again (run r16, where the guides only
 # moved down: u_sample_path/net15456 kept a 5 um met4 hop in a one-gcell met2 column and a met3 side-area ratio
 # of 1112 against 400; with the widened guides it took met4 elsewhere and broke no rule). the incremental
-# global route cannot serve here, since it routes again only nets whose pins changed
+# global route cannot serve here, since it routes again only nets whose pins changed. a net that breaks the same
+# layer's rule again in the next round gets its widened guides on every layer up to met5, so that the router can
+# take its long run over that layer, as A0's router did. on run r41's A1, u_sample_path/net12751 kept a met3
+# side-area ratio of 746.83 against 400 through three rounds with met1 to met3 in its guides; confined to met1 and
+# met2 in a trial of the same run, it broke no antenna rule but took 3,187 um of route on those layers and
+# 2.888 ns of slew at ss, where A0 routes it with 816 um of met5
 proc antenna_layers {report names} {
     set file [open $report]
     set net {}
@@ -633,7 +638,8 @@ proc find_rerouted_nets {} {
     }
     return $nets
 }
-set antenna_rounds 3
+set antenna_rounds 4
+set broken_before {}
 set die [$block getDieArea]
 set tech [$db getTech]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
@@ -643,6 +649,11 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {![dict size $broken] || $round == $antenna_rounds} break
     dict for {name level} $broken {
         set net [$block findNet $name]
+        set top [expr {max(2, $level)}]
+        if {[dict exists $broken_before $name] && [dict get $broken_before $name] == $level} {
+            set top 5
+            puts "antenna round $round: $name breaks met$level again, guides on met1 to met$top"
+        }
         set boxes {}
         set gcell 1e9
         foreach guide [$net getGuides] {
@@ -663,7 +674,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
             set y0 [expr {max([$die yMin], $y0 - $gcell)}]
             set x1 [expr {min([$die xMax], $x1 + $gcell)}]
             set y1 [expr {min([$die yMax], $y1 + $gcell)}]
-            for {set index 1} {$index <= max(2, $level)} {incr index} {
+            for {set index 1} {$index <= $top} {incr index} {
                 dict set guides [list met$index $x0 $y0 $x1 $y1] $congested
             }
         }
@@ -675,6 +686,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
         }
         odb::dbWire_destroy [$net getWire]
     }
+    set broken_before $broken
     detailed_route_restarting -droute_end_iter $route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1
     set leftover [router_leftover $report_dir/eco_drc.rpt]
     puts "antenna round $round: router violations left: $leftover"
