@@ -51,6 +51,7 @@ r37  867f3e4 sign-off  +0.193 (routed) 0              +0.058    0        0 (deck
 r38  867f3e4 A1 ECO    --              --             --        --       --             --
 r39  6fdcf7b A1 ECO    --              --             +0.058    --       0 (router)     --
 r40  d297b7e sign-off  +0.148 (routed) 0              +0.081    0        0 (deck)       586,215
+r41  d8b89ff sign-off  +0.146 (routed) 0              +0.080    --       0 (deck)       586,215
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -77,7 +78,9 @@ area. Run r38 is the A1 ECO on run r37's A0, which stopped at its guard
 (runs/r38_a1_eco_on_r37.rst). Run r39 is the same ECO with its guard
 changed, whose hold figure is the ECO stage's own at ff. Run r40
 (runs/r40_closing_eco.rst) adds the closing ECO stage; its figures are
-sign-off's, and its area sign-off's cell area.
+sign-off's, and its area sign-off's cell area. Run r41 is revision A1
+on run r40's A0, with sign-off's figures for level silba_cci_a1
+(runs/r41_a1_on_r40.rst).
 
 Records
 -------
@@ -156,3 +159,6 @@ Records
 * r40_closing_eco.rst: the tree's nets named apart from its cells, the
   closing ECO stage in two versions, and the sign-off run and own checks
   on its result.
+* r41_a1_on_r40.rst: revision A1 on run r40's A0, its antenna rounds in
+  three versions, its sign-off run (SIGNOFF OPEN: electrical) and its
+  own checks.

@@ -151,11 +151,13 @@ Own checks
   rejects the cut chain.
 - reset simulation: passes; it rejects the unreset out_lock.
 - The clock report, func and shift:
+
   - insertion 2.960 ns at ss: pass.
   - skew 0.312 ns: miss.
   - port registers within 0.158 ns: pass.
   - clock pin slew: miss, 0.809 ns at ss on the 16 loads of
     clock_branch_h1_east_3_net (0.543 ns at tt).
   - It rejects both bad inputs.
+
 - check_floorplan on the final database: misses on v1 at 60.4% (hub
   56.1, h1 53.1, h2 51.3, v2 54.2%). Every other rule passes.

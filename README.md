@@ -204,52 +204,55 @@ that line (specification, section Revision A1; doc/interface.rst). The RTL
 change is eco/silba_cci_a1.patch, which `make a1-rtl` applies to a copy in
 build/a1/rtl; rtl/ stays frozen, so make still rebuilds A0.
 
+Revision A1 is **not signed off**. Its latest sign-off run is run r41
+(runs/r41_a1_on_r40.rst): `make signoff-a1 SIGNOFF_FLAGS=--record` in
+the project's build folder, on run r40's routed A0, with flow/eco_a1.tcl
+of commit d8b89ff. It ended SIGNOFF OPEN: 30 checks pass, and
+electrical is open, as in A0.
+
 | item | result | from |
 |---|---|---|
-| A1 bench against the model's A1 revision | 11 of 11 runs pass on the patched RTL (four A1 cases: single, burst, first and last sample of a line, writes stopped and resumed, a cut first pass from random memory; seven A0 cases that hold in A1), 22.2 s | `signoff run --only lock,design,bench` with a temporary configuration of eco/silba_cci_a1.json, before signoff/silba_cci_a1.toml existed |
-| mutants of the two changes | 11 of 11 caught, each by its named A1 run (signoff/silba_cci_a1.faults.toml) | faults check, same temporary configuration |
-| ECO (flow/eco_a1.tcl) | 29 spare cells used; 0 cells added, removed, resized or moved; 101 nets rerouted (goal at most 150); 21 li1 landings moved inside their pins and 22 A0 enclosures kept; 26.7 min on three threads | run r19 on run r13's A0 (run r16: 106 nets) |
-| frozen, equiv, rtl, DRC, LVS of A1 | pass; equiv matched the spare flop to the new register by function | run r16; frozen, DRC, LVS and routing again in run r19 |
-| A1 timing | within 1 ps of A0's: setup -0.651 ns at ss (A0 -0.652 ns), hold +0.080 ns; the same slew, capacitance and clock pin misses | run r16 |
-| power and IR drop of A1 | 138.1 mW at tt on the workload; VDD 0.350%, VSS 0.328% | run r16 |
-| scan shift and reset simulation on the A1 netlist | pass | run r16 |
-| base-layer comparison (`make compare-base-layers`) | pass: every base layer identical, li1 among them; the check rejects a copy with one cell moved (run r16: 45 li1 slivers where landings of rerouted pins overhung their pins) | run r19 |
-| li1 landings (`make check-landings`) | pass: every L1M1 landing's li1 enclosure as in A0; the check rejects a copy with one landing moved 5 nm past its pin | run r19 |
-| antennas | open: A0's own 45 nets, the same as in run r13's sign-off; no rerouted net breaks a rule (run r16: u_sample_path/net15456 at a met3 ratio of 1112 against 400) | run r19 |
+| A1 bench against the model's A1 revision | pass (15 items: the A1 cases single, burst, first and last sample of a line, writes stopped and resumed, a cut first pass, and the A0 cases that hold in A1) | sign-off run r41 |
+| mutants of the two changes | 11 of 11 caught, each by its named A1 run (signoff/silba_cci_a1.faults.toml) | faults check, sign-off run r41 |
+| ECO (flow/eco_a1.tcl) | 30 spare cells used; 0 cells added, removed, resized or moved; 113 nets rerouted (goal at most 150); 9 li1 landings moved inside their pins and 10 A0 enclosures kept; no router checker marker that A0 lacks (19 of A0's own in the box round the landings) | sign-off run r41 (goals) and its ECO log |
+| frozen (ports, placement, base layers, clock tree, pins, pin order, outline), equiv, rtl, gatesim, routing, DRC, LVS | pass | sign-off run r41 |
+| A1 timing | setup +0.146 ns and hold +0.080 ns at the worst corners (A0: +0.148 and +0.081 ns) | sign-off run r41 |
+| slew | open: 69 pins over 0.75 ns at ss, 31 at tt and 15 at ff; worst A0's own u_remodulator/eco_repeater_1115913/A, 1.806 ns; 27 pins more than A0's at ss, most on the ECO's own nets | sign-off run r41 |
+| antennas | none, pass; one rerouted net (u_sample_path/net12751) needed its guides on every layer up to met5 in the third antenna round | sign-off run r41 |
+| power and IR drop of A1 | 137.8 mW at tt on the A1 workload; VDD 0.380%, VSS 0.372% | sign-off run r41 |
+| scan shift and reset simulation on the A1 netlist | pass | run r41 |
+| base-layer comparison (`make compare-base-layers`) | pass: every base layer identical, li1 among them; the check rejects a copy with one cell moved | run r41 |
+| li1 landings (`make check-landings`) | pass: every L1M1 landing's li1 enclosure as in A0; the check rejects a copy with one landing moved 5 nm past its pin | run r41 |
 
-Run r16 (runs/r16_a1_eco.rst) applied the ECO to run r13's routed A0,
-the outline before the current one; the ECO finds every site by query and
-runs on any routed A0 database. Its whole sign-off command on silba_cci_a1
-ended SIGNOFF FAIL: besides the open items above, bench and gatesim
-failed only A0's overrange case, since the A1 bench list was not yet in
-that copy of eco/silba_cci_a1.json; the list is there now, and no sign-off
-run of A1 has used it yet. `make signoff` builds both levels and runs
-the command and the own checks on each. Run r19
-(runs/r19_a1_eco_li1_antenna.rst) made the ECO again with the li1 landings
-mended and the antenna rounds' widened guides, and ran frozen, DRC, LVS,
-routing and antenna on it; its views and the rest of the command were not
-run. Hand-off views for both revisions
-are built by `make views` (A0, build/flow/handoff) and `make a1-views`
-(build/flow_a1/handoff): GDS, abstract LEF, Liberty at ss, tt and ff,
-netlists with and without supply pins, SPEF at each corner and the SDC of
-each mode; doc/integration.rst tells how to take them.
+The ECO finds every site by query, so it runs on any routed A0
+database:
 
-On run r37's routed A0 (the current outline), `make a1-gds` (commit
-867f3e4's flow, three threads, 44 minutes) ran the ECO to its end: 30
-spare cells used, 0 cells added, removed, resized or moved, 103 nets
-rerouted (73 with changed pins), no rerouted net breaking an antenna
-rule after three antenna rounds, and the design's 22 antenna nets those
-of A0. The stage then stopped at its own metal-only guard: after the li1
-landings of the rerouted pins were mended (10 moved inside their pin, 13
-A0 enclosures kept), the router's checker found 15 markers in the boxes
-round the moves (8 metal spacing and 7 non-sufficient-metal markers on
-li1). The same check on A0's final database finds the same 15 markers in
-the same box, so they are A0's own (sign-off's DRC deck passes A0), and
-the guard, which counts every marker in the box, must count only those
-that A0 lacks (run r38, runs/r38_a1_eco_on_r37.rst). Until then revision
-A1 has no database on the current outline, no sign-off run and no views
-of it. Release 1.0 waits for A1 on run r37's A0 and for a clean-checkout
-`make signoff`.
+- Runs r16 and r19 applied it to run r13's A0, the outline before the
+  current one.
+- Run r38 applied it to run r37's A0, and stopped at its own guard on
+  router checker markers that A0 already had.
+- Run r39 tried the guard that counts only markers that A0 lacks.
+- In run r41, the antenna rounds took three versions. With the rule
+  layer in the guides, one net kept its met3 violation. With that layer
+  taken away, it passed the antenna rule but reached 2.888 ns of slew
+  on met1 and met2. With guides up to met5, it is clean.
+
+Hand-off views for both revisions are built by `make views` (A0,
+build/flow/handoff) and `make a1-views` (build/flow_a1/handoff), and
+runs r40 and r41 built them:
+
+- the GDS and an abstract LEF;
+- Liberty at ss, tt and ff;
+- netlists with and without supply pins;
+- SPEF at each corner;
+- the SDC of each mode.
+
+doc/integration.rst tells how to take them.
+
+Release 1.0 is not made yet. It needs a clean-checkout `make signoff`
+of its commit, recorded in runs/, and `signoff run --release` on each
+level. The release bars allow nothing open, so with the slew misses
+above both levels would fail them.
 
 ## Using the repository
 
@@ -274,7 +277,7 @@ targets:
 |---|---|
 | `make bench` | lock, design and bench only |
 | `make place` | synthesis through the fenced placement and the second placement (`make spread`), into build/flow |
-| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case), then the same for A1 (ECO, views, `signoff run signoff/silba_cci_a1.toml`, scan shift, reset simulation, base-layer comparison, li1 landing comparison); A0 alone took about two and a half hours from a clean checkout on 15 cores (runs r11 and r13), and the ECO about an hour on two threads (run r16) and 27 minutes on three (run r19); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case), then the same for A1 (ECO, views, `signoff run signoff/silba_cci_a1.toml`, scan shift, reset simulation, base-layer comparison, li1 landing comparison); A0 alone took about two and a half hours from a clean checkout on 15 cores (runs r11 and r13, before the second placement and the closing ECO); in run r40 the closing ECO took 13 minutes and the A0 sign-off command 15, and in run r41 the A1 ECO took 12.5 minutes and its sign-off command 15, on twelve threads; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make check-groute` | the gates before detailed routing on the global route (overflow, detours, setup and hold after repair, region densities and unit fences) and the channel traffic table; `make check-groute-bad` shows it rejects a detoured net |
 | `make a1-rtl`, `make a1-synth`, `make a1` | the A1 RTL copy, its synthesis into build/flow_a1, and the ECO with its GDS |
 | `make views`, `make a1-views` | hand-off views of A0 and A1 |
