@@ -283,7 +283,13 @@ proc changed_nets {before} {
 set touched [changed_nets $cells_before]
 unroute $touched
 puts "eco: nets routed again: [llength $touched]"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
+# the incremental routes are resistance-aware, so that the long nets that the router takes round the die get the
+# upper layers: run r42, a diagnostic run of this stage with the option on the same database as run r40's ECO,
+# left 26 slew misses by the flow's count (16 of them the clock branch's) where run r40 left 42, and its worst
+# signal pin at 1.21 ns where run r40's was at 1.79. they write no congestion report: given
+# -congestion_report_file, an incremental route that still sees overflow writes its report under a garbled name in
+# the working folder (the text of a freed pointer), and the stage reads no such report
+global_route -end_incremental -resistance_aware -allow_congestion
 
 # routing rounds: the changed nets, then up to antenna_rounds rounds of diodes on the nets that still break an
 # antenna rule, each inside an incremental global route. each routed round is written before the next starts,
@@ -299,7 +305,7 @@ for {set round 0} {1} {incr round} {
     global_route -start_incremental
     set nets [insert_diodes]
     unroute $nets
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_$round.rpt
+    global_route -end_incremental -resistance_aware -allow_congestion
     puts "eco antenna round [expr {$round + 1}]: nets at new diodes routed again: [llength $nets]"
 }
 
