@@ -831,6 +831,9 @@ and are routed again. It reads the second round's extracted parasitics.
   branches' balance.
 - Antennas: up to three rounds of diodes on the nets that still break a
   rule, each routed again inside an incremental global route.
+- The incremental global routes weigh each layer's resistance when they
+  assign layers. The long nets that go round the die through the routing
+  strips then take upper layers where they can.
 
 The stage fails if the router leaves a violation.
 

@@ -52,6 +52,7 @@ r38  867f3e4 A1 ECO    --              --             --        --       --     
 r39  6fdcf7b A1 ECO    --              --             +0.058    --       0 (router)     --
 r40  d297b7e sign-off  +0.148 (routed) 0              +0.081    0        0 (deck)       586,215
 r41  d8b89ff sign-off  +0.146 (routed) 0              +0.080    --       0 (deck)       586,215
+r42  8ff4779 ECO       -0.393 (flow)   -11.933        +0.082    --       0 (router)     --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -80,7 +81,11 @@ changed, whose hold figure is the ECO stage's own at ff. Run r40
 (runs/r40_closing_eco.rst) adds the closing ECO stage; its figures are
 sign-off's, and its area sign-off's cell area. Run r41 is revision A1
 on run r40's A0, with sign-off's figures for level silba_cci_a1
-(runs/r41_a1_on_r40.rst).
+(runs/r41_a1_on_r40.rst). Run r42 is a diagnostic run of the closing
+ECO stage alone with resistance-aware incremental routes, on run r40's
+database; its figures are the stage's own with the flow's constraints,
+whose setup path is the scan_en max-delay path, and its commit is the
+one that adds the option (runs/r42_resistance_aware_eco.rst).
 
 Records
 -------
@@ -162,3 +167,6 @@ Records
 * r41_a1_on_r40.rst: revision A1 on run r40's A0, its antenna rounds in
   three versions, its sign-off run (SIGNOFF OPEN: electrical) and its
   own checks.
+* r42_resistance_aware_eco.rst: the closing ECO stage with
+  resistance-aware incremental routes, run alone on run r40's database
+  (26 slew pins by the flow's count, from 42).

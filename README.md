@@ -155,7 +155,12 @@ Open, each listed in signoff/pending with its figure from run r40:
   The worst nets run from v2 north to h2 east. They are routed round the
   die through the north and east routing strips on met1 and met2
   instead of through mouth4, about 2.3 mm for pins 350 um apart, so
-  splitting them does not bring them under the limit.
+  splitting them does not bring them under the limit. Since commit
+  8ff4779 the ECO's incremental routes are resistance-aware. Run alone
+  on run r40's database (run r42, runs/r42_resistance_aware_eco.rst),
+  the stage then leaves 26 pins by the flow's count instead of 42: 16
+  on the clock branch and 10 signal pins, the worst at 1.21 ns instead
+  of 1.79. No sign-off run or A1 ECO has used that stage yet.
 - the clock tree as routed, in the own clock report:
   - skew 0.312 ns at ss against 0.3 ns;
   - 0.809 ns of slew at ss on the 16 clock pins of one branch net,
@@ -184,8 +189,9 @@ Known weaknesses:
   rounds and the ECO. The name is the text of a freed pointer, such as
   `_e00f00b512560000_p_odb__dbInst`. The flow's overflow gate reads the
   router's own log table instead, so no figure depends on those files.
-  The option is still passed, so such files still appear; none is
-  committed.
+  The closing ECO no longer passes the option (run r42). The global-route
+  stage, the repair rounds and the A1 ECO still do, so such files still
+  appear; none is committed.
 - The flow's constraints leave scan_en free, so the flow's own setup
   figure after repair shows a max-delay path from scan_en to
   u_packet_port's SCE pins (-0.384 ns in run r40's ECO). Sign-off holds
