@@ -236,20 +236,7 @@ dict for {net slew} $slow_nets {
 puts "eco repeaters: $repeaters on [dict size $repeated_nets] nets; clock nets left to the tree: $clock_nets"
 
 # only new cells move: every cell that was there before is locked while the new ones are legalized
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $cells_before [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set wanted [cell_state $block]
-legalize
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-global_connect
+set wanted [legalize_changed_cells $cells_before]
 set far 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -265,21 +252,6 @@ foreach inst [$block getInsts] {
 puts "eco legalization: $far new cells moved more than 20 um"
 
 # every net at a new or changed cell loses its wire and is routed again
-proc changed_nets {before} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets $net 1
-            }
-        }
-    }
-    return [dict keys $nets]
-}
 set touched [changed_nets $cells_before]
 unroute $touched
 puts "eco: nets routed again: [llength $touched]"

@@ -130,6 +130,45 @@ proc unroute {nets} {
     }
 }
 
+# new and changed cells legalized with every other cell locked: a cell whose name, place and master are as in
+# before (a cell_state) stays where it is. returns the cells' state ahead of legalization
+proc legalize_changed_cells {before} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set wanted [cell_state $block]
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    return $wanted
+}
+
+# nets at every new, moved or resized cell against before (a cell_state)
+proc changed_nets {before} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets $net 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
 # parasitics of the routed wires, one extraction for each corner
 set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 proc extract_corners {label} {

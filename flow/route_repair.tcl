@@ -263,21 +263,7 @@ if {$repair} {
     set_dont_use $dont_use
 
     # only new and resized cells move: every cell that repair left alone is locked while cells are legalized
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set wanted [cell_state $block]
-    legalize
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    global_connect
+    set wanted [legalize_changed_cells $before]
 
     # how far legalization moved the cells that repair placed, the farthest named
     set far 0
@@ -298,17 +284,7 @@ if {$repair} {
     puts [format "repair legalization: %d cells moved more than 50 um, farthest %.1f um: %s" $far {*}$farthest]
 
     # nets of every new, moved or resized cell lose their wires and are routed again
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched $net 1
-            }
-        }
-    }
+    set touched [changed_nets $before]
     set after [cell_state $block]
     set removed 0
     dict for {name state} $before {
@@ -322,8 +298,8 @@ if {$repair} {
             dict incr masters [string map {sky130_fd_sc_hd__ {}} [lindex $state 1]]
         }
     }
-    unroute [dict keys $touched]
-    puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added ($masters), $removed removed, nets routed again: [dict size $touched]"
+    unroute $touched
+    puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added ($masters), $removed removed, nets routed again: [llength $touched]"
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_$repair_output.rpt
 }
 
