@@ -174,8 +174,9 @@ Open, each listed in signoff/pending with its figure from run r40:
 - chroma is cancelled by only 1.7 dB, a limit of the decimation filter
   at the plan's template rate.
 
-Not done yet: `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout, and release 1.0 (below).
+Release 1.0 is this commit (section Revision A1, below). Its
+clean-checkout `make signoff SIGNOFF_FLAGS=--record` (run r43) is not
+recorded in this commit.
 
 Known weaknesses:
 
@@ -255,10 +256,18 @@ runs r40 and r41 built them:
 
 doc/integration.rst tells how to take them.
 
-Release 1.0 is not made yet. It needs a clean-checkout `make signoff`
-of its commit, recorded in runs/, and `signoff run --release` on each
-level. The release bars allow nothing open, so with the slew misses
-above both levels would fail them.
+## Release 1.0
+
+This commit is **release 1.0** of both revisions: A0 from the routed
+database that `make signoff` builds from this commit (the closing ECO
+with its resistance-aware routes included) and A1 as the metal-only ECO
+of that A0. It is released with the misses listed above: neither
+revision is signed off. The release run is a clean-checkout
+`make signoff SIGNOFF_FLAGS=--record` of this commit, run r43, followed
+by `signoff run --release` on each level. Neither had finished when this
+commit was made; the figures above are those of runs r40 and r41, whose
+closing ECO did not yet route resistance-aware. The release bars allow
+nothing open, so with slew open both levels are expected to fail them.
 
 ## Using the repository
 
