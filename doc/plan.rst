@@ -801,7 +801,11 @@ their mean. msg_clk has a small tree at the north end of v1.
 Each branch driver and clock gate on the hub nets (a head) has a delay
 chain in front of it, chosen at the tree stage on placement wires so that
 the heads' sinks arrive together. The global route routes the clock nets
-above the leaves first, on an empty grid. The repair rounds after detailed
+above the leaves first, on an empty grid. The global router does not hold
+those nets to the clock's layers (met3 to met5), so the stage then raises
+each of their met1 or met2 guide segments longer than two gcells to met3
+or met4, keeping the old layer and the layer between at its two ends. The
+detailed router then routes the branches on met3 and met4. The repair rounds after detailed
 routing measure each head's latest sink on the extracted wires and give a
 head that is later than 2.97 ns faster cells in its chain.
 
