@@ -14,7 +14,7 @@ Outline and pins
 The block is 2,340.02 by 1,577.60 um. The signal pins touch the die edge,
 as 0.8 by 0.3 um rectangles on met3 at the west and east and 0.14 by
 0.485 um on met2 at the north and south. The positions below are pin centres in um from
-the lower left corner of the die, taken from the final database of run r40,
+the lower left corner of the die, taken from the final database of run r43,
 and the abstract LEF gives every pin exactly.
 
 ================= ===== ===== ========== ========================
@@ -64,9 +64,9 @@ Line timing locks 9 to 98 lines after the interferer is present, depending
 on its phase (specification, section Expected performance), and each class
 is then cancelled once its template has had USE_PASSES passes.
 
-The clock tree of adc_clk is inside the block. As routed in run r40 its
+The clock tree of adc_clk is inside the block. As routed in run r43 its
 insertion delay at ss_100C_1v60 is 2.795 ns on average and at most
-2.960 ns (1.573 and 1.668 ns at tt, 1.044 and 1.106 ns at ff). The Liberty views include it in every arc that starts or ends
+2.961 ns (1.572 and 1.669 ns at tt, 1.044 and 1.107 ns at ff). The Liberty views include it in every arc that starts or ends
 at a register, so the chip needs no clock latency of its own for the
 block.
 
@@ -119,9 +119,9 @@ signoff/silba_cci.toml). The chip's grid must reach the ring at least at
 those points.
 
 The static drop limit is the specification's 3% per rail, for the chip's
-grid and the block together, since their drops add. In sign-off run r40
+grid and the block together, since their drops add. In sign-off run r43
 the block alone, with ideal supplies at its feed points, drops 0.386% on
-VDD and 0.378% on VSS at the workload's power (140.0 mW at tt), with 4 mW
+VDD and 0.378% on VSS at the workload's power (139.9 mW at tt), with 4 mW
 added for each macro. The chip's grid may therefore drop at most 2.61% on
 VDD and 2.62% on VSS up to the ring.
 

@@ -53,6 +53,9 @@ r39  6fdcf7b A1 ECO    --              --             +0.058    --       0 (rout
 r40  d297b7e sign-off  +0.148 (routed) 0              +0.081    0        0 (deck)       586,215
 r41  d8b89ff sign-off  +0.146 (routed) 0              +0.080    --       0 (deck)       586,215
 r42  8ff4779 ECO       -0.393 (flow)   -11.933        +0.082    --       0 (router)     --
+r43  a4daadd sign-off  +0.148 (routed) 0              +0.081    0        0 (deck)       586,195
+r43a a4daadd sign-off  +0.145 (routed) 0              +0.080    --       0 (deck)       586,195
+r44  d297b7e routing   -- / -0.154     -- / -0.188    +0.059    --       0 (router)     --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -86,6 +89,15 @@ ECO stage alone with resistance-aware incremental routes, on run r40's
 database; its figures are the stage's own with the flow's constraints,
 whose setup path is the scan_en max-delay path, and its commit is the
 one that adds the option (runs/r42_resistance_aware_eco.rst).
+
+Run r43 (runs/r43_release_make_signoff.rst) is release 1.0: ``make
+signoff`` on a clean checkout, with sign-off's figures for level
+silba_cci and, on the row r43a, for level silba_cci_a1. Run r44
+(runs/r44_clock_guides_raised.rst) is a diagnostic first detailed route
+of run r40's global route (whose figures equal run r43's) with the
+clock guides raised to met3 and met4, by scripts outside the flow; its
+figures are the route's own with the flow's constraints, and its commit
+is run r40's. The change went into the flow in the commit that adds its record.
 
 Records
 -------
@@ -170,3 +182,12 @@ Records
 * r42_resistance_aware_eco.rst: the closing ECO stage with
   resistance-aware incremental routes, run alone on run r40's database
   (26 slew pins by the flow's count, from 42).
+* r43_release_make_signoff.rst: release 1.0, ``make signoff
+  SIGNOFF_FLAGS=--record`` on a clean checkout of commit a4daadd: both
+  revisions SIGNOFF OPEN on electrical alone (A0 26 slew pins at ss, A1
+  51), the own checks of both, and ``signoff run --release`` on each
+  level. runs/signoff.csv is written from this run.
+* r44_clock_guides_raised.rst: the global router's clock nets on met1
+  and met2 despite the clock's layer range, and the clock guides raised
+  to met3 and met4 (first detailed route only: clean, and no load of a
+  net above the leaves over the slew limit).

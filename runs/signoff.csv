@@ -2,32 +2,32 @@ name,figure,value
 silba_cci,bench_latency_cycles,3
 silba_cci,bench_sample_interval_clocks,1
 silba_cci,bench_update_interval_clocks,10
-silba_cci,cell_area_um2,586215
+silba_cci,cell_area_um2,586195
 silba_cci,core_area_um2,3.52768e+06
 silba_cci,die_area_um2,3.69162e+06
 silba_cci,excepted_endpoints,6098
 silba_cci,exceptions,16
-silba_cci,hold_slack_ns,0.080806
+silba_cci,hold_slack_ns,0.080766
 silba_cci,max_delays_ns,12.5
 silba_cci,period_ns,12.5
-silba_cci,power_mw,139.991
-silba_cci,setup_slack_ns,0.147723
+silba_cci,power_mw,139.859
+silba_cci,setup_slack_ns,0.147575
 silba_cci,synth_cells,67856
 silba_cci,timed_endpoints,35733
-silba_cci,wire_length_um,2.96294e+06
+silba_cci,wire_length_um,2.95318e+06
 silba_cci_a1,bench_latency_cycles,3
 silba_cci_a1,bench_sample_interval_clocks,1
 silba_cci_a1,bench_update_interval_clocks,10
-silba_cci_a1,cell_area_um2,586215
+silba_cci_a1,cell_area_um2,586195
 silba_cci_a1,core_area_um2,3.52768e+06
 silba_cci_a1,die_area_um2,3.69162e+06
 silba_cci_a1,excepted_endpoints,6100
 silba_cci_a1,exceptions,16
-silba_cci_a1,hold_slack_ns,0.080374
+silba_cci_a1,hold_slack_ns,0.080358
 silba_cci_a1,max_delays_ns,12.5
 silba_cci_a1,period_ns,12.5
-silba_cci_a1,power_mw,137.837
-silba_cci_a1,setup_slack_ns,0.146111
+silba_cci_a1,power_mw,137.712
+silba_cci_a1,setup_slack_ns,0.144889
 silba_cci_a1,synth_cells,67865
 silba_cci_a1,timed_endpoints,35737
-silba_cci_a1,wire_length_um,2.97409e+06
+silba_cci_a1,wire_length_um,2.96411e+06

@@ -10,33 +10,37 @@ level, silba_cci, on sky130hd at 80 MHz at the slow corner, with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros (revision A0). A metal-only
 revision A1 follows.
 
-![routed silba_cci, run r40](doc/images/route_r40.png)
+![routed silba_cci, run r43](doc/images/route_r43.png)
 
 The picture (drawn from the GDS by scripts/gds_image.py) is the routed
-design of run r40 (runs/r40_closing_eco.rst), at the frozen RTL, in the
+design of run r43 (runs/r43_release_make_signoff.rst), release 1.0, at
+the frozen RTL, in the
 outline inside the die-area goal: the eight macros in a three by three
 grid around the hub, the logic in the hub and the channels, and the
 routing strips round the grid free of cells.
 
 The design is **not signed off**. The RTL is frozen at commit a855993.
-The latest sign-off run is run r40's: `make signoff SIGNOFF_FLAGS=--record`
-of commit d297b7e in the project's build folder, not a clean checkout.
-Its routed database now ends with a closing ECO stage (flow/eco.tcl). It
-ended SIGNOFF FAIL, and the only failed check is antenna, for a stale
-pending row: no net breaks an antenna rule, and the row covered
-nothing. That row is gone since. 27 checks pass, among them:
+The latest sign-off run is run r43 (runs/r43_release_make_signoff.rst):
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+a4daadd, release 1.0, which built both revisions from the committed
+files in 2 hours 35 minutes. Every figure below comes from that run
+unless a row names another. A0 ended SIGNOFF OPEN: 27 checks pass, among
+them:
 
 - lock, bench, equiv and gatesim;
 - slack: setup +0.148 ns and hold +0.081 ns at the worst corners;
-- clocks, routing, DRC (no marker) and LVS;
-- power, 140.0 mW at tt on the workload;
+- antenna (no net breaks a rule), clocks, routing, DRC (no marker) and
+  LVS;
+- power, 139.9 mW at tt on the workload;
 - IR drop;
 - goals, the die-area goal among them (3,691,616 um2 against at most
   3,700,000).
 
-Electrical is open, on the pending list: 42 slew misses at ss, 21 at tt
-and 15 at ff. Its figures are in runs/signoff.csv. The own checks on
-that database are in the table below and in the record.
+Electrical is open, on the pending list: 26 slew misses at ss, 5 at tt
+and none at ff, 16 of them the loads of one clock branch net. Its
+figures are in runs/signoff.csv. Two own checks miss: the clock report
+(skew and that branch's slew) and check_floorplan (v1 density); the
+table below and the record give them.
 
 How the new outline came to route: the flow places each unit inside a
 fence of its zone first (run r15), and the global placement then stops at
@@ -89,32 +93,32 @@ specification (doc/plan.rst, section Floorplan) gives the derivation.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| bench_latency_cycles | at most 4 | 3 | bench, sign-off run r40 |
-| bench_sample_interval_clocks | at most 1 | 1 | bench, sign-off run r40 |
-| bench_update_interval_clocks | at most 10 | 10 | bench, sign-off run r40 |
-| bench (eight runs against the model) | pass | pass | sign-off run r40 |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off run r40 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 16 of 20 (80%) | sign-off run r40, runs/r03_mutants.rst |
-| cells | about 68,000 synthesized at TAPS 2 (specification, section Floorplan); at most 76,000 (locked) | 67,856 in the synthesized netlist | sign-off run r40 |
-| standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.536 mm2 placed, 0.586 mm2 routed | sign-off run r40 |
-| utilization | about 45% | 42.8% placed, 48.3% routed (0.605 mm2 of cells, diodes, repair buffers and ECO repeaters included, over 1.251 mm2) | check_floorplan, runs r37 (placed) and r40 (routed) |
-| die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um), pass | sign-off run r40 (run r12: 3,801,069 um2) |
-| outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um) | check_floorplan, run r40 |
-| region densities | at most 60% | placed hub 50, h1 47, h2 45, v1 55, v2 47%; after the global route's repair hub 55.5, h1 52.2, h2 49.9, v1 59.9, v2 53.1%; routed hub 56.1, h1 53.1, h2 51.3, v1 60.4 (open), v2 54.2% | check_floorplan, runs r37 and r40 (the same placement and global route) |
-| units in their zones | the first placement at least 95% of each unit's area | 99.4 to 100%; the final placement keeps 0 to 95.1% (specification, section Floorplan) | check_floorplan, runs r37 and r40 |
-| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | `make check-groute`, runs r37 and r40 |
-| first detailed route | converges | 0 violations; run r37: after ten iterations, 19 minutes on twelve threads; run r40: 18 minutes | runs r37 and r40 |
-| clock insertion delay, slow corner | at most 3 ns | 2.648 to 2.960 ns routed (tree stage 2.517 to 2.762 ns) | clock report, run r40 (run r12: 4.592 ns) |
-| clock skew | at most 0.3 ns | 0.312 ns routed at ss, open | clock report, run r40 (run r12: 1.148 ns) |
-| port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | within 0.158 ns at ss, 0.117 at tt, 0.082 at ff | clock report and sign-off clocks, run r40 |
-| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | sign-off's clocks pass; own report 0.809 ns at ss on 16 of 8,588 clock pins (the loads of one branch net, clock_branch_h1_east_3_net), 0.543 ns at tt, open | sign-off run r40, clock report |
-| spare cells | about 3% of cell area, within 75 um | 2.87% of routed cell area, 139 clusters, none in the strips, farthest cell 70.9 um | check_spares, run r40 |
-| scan chains | one clock per chain, balanced | 15 of 455 or 456 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 (4,451 bits over 712 cycles) | scan shift, run r40 |
-| setup and hold, routed | no negative slack | setup +0.148 ns at the worst corner, hold +0.081 ns, pass | sign-off run r40 |
-| slew and capacitance | Liberty and SDC limits | 42 pins over 0.75 ns at ss, 21 at tt and 15 at ff (worst u_remodulator/eco_repeater_1115913/A, 1.795 ns); no capacitance miss; open after three attempts (run r37: 128 at ss) | sign-off run r40 |
-| antennas | none | none, pass (run r37: 22 nets) | sign-off run r40 |
-| routing, DRC, LVS | clean | pass | sign-off run r40 |
-| static IR drop, power | 3% per rail | 0.386% on the worse rail (6.95 mV), ideal supplies at the 40 feed points; 140.0 mW at tt on the workload | sign-off run r40 |
+| bench_latency_cycles | at most 4 | 3 | bench, sign-off run r43 |
+| bench_sample_interval_clocks | at most 1 | 1 | bench, sign-off run r43 |
+| bench_update_interval_clocks | at most 10 | 10 | bench, sign-off run r43 |
+| bench (eight runs against the model) | pass | pass | sign-off run r43 |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off run r43 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 16 of 20 (80%) | sign-off run r43, runs/r03_mutants.rst |
+| cells | about 68,000 synthesized at TAPS 2 (specification, section Floorplan); at most 76,000 (locked) | 67,856 in the synthesized netlist | sign-off run r43 |
+| standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.536 mm2 placed, 0.586 mm2 routed | sign-off run r43 |
+| utilization | about 45% | 42.8% placed, 48.3% routed (0.605 mm2 of cells, diodes, repair buffers and ECO repeaters included, over 1.251 mm2) | check_floorplan, runs r37 (placed) and r43 (routed) |
+| die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um), pass | sign-off run r43 (run r12: 3,801,069 um2) |
+| outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um) | check_floorplan, run r43 |
+| region densities | at most 60% | placed hub 50, h1 47, h2 45, v1 55, v2 47%; after the global route's repair hub 55.5, h1 52.2, h2 49.9, v1 59.9, v2 53.1%; routed hub 56.1, h1 53.1, h2 51.3, v1 60.4 (open), v2 54.2% | check_floorplan, runs r37 and r43 (the same placement and global route) |
+| units in their zones | the first placement at least 95% of each unit's area | 99.4 to 100%; the final placement keeps 0 to 95.1% (specification, section Floorplan) | check_floorplan, runs r37 and r43 |
+| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | `make check-groute`, runs r37 and r40; run r43's global-route stage gives the same overflow, setup and hold |
+| first detailed route | converges | 0 violations; run r37: after ten iterations, 19 minutes on twelve threads; run r43: 17.6 minutes | runs r37 and r43 |
+| clock insertion delay, slow corner | at most 3 ns | 2.645 to 2.961 ns routed (tree stage 2.517 to 2.762 ns) | clock report, run r43 (run r12: 4.592 ns) |
+| clock skew | at most 0.3 ns | 0.316 ns routed at ss, open | clock report, run r43 (run r12: 1.148 ns) |
+| port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | within 0.160 ns at ss, 0.116 at tt, 0.081 at ff | clock report and sign-off clocks, run r43 |
+| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | sign-off's clocks pass; own report 0.797 ns at ss on 16 of 8,588 clock pins (the loads of one branch net, clock_branch_h1_east_3_net), 0.534 ns at tt, open | sign-off run r43, clock report |
+| spare cells | about 3% of cell area, within 75 um | 2.87% of routed cell area, 139 clusters, none in the strips, farthest cell 70.9 um | check_spares, run r43 |
+| scan chains | one clock per chain, balanced | 15 of 455 or 456 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 (4,451 bits over 712 cycles) | scan shift, run r43 |
+| setup and hold, routed | no negative slack | setup +0.148 ns at the worst corner, hold +0.081 ns, pass | sign-off run r43 |
+| slew and capacitance | Liberty and SDC limits | 26 pins over 0.75 ns at ss (16 of them the loads of one clock branch net), 5 at tt and none at ff (worst u_remodulator/_08913_/B, 1.205 ns); no capacitance miss; open after four attempts (run r37: 128 at ss; run r40: 42) | sign-off run r43 |
+| antennas | none | none, pass (run r37: 22 nets) | sign-off run r43 |
+| routing, DRC, LVS | clean | pass | sign-off run r43 |
+| static IR drop, power | 3% per rail | 0.386% on the worse rail (6.94 mV), ideal supplies at the 40 feed points; 139.9 mW at tt on the workload | sign-off run r43 |
 
 Cancellation figures from the reference model, which the bench holds the
 RTL to on every cycle, are in the specification (doc/plan.rst, section
@@ -128,12 +132,10 @@ full-size RTL (frozen), the bit-exact reference model and its test cases,
 the self-checking bench, coverage and mutants in CI, the constraints of
 both modes, the crossing schemes, the flow to GDS and hand-off views,
 and the outline inside the die-area goal, now routed. The closing ECO
-stage on the routed database is written and in the flow (flow/eco.tcl):
-it cleared every antenna net and cut the slew misses from 130 to 42 by
-the flow's count. In sign-off run r40 every check passes but
-electrical, which is open (below), and antenna. Antenna failed only on
-its stale pending row, which is now removed. The own checks on run
-r40's final database:
+stage on the routed database (flow/eco.tcl) clears every antenna net
+and cuts the slew misses from 130 to 26 by the flow's count. In
+sign-off run r43 every check passes but electrical, which is open
+(below). The own checks on run r43's final database:
 
 - check_spares passes: no cell beyond 75 um of a cluster, none in the
   routing strips.
@@ -146,26 +148,29 @@ frozen RTL synthesizes to 67,856 cells (about 68,000 planned) of
 0.434 mm2. The specification (section Floorplan) gives why the count is
 1.8 times the first estimate.
 
-Open, each listed in signoff/pending with its figure from run r40:
+Open, each listed in signoff/pending with its figure from run r43:
 
-- slew: 42 pins over 0.75 ns at ss, 21 at tt and 15 at ff, worst
-  1.795 ns on u_remodulator/eco_repeater_1115913/A. There is no
-  capacitance miss. Three attempts are recorded: the repair rounds, and
-  the ECO with two placements of its repeaters (runs/r40_closing_eco.rst).
-  The worst nets run from v2 north to h2 east. They are routed round the
-  die through the north and east routing strips on met1 and met2
-  instead of through mouth4, about 2.3 mm for pins 350 um apart, so
-  splitting them does not bring them under the limit. Since commit
-  8ff4779 the ECO's incremental routes are resistance-aware. Run alone
-  on run r40's database (run r42, runs/r42_resistance_aware_eco.rst),
-  the stage then leaves 26 pins by the flow's count instead of 42: 16
-  on the clock branch and 10 signal pins, the worst at 1.21 ns instead
-  of 1.79. No sign-off run or A1 ECO has used that stage yet.
+- slew: 26 pins over 0.75 ns at ss, 5 at tt and none at ff. 16 of them
+  are the loads of one clock branch net (next item). The other ten are
+  eight u_remodulator pins (worst u_remodulator/_08913_/B, 1.205 ns)
+  and two ECO repeater inputs. There is no capacitance miss. Four
+  attempts are recorded: the repair rounds (run r37), the ECO with two
+  placements of its repeaters (run r40), and the ECO with
+  resistance-aware routes (runs r42 and r43). The worst nets run from
+  v2 north to h2 east and are routed round the die through the north
+  and east routing strips on met1 and met2 instead of through mouth4,
+  so splitting them does not bring them under the limit.
 - the clock tree as routed, in the own clock report:
-  - skew 0.312 ns at ss against 0.3 ns;
-  - 0.809 ns of slew at ss on the 16 clock pins of one branch net,
-    against the SDC's 0.75 ns. Its driver sits in the hub, about
-    1,000 um from its loads.
+  - skew 0.316 ns at ss against 0.3 ns;
+  - 0.797 ns of slew at ss on the 16 loads of clock_branch_h1_east_3,
+    against the SDC's 0.75 ns. The global router gives that net 200 um
+    of met2 down the hub's centre, though the clock may use only met3
+    to met5 (run r44, runs/r44_clock_guides_raised.rst). The
+    global-route stage now raises such clock guides to met3 and met4.
+    On run r40's global route, whose figures equal run r43's, the first
+    detailed route is then clean and no load of a net above the leaves
+    is over 0.75 ns (worst 0.748 ns, against 0.787 ns). That change came
+    after release 1.0, and no sign-off run has used it yet.
   - Sign-off's clock checks pass.
 - region density: v1 at 60.4% routed against 60%.
 - the gate before detailed routing on detours: one net (net12848) is
@@ -174,9 +179,7 @@ Open, each listed in signoff/pending with its figure from run r40:
 - chroma is cancelled by only 1.7 dB, a limit of the decimation filter
   at the plan's template rate.
 
-Release 1.0 is this commit (section Revision A1, below). Its
-clean-checkout `make signoff SIGNOFF_FLAGS=--record` (run r43) is not
-recorded in this commit.
+Release 1.0 is commit a4daadd (section Release 1.0, below).
 
 Known weaknesses:
 
@@ -186,17 +189,24 @@ Known weaknesses:
 - Each incremental global route that is given
   `-congestion_report_file` and still finds overflow writes its report
   under a garbled name in the working folder, and not under the name
-  given. In run r40 that was the global-route stage, the repair
-  rounds and the ECO. The name is the text of a freed pointer, such as
-  `_e00f00b512560000_p_odb__dbInst`. The flow's overflow gate reads the
+  given. The name is the text of a freed pointer, such as
+  `_e00f00b512560000_p_odb__dbInst`; run r43 left one such file, named
+  by a control character, in its checkout's root. The flow's overflow gate reads the
   router's own log table instead, so no figure depends on those files.
   The closing ECO no longer passes the option (run r42). The global-route
   stage, the repair rounds and the A1 ECO still do, so such files still
   appear; none is committed.
 - The flow's constraints leave scan_en free, so the flow's own setup
   figure after repair shows a max-delay path from scan_en to
-  u_packet_port's SCE pins (-0.384 ns in run r40's ECO). Sign-off holds
+  u_packet_port's SCE pins (-0.393 ns in run r43's ECO). Sign-off holds
   scan_en constant in each mode and does not time that path.
+
+- Revision A1 adds 25 slew misses at ss of its own (run r43). Its
+  changes use the spare clusters' smallest cells (mux2_1 and inv_1),
+  which A1 may not resize, to drive nets of up to a few hundred microns.
+- After the change of run r44, clock_branch_h2_west_1 still comes within
+  2 ps of the slew limit on the first detailed route (0.748 ns at ss);
+  its slew comes from 1.4 mm of met3 from the hub.
 
 The block is one flat level, so there is no hierarchy and no flat-timing
 check across levels.
@@ -211,25 +221,24 @@ that line (specification, section Revision A1; doc/interface.rst). The RTL
 change is eco/silba_cci_a1.patch, which `make a1-rtl` applies to a copy in
 build/a1/rtl; rtl/ stays frozen, so make still rebuilds A0.
 
-Revision A1 is **not signed off**. Its latest sign-off run is run r41
-(runs/r41_a1_on_r40.rst): `make signoff-a1 SIGNOFF_FLAGS=--record` in
-the project's build folder, on run r40's routed A0, with flow/eco_a1.tcl
-of commit d8b89ff. It ended SIGNOFF OPEN: 30 checks pass, and
-electrical is open, as in A0.
+Revision A1 is **not signed off**. Its latest sign-off run is that of
+run r43 (runs/r43_release_make_signoff.rst), release 1.0, built by the
+clean-checkout `make signoff` on run r43's A0. It ended SIGNOFF OPEN: 29
+checks pass, and electrical is open, as in A0.
 
 | item | result | from |
 |---|---|---|
-| A1 bench against the model's A1 revision | pass (15 items: the A1 cases single, burst, first and last sample of a line, writes stopped and resumed, a cut first pass, and the A0 cases that hold in A1) | sign-off run r41 |
-| mutants of the two changes | 11 of 11 caught, each by its named A1 run (signoff/silba_cci_a1.faults.toml) | faults check, sign-off run r41 |
-| ECO (flow/eco_a1.tcl) | 30 spare cells used; 0 cells added, removed, resized or moved; 113 nets rerouted (goal at most 150); 9 li1 landings moved inside their pins and 10 A0 enclosures kept; no router checker marker that A0 lacks (19 of A0's own in the box round the landings) | sign-off run r41 (goals) and its ECO log |
-| frozen (ports, placement, base layers, clock tree, pins, pin order, outline), equiv, rtl, gatesim, routing, DRC, LVS | pass | sign-off run r41 |
-| A1 timing | setup +0.146 ns and hold +0.080 ns at the worst corners (A0: +0.148 and +0.081 ns) | sign-off run r41 |
-| slew | open: 69 pins over 0.75 ns at ss, 31 at tt and 15 at ff; worst A0's own u_remodulator/eco_repeater_1115913/A, 1.806 ns; 27 pins more than A0's at ss, most on the ECO's own nets | sign-off run r41 |
-| antennas | none, pass; one rerouted net (u_sample_path/net12751) needed its guides on every layer up to met5 in the third antenna round | sign-off run r41 |
-| power and IR drop of A1 | 137.8 mW at tt on the A1 workload; VDD 0.380%, VSS 0.372% | sign-off run r41 |
-| scan shift and reset simulation on the A1 netlist | pass | run r41 |
-| base-layer comparison (`make compare-base-layers`) | pass: every base layer identical, li1 among them; the check rejects a copy with one cell moved | run r41 |
-| li1 landings (`make check-landings`) | pass: every L1M1 landing's li1 enclosure as in A0; the check rejects a copy with one landing moved 5 nm past its pin | run r41 |
+| A1 bench against the model's A1 revision | pass (15 items: the A1 cases single, burst, first and last sample of a line, writes stopped and resumed, a cut first pass, and the A0 cases that hold in A1) | sign-off run r43 |
+| mutants of the two changes | 11 of 11 caught, each by its named A1 run (signoff/silba_cci_a1.faults.toml) | faults check, sign-off run r43 |
+| ECO (flow/eco_a1.tcl) | 30 spare cells used; 0 cells added, removed, resized or moved; 134 nets rerouted (goal at most 150); 8 li1 landings moved inside their pins and 15 A0 enclosures kept; no router checker marker that A0 lacks (15 of A0's own in the box round the landings) | sign-off run r43 (goals) and its ECO log |
+| frozen (ports, placement, base layers, clock tree, pins, pin order, outline), equiv, rtl, gatesim, routing, DRC, LVS | pass | sign-off run r43 |
+| A1 timing | setup +0.145 ns and hold +0.080 ns at the worst corners (A0: +0.148 and +0.081 ns) | sign-off run r43 |
+| slew | open: 51 pins over 0.75 ns at ss, 13 at tt and 3 at ff; worst spare_59_mux2_0/A0, 1.825 ns, on an out_data multiplexer input; 26 of the 51 are A0's, and 25 lie on the ECO's nets | sign-off run r43 |
+| antennas | none, pass; five rerouted nets broke a rule after the first route and none after the second | sign-off run r43 |
+| power and IR drop of A1 | 137.7 mW at tt on the A1 workload; VDD 0.380%, VSS 0.372% | sign-off run r43 |
+| scan shift and reset simulation on the A1 netlist | pass | run r43 |
+| base-layer comparison (`make compare-base-layers`) | pass: every base layer identical, li1 among them; the check rejects a copy with one cell moved | run r43 |
+| li1 landings (`make check-landings`) | pass: every L1M1 landing's li1 enclosure as in A0; the check rejects a copy with one landing moved 5 nm past its pin | run r43 |
 
 The ECO finds every site by query, so it runs on any routed A0
 database:
@@ -239,6 +248,8 @@ database:
 - Run r38 applied it to run r37's A0, and stopped at its own guard on
   router checker markers that A0 already had.
 - Run r39 tried the guard that counts only markers that A0 lacks.
+- Run r41 applied it to run r40's A0 (113 nets rerouted; 69 slew pins
+  at ss, the worst A0's own at 1.806 ns).
 - In run r41, the antenna rounds took three versions. With the rule
   layer in the guides, one net kept its met3 violation. With that layer
   taken away, it passed the antenna rule but reached 2.888 ns of slew
@@ -246,7 +257,7 @@ database:
 
 Hand-off views for both revisions are built by `make views` (A0,
 build/flow/handoff) and `make a1-views` (build/flow_a1/handoff), and
-runs r40 and r41 built them:
+run r43 built them for both:
 
 - the GDS and an abstract LEF;
 - Liberty at ss, tt and ff;
@@ -258,16 +269,25 @@ doc/integration.rst tells how to take them.
 
 ## Release 1.0
 
-This commit is **release 1.0** of both revisions: A0 from the routed
-database that `make signoff` builds from this commit (the closing ECO
+Release 1.0 is commit a4daadd: both revisions, A0 from the routed
+database that `make signoff` builds from that commit (the closing ECO
 with its resistance-aware routes included) and A1 as the metal-only ECO
-of that A0. It is released with the misses listed above: neither
-revision is signed off. The release run is a clean-checkout
-`make signoff SIGNOFF_FLAGS=--record` of this commit, run r43, followed
-by `signoff run --release` on each level. Neither had finished when this
-commit was made; the figures above are those of runs r40 and r41, whose
-closing ECO did not yet route resistance-aware. The release bars allow
-nothing open, so with slew open both levels are expected to fail them.
+of that A0. It is released with the misses listed above: **neither
+revision is signed off**. The release run is run r43
+(runs/r43_release_make_signoff.rst): `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of that commit, then
+`signoff run --release` on each level in the same folder:
+
+| level | `signoff run --release` | failed |
+|---|---|---|
+| silba_cci (A0) | SIGNOFF FAIL, 28 checks pass (the record check among them: every figure within 2% of runs/signoff.csv) | electrical: 26 slew pins at ss, 5 at tt |
+| silba_cci_a1 (A1) | SIGNOFF FAIL, 30 checks pass (record among them) | electrical: 51 slew pins at ss, 13 at tt, 3 at ff |
+
+The release bars allow nothing open, so the slew misses that the
+ordinary runs list as pending fail both levels there. Nothing else
+fails. The hand-off views of both revisions come from the same run.
+The flow has changed since the release (the global-route stage's clock
+guides, run r44); no sign-off run has used that change yet.
 
 ## Using the repository
 
@@ -292,7 +312,7 @@ targets:
 |---|---|
 | `make bench` | lock, design and bench only |
 | `make place` | synthesis through the fenced placement and the second placement (`make spread`), into build/flow |
-| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case), then the same for A1 (ECO, views, `signoff run signoff/silba_cci_a1.toml`, scan shift, reset simulation, base-layer comparison, li1 landing comparison); A0 alone took about two and a half hours from a clean checkout on 15 cores (runs r11 and r13, before the second placement and the closing ECO); in run r40 the closing ECO took 13 minutes and the A0 sign-off command 15, and in run r41 the A1 ECO took 12.5 minutes and its sign-off command 15, on twelve threads; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make signoff` | everything to GDS and views, then `signoff run` and the own checks (spare distance, scan shift, four-state reset simulation, clock report with slew, floorplan figures on the final database, each with its bad-input case), then the same for A1 (ECO, views, `signoff run signoff/silba_cci_a1.toml`, scan shift, reset simulation, base-layer comparison, li1 landing comparison); both revisions took 2 hours 35 minutes from a clean checkout in run r43, with the backend on twelve threads (the closing ECO 13.5 minutes, the A1 ECO 12.5, each sign-off command about 15); it exits non-zero while an own check misses; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make check-groute` | the gates before detailed routing on the global route (overflow, detours, setup and hold after repair, region densities and unit fences) and the channel traffic table; `make check-groute-bad` shows it rejects a detoured net |
 | `make a1-rtl`, `make a1-synth`, `make a1` | the A1 RTL copy, its synthesis into build/flow_a1, and the ECO with its GDS |
 | `make views`, `make a1-views` | hand-off views of A0 and A1 |
