@@ -208,6 +208,12 @@ Known weaknesses:
   2 ps of the slew limit on the first detailed route (0.748 ns at ss);
   its slew comes from 1.4 mm of met3 from the hub.
 
+- `make -n signoff` is not a dry run: the sign-off recipe calls
+  `$(MAKE)` for the own checks and for level A1 in the same shell line
+  as `signoff run`, so make runs that line, and with it the sign-off
+  command on both levels, even under -n. It did so once on a copy of
+  run r43's folder, which cost 55 minutes; no record depends on it.
+
 The block is one flat level, so there is no hierarchy and no flat-timing
 check across levels.
 
