@@ -56,6 +56,7 @@ r42  8ff4779 ECO       -0.393 (flow)   -11.933        +0.082    --       0 (rout
 r43  a4daadd sign-off  +0.148 (routed) 0              +0.081    0        0 (deck)       586,195
 r43a a4daadd sign-off  +0.145 (routed) 0              +0.080    --       0 (deck)       586,195
 r44  d297b7e routing   -- / -0.154     -- / -0.188    +0.059    --       0 (router)     --
+r45  73b1d3f sign-off  +0.184 (routed) 0              +0.080    0        0 (deck)       586,380
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -97,7 +98,10 @@ silba_cci and, on the row r43a, for level silba_cci_a1. Run r44
 of run r40's global route (whose figures equal run r43's) with the
 clock guides raised to met3 and met4, by scripts outside the flow; its
 figures are the route's own with the flow's constraints, and its commit
-is run r40's. The change went into the flow in the commit that adds its record.
+is run r40's. Run r45 (runs/r45_clock_guides_signoff.rst) is ``make
+signoff`` of the flow with that change, in a copy of run r43's build
+folder, redone from the global route on; its figures are A0's sign-off
+figures. The change went into the flow in commit 73b1d3f.
 
 Records
 -------
@@ -191,3 +195,7 @@ Records
   and met2 despite the clock's layer range, and the clock guides raised
   to met3 and met4 (first detailed route only: clean, and no load of a
   net above the leaves over the slew limit).
+* r45_clock_guides_signoff.rst: the clock guides raised at the global
+  route, through the A0 sign-off run in a copy of run r43's folder: no
+  clock pin over the slew limit, 21 signal slew pins at ss, setup +0.184
+  ns; the own clock report's slew passes and its skew misses (0.312 ns).

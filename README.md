@@ -42,6 +42,16 @@ figures are in runs/signoff.csv. Two own checks miss: the clock report
 (skew and that branch's slew) and check_floorplan (v1 density); the
 table below and the record give them.
 
+After the release the global-route stage raises the clock's guides to
+its layers (commit 73b1d3f). Run r45 (runs/r45_clock_guides_signoff.rst)
+is `make signoff` of that flow in a copy of run r43's build folder,
+redone by make from the global route on; it is not a clean checkout, and
+its A1 part had not ended when it was recorded. Its A0 is SIGNOFF OPEN
+with 27 checks passing: setup +0.184 ns, hold +0.080 ns, and 21 slew
+pins at ss, 3 at tt and none at ff, none of them a clock pin. The own
+clock report's slew passes (0.743 ns at ss); its skew (0.312 ns) and
+check_floorplan (v1 at 60.5%) still miss.
+
 How the new outline came to route: the flow places each unit inside a
 fence of its zone first (run r15), and the global placement then stops at
 an overflow of 0.194 with the units packed: run r18's placement has 637
@@ -156,7 +166,9 @@ Open, each listed in signoff/pending with its figure from run r43:
   and two ECO repeater inputs. There is no capacitance miss. Four
   attempts are recorded: the repair rounds (run r37), the ECO with two
   placements of its repeaters (run r40), and the ECO with
-  resistance-aware routes (runs r42 and r43). The worst nets run from
+  resistance-aware routes (runs r42 and r43). In run r45 (after the
+  release) no clock pin misses, and the signal pins rose from 10 to 21,
+  worst 1.357 ns, on the same nets. The worst nets run from
   v2 north to h2 east and are routed round the die through the north
   and east routing strips on met1 and met2 instead of through mouth4,
   so splitting them does not bring them under the limit.
@@ -167,10 +179,9 @@ Open, each listed in signoff/pending with its figure from run r43:
     of met2 down the hub's centre, though the clock may use only met3
     to met5 (run r44, runs/r44_clock_guides_raised.rst). The
     global-route stage now raises such clock guides to met3 and met4.
-    On run r40's global route, whose figures equal run r43's, the first
-    detailed route is then clean and no load of a net above the leaves
-    is over 0.75 ns (worst 0.748 ns, against 0.787 ns). That change came
-    after release 1.0, and no sign-off run has used it yet.
+    In run r45, made after release 1.0 with that change, no clock pin
+    is over the limit (worst 0.743 ns at ss, on clock_branch_h2_east_3);
+    no clean-checkout run has confirmed it yet.
   - Sign-off's clock checks pass.
 - region density: v1 at 60.4% routed against 60%.
 - the gate before detailed routing on detours: one net (net12848) is
@@ -204,9 +215,10 @@ Known weaknesses:
 - Revision A1 adds 25 slew misses at ss of its own (run r43). Its
   changes use the spare clusters' smallest cells (mux2_1 and inv_1),
   which A1 may not resize, to drive nets of up to a few hundred microns.
-- After the change of run r44, clock_branch_h2_west_1 still comes within
-  2 ps of the slew limit on the first detailed route (0.748 ns at ss);
-  its slew comes from 1.4 mm of met3 from the hub.
+- After the change of run r44, the clock branches that run 1.4 mm of
+  met3 from the hub stay close to the slew limit: 0.748 ns on
+  clock_branch_h2_west_1 on run r44's first detailed route, and 0.743 ns
+  on clock_branch_h2_east_3 in run r45's final database.
 
 - `make -n signoff` is not a dry run: the sign-off recipe calls
   `$(MAKE)` for the own checks and for level A1 in the same shell line
