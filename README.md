@@ -20,7 +20,7 @@ grid around the hub, the logic in the hub and the channels, and the
 routing strips round the grid free of cells.
 
 The design is **not signed off**. The RTL is frozen at commit a855993.
-The latest sign-off run is run r43 (runs/r43_release_make_signoff.rst):
+The sign-off run of release 1.0 is run r43 (runs/r43_release_make_signoff.rst):
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
 a4daadd, release 1.0, which built both revisions from the committed
 files in 2 hours 35 minutes. Every figure below comes from that run
