@@ -53,7 +53,7 @@ $(eval $(call backend_stage,route,$(BACKEND_DIR)/route_repaired.odb,route_repair
 	$(BACKEND_DIR)/route_repaired_slow.spef $(BACKEND_DIR)/route_repaired_fast.spef))
 # the closing ECO on the second round's route and parasitics: repeaters on the nets still over the slew limit and
 # diodes on the nets still breaking an antenna rule, with only the changed nets routed again
-$(eval $(call backend_stage,eco,$(BACKEND_DIR)/route.odb,eco,flow/route_common.tcl $(FLOW_SDC) \
+$(eval $(call backend_stage,eco,$(BACKEND_DIR)/route.odb,eco,flow/route_common.tcl flow/detours.tcl $(FLOW_SDC) \
 	$(BACKEND_DIR)/route_final_slow.spef $(BACKEND_DIR)/route_final_fast.spef))
 $(eval $(call backend_stage,final,$(BACKEND_DIR)/eco.odb,finish,))
 

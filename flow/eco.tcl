@@ -1,5 +1,6 @@
 source flow/backend.tcl
 source flow/route_common.tcl
+source flow/detours.tcl
 
 # closing ECO on the routed database, in a session of its own, after the second repair round: repeaters on the
 # nets whose slew the repair rounds left over the limit, antenna diodes on the nets that still break a rule, and
@@ -262,6 +263,8 @@ puts "eco: nets routed again: [llength $touched]"
 # -congestion_report_file, an incremental route that still sees overflow writes its report under a garbled name in
 # the working folder (the text of a freed pointer), and the stage reads no such report
 global_route -end_incremental -resistance_aware -allow_congestion
+lassign [straighten_detours $touched] straightened detour_length
+puts [format "eco: detours straightened: %d nets, %.0f um of guides before" [llength $straightened] $detour_length]
 
 # routing rounds: the changed nets, then up to antenna_rounds rounds of diodes on the nets that still break an
 # antenna rule, each inside an incremental global route. each routed round is written before the next starts,
@@ -278,7 +281,8 @@ for {set round 0} {1} {incr round} {
     set nets [insert_diodes]
     unroute $nets
     global_route -end_incremental -resistance_aware -allow_congestion
-    puts "eco antenna round [expr {$round + 1}]: nets at new diodes routed again: [llength $nets]"
+    lassign [straighten_detours $nets] straightened detour_length
+    puts "eco antenna round [expr {$round + 1}]: nets at new diodes routed again: [llength $nets], detours straightened: [llength $straightened]"
 }
 
 # figures of the change

@@ -1,5 +1,6 @@
 source flow/backend.tcl
 source flow/route_common.tcl
+source flow/detours.tcl
 source flow/eco_landings.tcl
 
 # the routed A0 database as signed off, fill included
@@ -592,6 +593,11 @@ foreach net [$block getNets] {
 puts "nets with changed pins: [llength $changed]"
 set changed_names [lmap net $changed {$net getName}]
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
+# the incremental route sends some changed nets round the die through the routing strips (run r43's A1:
+# u_sample_path/net15618, 2,860 um of route for pins 809 um apart, 1.825 ns of slew at ss on the spare
+# multiplexer's input); their guides are straightened through the channels as in A0's closing ECO
+lassign [straighten_detours $changed] straightened detour_length
+puts [format "detours straightened: %d nets, %.0f um of guides before" [llength $straightened] $detour_length]
 detailed_route_restarting -droute_end_iter $route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1
 set leftover [router_leftover $report_dir/eco_drc.rpt]
 puts "router violations left: $leftover"

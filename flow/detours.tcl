@@ -1,0 +1,210 @@
+# guides of a detour straightened. the incremental global routes after detailed routing see the channels' tracks
+# as the first route left them, less the layer adjustments, and send some nets between v2 and h2 round the die
+# through the routing strips: run r45's ECO routed u_remodulator/net15621 over 2,047 um for pins 366 um apart,
+# north up v2 to the north strip, along it and the east strip and back west along h2, and left its sinks at
+# 0.87 ns of slew. a net whose guides are longer than detour_factor times its pins' half-perimeter plus
+# detour_allowance gets new guides instead: from its driver to each sink, the shortest L or Z whose legs stay in
+# the channels between the macros (off the macros and off the routing strips), a corridor of three gcells on met2
+# to met4 along each leg, and every layer from li1 to met4 at its pins and corners, so that the detailed router
+# finds its own tracks there. a net for which no such path exists keeps its guides. returns the nets changed
+# and their guides' length before, in microns
+set detour_factor 2.0
+set detour_allowance 100.0
+proc guide_length {net gcell} {
+    set length 0
+    foreach guide [$net getGuides] {
+        if {[$guide getLayer] ne [$guide getViaLayer]} continue
+        set box [$guide getBox]
+        set length [expr {$length + max([$box dx], [$box dy]) - $gcell}]
+    }
+    return $length
+}
+
+proc channel_boxes {block} {
+    # the macro grid's extent and the macros, in dbu
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    set macros {}
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} continue
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    return [list [list $x0 $y0 $x1 $y1] $macros]
+}
+
+# does the segment from a to b (axis-parallel, dbu) stay inside the grid's extent and off every macro
+proc leg_clear {a b grid macros} {
+    lassign $a ax ay
+    lassign $b bx by
+    set lx [expr {min($ax, $bx)}]
+    set hx [expr {max($ax, $bx)}]
+    set ly [expr {min($ay, $by)}]
+    set hy [expr {max($ay, $by)}]
+    lassign $grid gx0 gy0 gx1 gy1
+    if {$lx < $gx0 || $hx > $gx1 || $ly < $gy0 || $hy > $gy1} {
+        return 0
+    }
+    foreach box $macros {
+        lassign $box mx0 my0 mx1 my1
+        if {$hx >= $mx0 && $lx <= $mx1 && $hy >= $my0 && $ly <= $my1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the shortest clear path from a to b: the two Ls, then Zs whose middle leg runs along a channel's centre line
+proc channel_path {a b grid macros} {
+    lassign $a ax ay
+    lassign $b bx by
+    set candidates [list [list $a [list $ax $by] $b] [list $a [list $bx $ay] $b]]
+    # channel centre lines: the gaps between the macros' rows and columns
+    set xs {}
+    set ys {}
+    foreach box $macros {
+        lassign $box mx0 my0 mx1 my1
+        foreach other $macros {
+            lassign $other ox0 oy0 ox1 oy1
+            if {$ox0 > $mx1 && $oy0 < $my1 && $oy1 > $my0} {
+                lappend xs [expr {($mx1 + $ox0) / 2}]
+            }
+            if {$oy0 > $my1 && $ox0 < $mx1 && $ox1 > $mx0} {
+                lappend ys [expr {($my1 + $oy0) / 2}]
+            }
+        }
+    }
+    foreach y [lsort -unique -integer $ys] {
+        lappend candidates [list $a [list $ax $y] [list $bx $y] $b]
+    }
+    foreach x [lsort -unique -integer $xs] {
+        lappend candidates [list $a [list $x $ay] [list $x $by] $b]
+    }
+    set best {}
+    set best_length 1e30
+    foreach path $candidates {
+        set length 0
+        set clear 1
+        for {set i 1} {$i < [llength $path]} {incr i} {
+            set p [lindex $path [expr {$i - 1}]]
+            set q [lindex $path $i]
+            if {![leg_clear $p $q $grid $macros]} {
+                set clear 0
+                break
+            }
+            set length [expr {$length + abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1])}]
+        }
+        if {$clear && $length < $best_length} {
+            set best $path
+            set best_length $length
+        }
+    }
+    return $best
+}
+
+# the rectangle of gcells g0..g1 by h0..h1, inside the die
+proc gcell_rect {g0 g1 h0 h1 gcell ox oy die_x1 die_y1} {
+    return [odb::new_Rect [expr {max($ox, $ox + $g0 * $gcell)}] [expr {max($oy, $oy + $h0 * $gcell)}] \
+        [expr {min($die_x1, $ox + ($g1 + 1) * $gcell)}] [expr {min($die_y1, $oy + ($h1 + 1) * $gcell)}]]
+}
+
+proc straighten_detours {nets} {
+    global detour_factor detour_allowance
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid_x [[$block getGCellGrid] getGridX]
+    set grid_y [[$block getGCellGrid] getGridY]
+    set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set origin_x [lindex $grid_x 0]
+    set origin_y [lindex $grid_y 0]
+    set die [$block getDieArea]
+    lassign [channel_boxes $block] grid macros
+    set corridor_layers {met2 met3 met4}
+    set stack {li1 met1 met2 met3 met4}
+    set changed {}
+    set before_total 0
+    foreach net $nets {
+        if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial] || ![llength [$net getGuides]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set box [$net getTermBBox]
+        set hpwl [expr {[$box dx] + [$box dy]}]
+        set length [guide_length $net $gcell]
+        if {$length <= $detour_factor * $hpwl + $detour_allowance * [ord::microns_to_dbu 1]} continue
+        lassign [$driver getAvgXY] found dx dy
+        if {!$found} continue
+        set paths {}
+        set pins [list [list $dx $dy]]
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            lassign [$iterm getAvgXY] found sx sy
+            if {!$found} {
+                set paths {}
+                break
+            }
+            lappend pins [list $sx $sy]
+            set path [channel_path [list $dx $dy] [list $sx $sy] $grid $macros]
+            if {![llength $path]} {
+                set paths {}
+                break
+            }
+            lappend paths $path
+        }
+        if {![llength $paths]} {
+            puts "detour of [$net getName] kept: no clear path through the channels"
+            continue
+        }
+        # gcell boxes, as {x0 y0 x1 y1} in gcell indices
+        set corridor {}
+        set ends {}
+        foreach path $paths {
+            for {set i 1} {$i < [llength $path]} {incr i} {
+                lassign [lindex $path [expr {$i - 1}]] px py
+                lassign [lindex $path $i] qx qy
+                set gx0 [expr {int((min($px, $qx) - $origin_x)) / $gcell}]
+                set gy0 [expr {int((min($py, $qy) - $origin_y)) / $gcell}]
+                set gx1 [expr {int((max($px, $qx) - $origin_x)) / $gcell}]
+                set gy1 [expr {int((max($py, $qy) - $origin_y)) / $gcell}]
+                lappend corridor [list [expr {$gx0 - 1}] [expr {$gy0 - 1}] [expr {$gx1 + 1}] [expr {$gy1 + 1}]]
+                lappend ends [list $gx0 $gy0] [list $gx1 $gy1]
+            }
+        }
+        foreach pin $pins {
+            lassign $pin px py
+            lappend ends [list [expr {int(($px - $origin_x)) / $gcell}] [expr {int(($py - $origin_y)) / $gcell}]]
+        }
+        set before_total [expr {$before_total + $length}]
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        set die_x1 [$die xMax]
+        set die_y1 [$die yMax]
+        foreach rect $corridor {
+            lassign $rect g0 h0 g1 h1
+            foreach layer $corridor_layers {
+                set tech_layer [$tech findLayer $layer]
+                odb::dbGuide_create $net $tech_layer $tech_layer [gcell_rect $g0 $g1 $h0 $h1 $gcell $origin_x $origin_y $die_x1 $die_y1] 0
+            }
+        }
+        foreach end [lsort -unique $ends] {
+            lassign $end g h
+            set rect [gcell_rect $g $g $h $h $gcell $origin_x $origin_y $die_x1 $die_y1]
+            odb::dbGuide_create $net [$tech findLayer met1] [$tech findLayer met1] $rect 0
+            for {set i 1} {$i < [llength $stack]} {incr i} {
+                odb::dbGuide_create $net [$tech findLayer [lindex $stack [expr {$i - 1}]]] [$tech findLayer [lindex $stack $i]] $rect 0
+            }
+        }
+        lappend changed $net
+        puts [format "detour straightened: %s, %d sinks, pins %.0f um apart, guides %.0f um before" [$net getName] \
+            [expr {[llength $pins] - 1}] [um $hpwl] [um $length]]
+    }
+    return [list $changed [um $before_total]]
+}
