@@ -57,6 +57,7 @@ r43  a4daadd sign-off  +0.148 (routed) 0              +0.081    0        0 (deck
 r43a a4daadd sign-off  +0.145 (routed) 0              +0.080    --       0 (deck)       586,195
 r44  d297b7e routing   -- / -0.154     -- / -0.188    +0.059    --       0 (router)     --
 r45  73b1d3f sign-off  +0.184 (routed) 0              +0.080    0        0 (deck)       586,380
+r46  b2f06f1 ECO       +0.012 (flow)   0              +0.082    --       0 (router)     --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -102,6 +103,11 @@ is run r40's. Run r45 (runs/r45_clock_guides_signoff.rst) is ``make
 signoff`` of the flow with that change, in a copy of run r43's build
 folder, redone from the global route on; its figures are A0's sign-off
 figures. The change went into the flow in commit 73b1d3f.
+
+Run r46 (runs/r46_detours_straightened.rst) is a diagnostic run of the
+closing ECO stage alone with its detours straightened, on run r45's
+routed database, on three threads; its figures are the stage's own with
+the flow's constraints, and its commit is the one that adds the change.
 
 Records
 -------
@@ -199,3 +205,6 @@ Records
   route, through the A0 sign-off run in a copy of run r43's folder: no
   clock pin over the slew limit, 21 signal slew pins at ss, setup +0.184
   ns; the own clock report's slew passes and its skew misses (0.312 ns).
+* r46_detours_straightened.rst: the closing ECO stage with the detours
+  of its changed nets straightened through the channels, alone on run
+  r45's routed database: 2 slew pins by the flow's count, from 21.
