@@ -1,6 +1,6 @@
 source flow/backend.tcl
 source flow/route_common.tcl
-source flow/detours.tcl
+source flow/guides.tcl
 
 # closing ECO on the routed database, in a session of its own, after the second repair round: repeaters on the
 # nets whose slew the repair rounds left over the limit, antenna diodes on the nets that still break a rule, and

@@ -1,6 +1,6 @@
 source flow/backend.tcl
 source flow/route_common.tcl
-source flow/detours.tcl
+source flow/guides.tcl
 source flow/eco_landings.tcl
 
 # the routed A0 database as signed off, fill included

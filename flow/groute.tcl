@@ -1,4 +1,5 @@
 source flow/backend.tcl
+source flow/guides.tcl
 
 read_db $backend_dir/cts.odb
 set_layer_rules
@@ -160,66 +161,9 @@ report_timing_summary "global route after repair"
 report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 3 > $report_dir/groute_worst_setup.txt
 report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 3 > $report_dir/groute_worst_hold.txt
 
-# clock guides above the leaves
-# the global router does not hold the clock nets to their layers (set_routing_layers -clock met3-met5): the
-# clock-first route of run r40's tree gave the nets above the leaves 9,101 um of met2 and 5,916 um of met1 guides,
-# and clock_branch_h1_east_3 ran 200 um of met2 down the hub's centre, which left its 16 loads at 0.797 ns of slew
-# at ss in run r43. each planar met1 or met2 guide of such a net that spans more than two gcells is raised to met3
-# or met4, the layer of the same direction that the clock may use; the gcells at its two ends keep the old layer
-# and get the layer between, so that the stack still joins whatever the segment joined (run r44)
-proc raise_clock_guides {block} {
-    set tech [[ord::get_db] getTech]
-    set raised {met1 {met3 met2} met2 {met4 met3}}
-    set segments 0
-    set nets 0
-    set length 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ([is_scan_flop [$iterm getInst]] || [[$iterm getInst] isBlock])} {
-                set leaf 1
-            }
-        }
-        if {$leaf} continue
-        set guides [$net getGuides]
-        set gcell 1e12
-        foreach guide $guides {
-            set box [$guide getBox]
-            set gcell [expr {min($gcell, [$box dx], [$box dy])}]
-        }
-        set touched 0
-        foreach guide $guides {
-            set layer [[$guide getLayer] getName]
-            if {![dict exists $raised $layer] || [[$guide getViaLayer] getName] ne $layer} continue
-            set box [$guide getBox]
-            set x0 [$box xMin]
-            set y0 [$box yMin]
-            set x1 [$box xMax]
-            set y1 [$box yMax]
-            set span [expr {max($x1 - $x0, $y1 - $y0)}]
-            if {$span <= 2 * $gcell} continue
-            lassign [dict get $raised $layer] target between
-            odb::dbGuide_destroy $guide
-            odb::dbGuide_create $net [$tech findLayer $target] [$tech findLayer $target] [odb::new_Rect $x0 $y0 $x1 $y1] 0
-            if {$x1 - $x0 > $y1 - $y0} {
-                set ends [list [list $x0 $y0 [expr {$x0 + $gcell}] $y1] [list [expr {$x1 - $gcell}] $y0 $x1 $y1]]
-            } else {
-                set ends [list [list $x0 $y0 $x1 [expr {$y0 + $gcell}]] [list $x0 [expr {$y1 - $gcell}] $x1 $y1]]
-            }
-            foreach end $ends {
-                odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $between] [odb::new_Rect {*}$end] 0
-                odb::dbGuide_create $net [$tech findLayer $between] [$tech findLayer $target] [odb::new_Rect {*}$end] 0
-            }
-            incr segments
-            set length [expr {$length + $span}]
-            set touched 1
-        }
-        incr nets $touched
-    }
-    return [list $segments $nets [expr {$length / 1000.0}]]
-}
 lassign [raise_clock_guides [ord::get_db_block]] segments nets length
 puts [format "global route clock guides raised: %d segments on %d nets, %.1f um" $segments $nets $length]
+lassign [straighten_detours [[ord::get_db_block] getNets]] straightened detour_length
+puts [format "global route detours straightened: %d nets, %.0f um of guides before" [llength $straightened] $detour_length]
 
 write_db $backend_dir/groute.odb

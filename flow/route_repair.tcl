@@ -1,5 +1,6 @@
 source flow/backend.tcl
 source flow/route_common.tcl
+source flow/guides.tcl
 
 # repair round on a routed database, in a session of its own: antenna diodes, slew, capacitance, setup and hold
 # repair, and the nets that repair touched routed again. flow/route_repair_1.tcl and flow/route_repair_2.tcl set
@@ -39,8 +40,13 @@ set route_repair_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_
 # the tree stage balances its heads (branch drivers and clock gates) on placement wires, and the routed wires make
 # some branches late: on run r18's global route every leaf of clock_branch_h1_east_0 arrived at 3.02 to 3.135 ns
 # at ss, past the plan's 3 ns, and clock_branch_h1_east_3 at 2.80 ns. a head whose latest sink is late gets
-# faster cells in the delay chain in front of it. only the chain cells' masters change, so no net is made or
-# taken away, and the repair round legalizes the cells and routes the nets at their pins again
+# faster cells in the delay chain in front of it; the chain cells' masters change, and the repair round
+# legalizes the cells and routes the nets at their pins again.
+# a head whose earliest sink is more than the skew window ahead of the latest sink of adc_clk gets slower cells in
+# its chain, and a branch driver with no chain gets a chain cell: with the clock guides raised at the global
+# route, run r45's clock_branch_h1_east_3 (no chain) and clock_branch_gated_0_1 arrived at 2.639 to 2.686 ns at ss
+# while clock_branch_h2_east_3 arrived at 2.951 ns, a skew of 0.312 ns against the plan's 0.3; every other sink
+# was within 0.28 ns of the latest, and the late heads' chains (one clkbuf_2 each) were at their fastest
 set clock_chain_masters {
     sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_4
@@ -116,7 +122,20 @@ proc chain_choices {length} {
     return $choices
 }
 
-proc balance_clock_heads {limit} {
+proc earliest_arrival {pins} {
+    sta::worst_slack -max
+    set earliest 1e30
+    foreach pin $pins {
+        set time [clock_arrival $pin slow]
+        if {$time ne "" && $time < $earliest} {
+            set earliest $time
+        }
+    }
+    return $earliest
+}
+
+# limit: the latest sink's bound; window: the most that any head's earliest sink may trail the latest sink of all
+proc balance_clock_heads {limit window} {
     global clock_chain_masters
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -140,18 +159,58 @@ proc balance_clock_heads {limit} {
         }
     }
 
-    # latest sink of each head, all measured before any change. the nets at a swapped cell can lose their
-    # parasitics, so a choice is judged by the delay from the chain's input to the head's input alone
-    set late {}
-    dict for {head chain} $chains {
-        set sinks [clock_sinks $head]
-        if {![llength $sinks]} continue
-        set latest [latest_arrival $sinks]
-        if {$latest > $limit} {
-            dict set late $head [list $chain [llength $sinks] $latest]
+    # earliest and latest sink of each head, all measured before any change. the nets at a swapped cell can lose
+    # their parasitics, so a choice is judged by the delay from the chain's input to the head's input alone
+    # the window is adc_clk's: heads that serve another clock are left as they are
+    set adc_sinks {}
+    set root_net [[$block findBTerm adc_clk] getNet]
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend adc_sinks {*}[clock_sinks [$iterm getInst]]
         }
     }
-
+    set adc_names {}
+    foreach pin $adc_sinks {
+        dict set adc_names [get_full_name $pin] 1
+    }
+    set spans {}
+    set chained {}
+    dict for {head chain} $chains {
+        set sinks [clock_sinks $head]
+        if {![llength $sinks] || ![dict exists $adc_names [get_full_name [lindex $sinks 0]]]} continue
+        dict set spans $head [list $chain [llength $sinks] [earliest_arrival $sinks] [latest_arrival $sinks]]
+        foreach pin $sinks {
+            dict set chained [get_full_name $pin] 1
+        }
+    }
+    # branch drivers with no chain in front of them (run r45: clock_branch_h1_east_3, driven by the hub, whose
+    # sinks arrived first, at 2.639 ns)
+    set unchained {}
+    foreach inst [$block getInsts] {
+        if {![string match clock_branch_* [$inst getName]] || [dict exists $chains $inst]} continue
+        set sinks [clock_sinks $inst]
+        if {![llength $sinks] || ![dict exists $adc_names [get_full_name [lindex $sinks 0]]]} continue
+        dict set unchained $inst [list $sinks [earliest_arrival $sinks] [latest_arrival $sinks]]
+    }
+    set late {}
+    dict for {head span} $spans {
+        lassign $span chain sink_count earliest latest
+        if {$latest > $limit} {
+            dict set late $head [list $chain $sink_count $latest]
+        }
+    }
+    # heads whose earliest sink is ahead of the window, against the latest sink of adc_clk that the late heads
+    # will leave
+    set latest_all [expr {min([latest_arrival $adc_sinks], $limit)}]
+    set bound [expr {$latest_all - $window}]
+    puts [format "clock balance: latest sink %.3f ns at most, earliest wanted %.3f ns" $latest_all $bound]
+    set early {}
+    dict for {head span} $spans {
+        lassign $span chain sink_count earliest latest
+        if {$earliest < $bound && ![dict exists $late $head]} {
+            dict set early $head $span
+        }
+    }
     set changed 0
     dict for {head entry} $late {
         lassign $entry chain sink_count latest
@@ -187,7 +246,101 @@ proc balance_clock_heads {limit} {
             [string map {sky130_fd_sc_hd__ {}} $best]]
     }
     puts "clock heads with a faster chain: $changed"
-    return $changed
+
+    # early heads: the least added delay that brings the earliest sink to the bound with the latest sink within
+    # the limit, or the most added delay while none does
+    set slowed 0
+    dict for {head span} $early {
+        lassign $span chain sink_count earliest latest
+        set chain_input [sta::find_pin [[lindex $chain 0] getName]/A]
+        set head_input [sta::find_pin [$head getName]/[[[input_of_head $head] getMTerm] getName]]
+        set original [lmap cell $chain {[$cell getMaster] getName}]
+        set delays {}
+        foreach choice [chain_choices [llength $chain]] {
+            foreach cell $chain master $choice {
+                $cell swapMaster [$db findMaster $master]
+            }
+            sta::worst_slack -max
+            dict set delays $choice [expr {[clock_arrival $head_input slow] - [clock_arrival $chain_input slow]}]
+        }
+        set best $original
+        set best_first $earliest
+        dict for {choice delay} $delays {
+            set added [expr {$delay - [dict get $delays $original]}]
+            set first [expr {$earliest + $added}]
+            if {$latest + $added > $limit} continue
+            # at the bound with the least delay, or the latest while none is
+            if {($first >= $bound && ($best_first < $bound || $first < $best_first)) || ($best_first < $bound && $first > $best_first)} {
+                set best $choice
+                set best_first $first
+            }
+        }
+        foreach cell $chain master $best {
+            $cell swapMaster [$db findMaster $master]
+        }
+        if {$best ne $original} {
+            incr slowed
+        }
+        puts [format "clock head %s: %d sinks, earliest %.3f ns against %.3f, chain %s, %.3f ns expected with %s" \
+            [$head getName] $sink_count $earliest $bound [string map {sky130_fd_sc_hd__ {}} $original] $best_first \
+            [string map {sky130_fd_sc_hd__ {}} $best]]
+    }
+    puts "clock heads with a slower chain: $slowed"
+
+    # early branch drivers with no chain get a chain cell beside them, between their feed and their input: the
+    # master whose delay brings the earliest sink to the bound with the least delay and keeps the latest within
+    # the limit, or none. the cell is named as the tree stage names its chain cells, so the next round counts it
+    # as a chain; the round legalizes it and routes the nets at its pins again. a choice is judged by the delay
+    # from the feed's pin to the sinks, before and after, since the feed net loses a pin and may lose its
+    # parasitics, while the head's own net keeps them
+    set inserted 0
+    dict for {head span} $unchained {
+        lassign $span sinks earliest latest
+        if {$earliest >= $bound} continue
+        set input [input_of_head $head]
+        set head_input [sta::find_pin [$head getName]/[[$input getMTerm] getName]]
+        set feed_arrival [clock_arrival $head_input slow]
+        set feed [$input getNet]
+        set name clock_delay_[$head getName]
+        set cell [odb::dbInst_create $block [$db findMaster [lindex $clock_chain_masters 0]] $name]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        $input disconnect
+        [$cell findITerm A] connect $feed
+        [$cell findITerm X] connect $net
+        $input connect $net
+        $cell setLocation {*}[$head getLocation]
+        $cell setPlacementStatus PLACED
+        set cell_input [sta::find_pin $name/A]
+        set best {}
+        set best_first $earliest
+        foreach master $clock_chain_masters {
+            $cell swapMaster [$db findMaster $master]
+            set first [expr {[earliest_arrival $sinks] - [clock_arrival $cell_input slow] + $feed_arrival}]
+            set last [expr {[latest_arrival $sinks] - [clock_arrival $cell_input slow] + $feed_arrival}]
+            if {$last > $limit} continue
+            if {$first >= $bound && ($best eq "" || $first < $best_first)} {
+                set best $master
+                set best_first $first
+            }
+        }
+        if {$best eq ""} {
+            # no master reaches the bound within the limit: the head keeps its feed
+            $input disconnect
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            $input connect $feed
+            puts [format "clock head %s: %d sinks, earliest %.3f ns against %.3f, no chain cell within the limit" \
+                [$head getName] [llength $sinks] $earliest $bound]
+            continue
+        }
+        $cell swapMaster [$db findMaster $best]
+        incr inserted
+        puts [format "clock head %s: %d sinks, earliest %.3f ns against %.3f, chain cell %s, %.3f ns expected" \
+            [$head getName] [llength $sinks] $earliest $bound [string map {sky130_fd_sc_hd__ {}} $best] $best_first]
+    }
+    puts "clock heads given a chain cell: $inserted"
+    return [expr {$changed + $slowed + $inserted}]
 }
 
 foreach corner {slow fast} {
@@ -244,7 +397,7 @@ if {$repair} {
     set_dont_use [concat $dont_use $route_repair_dont_use]
     global_route -start_incremental
 
-    balance_clock_heads [expr {$clock_insertion_limit - 0.03}]
+    balance_clock_heads [expr {$clock_insertion_limit - 0.03}] [expr {$clock_skew_limit - 0.02}]
 
     # on the extracted parasitics: sizing of the cells on extracted nets, buffers where sizing is not enough,
     # and setup repair by sizing and pin swaps only, since a buffer, a clone or a removed buffer would leave a
@@ -301,6 +454,12 @@ if {$repair} {
     unroute $touched
     puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added ($masters), $removed removed, nets routed again: [llength $touched]"
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_$repair_output.rpt
+    # the incremental route treats the nets that it routes again as the full route did: detours round the die
+    # are straightened and clock guides raised (flow/guides.tcl)
+    lassign [straighten_detours $touched] straightened detour_length
+    puts [format "repair: detours straightened: %d nets, %.0f um of guides before" [llength $straightened] $detour_length]
+    lassign [raise_clock_guides $block] segments nets length
+    puts [format "repair: clock guides raised: %d segments on %d nets, %.1f um" $segments $nets $length]
 }
 
 # routing rounds. each round's database is written as soon as it is routed, ahead of any extraction, which drops

@@ -1,13 +1,77 @@
-# guides of a detour straightened. the incremental global routes after detailed routing see the channels' tracks
-# as the first route left them, less the layer adjustments, and send some nets between v2 and h2 round the die
-# through the routing strips: run r45's ECO routed u_remodulator/net15621 over 2,047 um for pins 366 um apart,
-# north up v2 to the north strip, along it and the east strip and back west along h2, and left its sinks at
-# 0.87 ns of slew. a net whose guides are longer than detour_factor times its pins' half-perimeter plus
-# detour_allowance gets new guides instead: from its driver to each sink, the shortest L or Z whose legs stay in
-# the channels between the macros (off the macros and off the routing strips), a corridor of three gcells on met2
-# to met4 along each leg, and every layer from li1 to met4 at its pins and corners, so that the detailed router
-# finds its own tracks there. a net for which no such path exists keeps its guides. returns the nets changed
-# and their guides' length before, in microns
+# global-route guides that the flow changes before detailed routing
+
+# clock guides above the leaves
+# the global router does not hold the clock nets to their layers (set_routing_layers -clock met3-met5): the
+# clock-first route of run r40's tree gave the nets above the leaves 9,101 um of met2 and 5,916 um of met1 guides,
+# and clock_branch_h1_east_3 ran 200 um of met2 down the hub's centre, which left its 16 loads at 0.797 ns of slew
+# at ss in run r43. each planar met1 or met2 guide of such a net that spans more than two gcells is raised to met3
+# or met4, the layer of the same direction that the clock may use; the gcells at its two ends keep the old layer
+# and get the layer between, so that the stack still joins whatever the segment joined (run r44)
+proc raise_clock_guides {block} {
+    set tech [[ord::get_db] getTech]
+    set raised {met1 {met3 met2} met2 {met4 met3}}
+    set segments 0
+    set nets 0
+    set length 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ([is_scan_flop [$iterm getInst]] || [[$iterm getInst] isBlock])} {
+                set leaf 1
+            }
+        }
+        if {$leaf} continue
+        set guides [$net getGuides]
+        set gcell 1e12
+        foreach guide $guides {
+            set box [$guide getBox]
+            set gcell [expr {min($gcell, [$box dx], [$box dy])}]
+        }
+        set touched 0
+        foreach guide $guides {
+            set layer [[$guide getLayer] getName]
+            if {![dict exists $raised $layer] || [[$guide getViaLayer] getName] ne $layer} continue
+            set box [$guide getBox]
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            set span [expr {max($x1 - $x0, $y1 - $y0)}]
+            if {$span <= 2 * $gcell} continue
+            lassign [dict get $raised $layer] target between
+            odb::dbGuide_destroy $guide
+            odb::dbGuide_create $net [$tech findLayer $target] [$tech findLayer $target] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+            if {$x1 - $x0 > $y1 - $y0} {
+                set ends [list [list $x0 $y0 [expr {$x0 + $gcell}] $y1] [list [expr {$x1 - $gcell}] $y0 $x1 $y1]]
+            } else {
+                set ends [list [list $x0 $y0 $x1 [expr {$y0 + $gcell}]] [list $x0 [expr {$y1 - $gcell}] $x1 $y1]]
+            }
+            foreach end $ends {
+                odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $between] [odb::new_Rect {*}$end] 0
+                odb::dbGuide_create $net [$tech findLayer $between] [$tech findLayer $target] [odb::new_Rect {*}$end] 0
+            }
+            incr segments
+            set length [expr {$length + $span}]
+            set touched 1
+        }
+        incr nets $touched
+    }
+    return [list $segments $nets [expr {$length / 1000.0}]]
+}
+
+# guides of a detour straightened. the global router sends some nets between v2 and h2 round the die through the
+# routing strips, which carry only the macros' tie and clock nets, since its count of v2's and h2's tracks near
+# mouth4 is full: run r45's global route held 17 nets over twice their pins' half-perimeter plus 100 um, among
+# them u_remodulator/net15274 (1,842 um of guides for pins 833 um apart). the repair rounds' and the ECO's
+# incremental routes do the same with the nets that they route again: run r45's ECO routed its repeater net
+# u_remodulator/net15621 over 2,047 um for pins 366 um apart, north up v2 to the north strip, along it and the
+# east strip and back west along h2, and left its sinks at 0.87 ns of slew. a net whose guides are longer than
+# detour_factor times its pins' half-perimeter plus detour_allowance gets new guides instead: from its driver to
+# each sink, the shortest L or Z whose legs stay in the channels between the macros (off the macros and off the
+# routing strips), a corridor of three gcells on met2 to met4 along each leg, and every layer from li1 to met4 at
+# its pins and corners, so that the detailed router finds its own tracks there (run r46). a net for which no such
+# path exists keeps its guides. returns the nets changed and their guides' length before, in microns
 set detour_factor 2.0
 set detour_allowance 100.0
 proc guide_length {net gcell} {
