@@ -45,7 +45,7 @@ $(eval $(call backend_stage,cts,$(BACKEND_DIR)/cts_tree.odb,cts_repair,$(FLOW_SD
 $(eval $(call backend_stage,groute,$(BACKEND_DIR)/cts.odb,groute,flow/guides.tcl $(FLOW_SDC)))
 # the first detailed route, then two repair rounds, each in a session of its own on the parasitics that the
 # stage before extracted
-REPAIR_COMMON := flow/route_repair.tcl flow/route_common.tcl flow/guides.tcl $(FLOW_SDC)
+REPAIR_COMMON := flow/route_repair.tcl flow/route_common.tcl flow/guides.tcl flow/guides_kept.tcl $(FLOW_SDC)
 $(eval $(call backend_stage,route_unrepaired,$(BACKEND_DIR)/groute.odb,droute,flow/route_common.tcl $(FLOW_SDC)))
 $(eval $(call backend_stage,route_repaired,$(BACKEND_DIR)/route_unrepaired.odb,route_repair_1,$(REPAIR_COMMON) \
 	$(BACKEND_DIR)/route_slow.spef $(BACKEND_DIR)/route_fast.spef))
@@ -53,7 +53,7 @@ $(eval $(call backend_stage,route,$(BACKEND_DIR)/route_repaired.odb,route_repair
 	$(BACKEND_DIR)/route_repaired_slow.spef $(BACKEND_DIR)/route_repaired_fast.spef))
 # the closing ECO on the second round's route and parasitics: repeaters on the nets still over the slew limit and
 # diodes on the nets still breaking an antenna rule, with only the changed nets routed again
-$(eval $(call backend_stage,eco,$(BACKEND_DIR)/route.odb,eco,flow/route_common.tcl flow/guides.tcl $(FLOW_SDC) \
+$(eval $(call backend_stage,eco,$(BACKEND_DIR)/route.odb,eco,flow/route_common.tcl flow/guides.tcl flow/guides_kept.tcl $(FLOW_SDC) \
 	$(BACKEND_DIR)/route_final_slow.spef $(BACKEND_DIR)/route_final_fast.spef))
 $(eval $(call backend_stage,final,$(BACKEND_DIR)/eco.odb,finish,))
 

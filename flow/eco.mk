@@ -15,7 +15,7 @@ a1-eco: $(A1_FLOW_DIR)/final.odb
 
 # the metal-only ECO on the routed A0 database, redone when the content of its inputs changes
 $(A1_FLOW_DIR)/eco.hash: FORCE $(FLOW_DIR)/final.odb
-	@scripts/stamp.sh $@ $(FLOW_DIR)/final.odb flow/eco_a1.tcl flow/eco_landings.tcl flow/route_common.tcl flow/guides.tcl $(BACKEND_COMMON) \
+	@scripts/stamp.sh $@ $(FLOW_DIR)/final.odb flow/eco_a1.tcl flow/eco_landings.tcl flow/route_common.tcl flow/guides.tcl flow/guides_kept.tcl $(BACKEND_COMMON) \
 		$(FLOW_SDC)
 
 $(A1_FLOW_DIR)/final.odb: $(A1_FLOW_DIR)/eco.hash

@@ -1,6 +1,7 @@
 source flow/backend.tcl
 source flow/route_common.tcl
 source flow/guides.tcl
+source flow/guides_kept.tcl
 
 # closing ECO on the routed database, in a session of its own, after the second repair round: repeaters on the
 # nets whose slew the repair rounds left over the limit, antenna diodes on the nets that still break a rule, and
@@ -222,6 +223,7 @@ foreach net [$block getNets] {
     }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set kept_guides [keep_straightened_guides $block]
 global_route -start_incremental
 
 set repeaters 0
@@ -263,6 +265,7 @@ puts "eco: nets routed again: [llength $touched]"
 # -congestion_report_file, an incremental route that still sees overflow writes its report under a garbled name in
 # the working folder (the text of a freed pointer), and the stage reads no such report
 global_route -end_incremental -resistance_aware -allow_congestion
+puts "eco: straightened nets given their guides back: [restore_straightened_guides $block $kept_guides $touched] of [dict size $kept_guides]"
 lassign [straighten_detours $touched] straightened detour_length
 puts [format "eco: detours straightened: %d nets, %.0f um of guides before" [llength $straightened] $detour_length]
 
@@ -277,12 +280,14 @@ for {set round 0} {1} {incr round} {
     set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
     puts "eco routing round $round: router violations left $left, antenna nets $antennas"
     if {!$antennas || $round >= $antenna_rounds} break
+    set kept_guides [keep_straightened_guides $block]
     global_route -start_incremental
     set nets [insert_diodes]
     unroute $nets
     global_route -end_incremental -resistance_aware -allow_congestion
+    set restored [restore_straightened_guides $block $kept_guides $nets]
     lassign [straighten_detours $nets] straightened detour_length
-    puts "eco antenna round [expr {$round + 1}]: nets at new diodes routed again: [llength $nets], detours straightened: [llength $straightened]"
+    puts "eco antenna round [expr {$round + 1}]: nets at new diodes routed again: [llength $nets], straightened nets given their guides back: $restored, detours straightened: [llength $straightened]"
 }
 
 # figures of the change

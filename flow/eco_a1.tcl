@@ -1,6 +1,7 @@
 source flow/backend.tcl
 source flow/route_common.tcl
 source flow/guides.tcl
+source flow/guides_kept.tcl
 source flow/eco_landings.tcl
 
 # the routed A0 database as signed off, fill included
@@ -61,6 +62,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 puts "fill cells removed: [llength $fill]"
 
+# the straightened nets' guides, given back after the incremental route to those that it was not asked to route
+# (flow/guides.tcl)
+set kept_guides [keep_straightened_guides $block]
 global_route -start_incremental
 
 # registers, found by the name that synthesis gave them
@@ -593,6 +597,7 @@ foreach net [$block getNets] {
 puts "nets with changed pins: [llength $changed]"
 set changed_names [lmap net $changed {$net getName}]
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
+puts "straightened nets given their guides back: [restore_straightened_guides $block $kept_guides $changed] of [dict size $kept_guides]"
 # the incremental route sends some changed nets round the die through the routing strips (run r43's A1:
 # u_sample_path/net15618, 2,860 um of route for pins 809 um apart, 1.825 ns of slew at ss on the spare
 # multiplexer's input); their guides are straightened through the channels as in A0's closing ECO

@@ -1,6 +1,7 @@
 source flow/backend.tcl
 source flow/route_common.tcl
 source flow/guides.tcl
+source flow/guides_kept.tcl
 
 # repair round on a routed database, in a session of its own: antenna diodes, slew, capacitance, setup and hold
 # repair, and the nets that repair touched routed again. flow/route_repair_1.tcl and flow/route_repair_2.tcl set
@@ -395,6 +396,7 @@ if {$repair} {
     set before [cell_state $block]
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     set_dont_use [concat $dont_use $route_repair_dont_use]
+    set kept_guides [keep_straightened_guides $block]
     global_route -start_incremental
 
     balance_clock_heads [expr {$clock_insertion_limit - 0.03}] [expr {$clock_skew_limit - 0.02}]
@@ -454,6 +456,7 @@ if {$repair} {
     unroute $touched
     puts "repair: [expr {[dict size $after] - [dict size $before] + $removed}] cells added ($masters), $removed removed, nets routed again: [llength $touched]"
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_$repair_output.rpt
+    puts "repair: straightened nets given their guides back: [restore_straightened_guides $block $kept_guides $touched] of [dict size $kept_guides]"
     # the incremental route treats the nets that it routes again as the full route did: detours round the die
     # are straightened and clock guides raised (flow/guides.tcl)
     lassign [straighten_detours $touched] straightened detour_length
