@@ -58,6 +58,7 @@ r43a a4daadd sign-off  +0.145 (routed) 0              +0.080    --       0 (deck
 r44  d297b7e routing   -- / -0.154     -- / -0.188    +0.059    --       0 (router)     --
 r45  73b1d3f sign-off  +0.184 (routed) 0              +0.080    0        0 (deck)       586,380
 r46  b2f06f1 ECO       +0.012 (flow)   0              +0.082    --       0 (router)     --
+r47  b2f06f1 routing   -- / -2.854     -- / -10.631   +0.072    0        0 (router)     --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -108,6 +109,11 @@ Run r46 (runs/r46_detours_straightened.rst) is a diagnostic run of the
 closing ECO stage alone with its detours straightened, on run r45's
 routed database, on three threads; its figures are the stage's own with
 the flow's constraints, and its commit is the one that adds the change.
+
+Run r47 (runs/r47_new_machine_groute.rst) is ``make signoff`` of commit
+b2f06f1 on a clean checkout on a new machine, stopped after its first
+detailed route; its figures are that route's own with the flow's
+constraints, and its overflow the global route's.
 
 Records
 -------
@@ -208,3 +214,8 @@ Records
 * r46_detours_straightened.rst: the closing ECO stage with the detours
   of its changed nets straightened through the channels, alone on run
   r45's routed database: 2 slew pins by the flow's count, from 21.
+* r47_new_machine_groute.rst: ``make signoff`` of commit b2f06f1 on a
+  clean checkout on a new machine, whose synthesis and placements differ
+  from run r43's: setup -2.152 ns at the global route on a net routed
+  over ten times its pins' spread, 36 detoured nets; stopped after the
+  first detailed route.
