@@ -266,7 +266,9 @@ puts "eco: nets routed again: [llength $touched]"
 # the working folder (the text of a freed pointer), and the stage reads no such report
 global_route -end_incremental -resistance_aware -allow_congestion
 puts "eco: straightened nets given their guides back: [restore_straightened_guides $block $kept_guides $touched] of [dict size $kept_guides]"
-lassign [straighten_detours $touched] straightened detour_length
+lassign [straighten_kept_again $kept_guides $touched] again again_straightened
+puts "eco: straightened nets routed again and straightened anew: [llength $again_straightened] of [llength $again]"
+lassign [straighten_detours [nets_without $touched $again]] straightened detour_length
 puts [format "eco: detours straightened: %d nets, %.0f um of guides before" [llength $straightened] $detour_length]
 
 # routing rounds: the changed nets, then up to antenna_rounds rounds of diodes on the nets that still break an
@@ -286,7 +288,9 @@ for {set round 0} {1} {incr round} {
     unroute $nets
     global_route -end_incremental -resistance_aware -allow_congestion
     set restored [restore_straightened_guides $block $kept_guides $nets]
-    lassign [straighten_detours $nets] straightened detour_length
+    lassign [straighten_kept_again $kept_guides $nets] again again_straightened
+    lassign [straighten_detours [nets_without $nets $again]] straightened detour_length
+    set straightened [concat $again_straightened $straightened]
     puts "eco antenna round [expr {$round + 1}]: nets at new diodes routed again: [llength $nets], straightened nets given their guides back: $restored, detours straightened: [llength $straightened]"
 }
 

@@ -601,7 +601,9 @@ puts "straightened nets given their guides back: [restore_straightened_guides $b
 # the incremental route sends some changed nets round the die through the routing strips (run r43's A1:
 # u_sample_path/net15618, 2,860 um of route for pins 809 um apart, 1.825 ns of slew at ss on the spare
 # multiplexer's input); their guides are straightened through the channels as in A0's closing ECO
-lassign [straighten_detours $changed] straightened detour_length
+lassign [straighten_kept_again $kept_guides $changed] again again_straightened
+puts "straightened nets routed again and straightened anew: [llength $again_straightened] of [llength $again]"
+lassign [straighten_detours [nets_without $changed $again]] straightened detour_length
 puts [format "detours straightened: %d nets, %.0f um of guides before" [llength $straightened] $detour_length]
 detailed_route_restarting -droute_end_iter $route_iterations -output_drc $report_dir/eco_drc.rpt -verbose 1
 set leftover [router_leftover $report_dir/eco_drc.rpt]

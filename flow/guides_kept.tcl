@@ -7,7 +7,12 @@
 # its detailed route stopped with DRT-0218 (guide is not connected to design) on each. a straightened net is known
 # by its corridor: a guide wider than one and a half gcells both ways, which the global router never writes.
 # keep_straightened_guides lists the guides of every such net; restore_straightened_guides gives each of them
-# that is not among the nets routed again its listed guides back, where they changed, and returns how many
+# that is not among the nets routed again its listed guides back, where they changed, and returns how many.
+# a straightened net that is routed again fares no better: in the same round, u_remodulator/net15362, whose
+# pins repair had changed, came out of the incremental route with its pin and corner stacks alone and no
+# corridor, and stopped the detailed route with DRT-0218 again. straighten_kept_again straightens each such net
+# once more through the channels from its pins as they are now, whatever its guides' length, and returns the
+# nets that it was given and those that it straightened
 proc guide_entries {net} {
     set entries {}
     foreach guide [$net getGuides] {
@@ -56,4 +61,35 @@ proc restore_straightened_guides {block kept routed_again} {
         incr restored
     }
     return $restored
+}
+
+proc straighten_kept_again {kept routed_again} {
+    global detour_factor detour_allowance
+    set nets {}
+    foreach net $routed_again {
+        if {[dict exists $kept [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    set bounds [list $detour_factor $detour_allowance]
+    set detour_factor 0
+    set detour_allowance -1e9
+    lassign [straighten_detours $nets] straightened length
+    lassign $bounds detour_factor detour_allowance
+    return [list $nets $straightened]
+}
+
+# the nets of a list that are not in another
+proc nets_without {nets others} {
+    set skip {}
+    foreach net $others {
+        dict set skip [$net getName] 1
+    }
+    set left {}
+    foreach net $nets {
+        if {![dict exists $skip [$net getName]]} {
+            lappend left $net
+        }
+    }
+    return $left
 }

@@ -459,7 +459,9 @@ if {$repair} {
     puts "repair: straightened nets given their guides back: [restore_straightened_guides $block $kept_guides $touched] of [dict size $kept_guides]"
     # the incremental route treats the nets that it routes again as the full route did: detours round the die
     # are straightened and clock guides raised (flow/guides.tcl)
-    lassign [straighten_detours $touched] straightened detour_length
+    lassign [straighten_kept_again $kept_guides $touched] again again_straightened
+    puts "repair: straightened nets routed again and straightened anew: [llength $again_straightened] of [llength $again]"
+    lassign [straighten_detours [nets_without $touched $again]] straightened detour_length
     puts [format "repair: detours straightened: %d nets, %.0f um of guides before" [llength $straightened] $detour_length]
     lassign [raise_clock_guides $block] segments nets length
     puts [format "repair: clock guides raised: %d segments on %d nets, %.1f um" $segments $nets $length]
