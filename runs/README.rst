@@ -215,7 +215,7 @@ Records
   of its changed nets straightened through the channels, alone on run
   r45's routed database: 2 slew pins by the flow's count, from 21.
 * r47_new_machine_groute.rst: ``make signoff`` of commit b2f06f1 on a
-  clean checkout on a new machine, whose synthesis and placements differ
+  clean checkout on a new machine, whose placements differ
   from run r43's: setup -2.152 ns at the global route on a net routed
   over ten times its pins' spread, 36 detoured nets; stopped after the
   first detailed route.

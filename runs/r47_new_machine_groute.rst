@@ -13,15 +13,17 @@ cores to run r48 (below); it has no sign-off figures.
 The flow does not repeat on this machine
 ----------------------------------------
 
-Every figure differs from run r43's, the clean-checkout run of release
-1.0, from synthesis on, although no file that synthesis or placement
-reads changed between commit a4daadd and commit b2f06f1 and the tools
-print the same versions (Yosys 0.69+post, OpenROAD 26Q2):
+The placements differ from run r43's, the clean-checkout run of release
+1.0, although no file that synthesis or placement reads changed between
+commit a4daadd and commit b2f06f1 and the tools print the same versions
+(Yosys 0.69+post, OpenROAD 26Q2). Sign-off counts 67,856 synthesized
+cells on this machine (run r48, the same synthesis), as in run r43; the
+flow's own synthesis report counts 67,864 here, and run r43's own report
+was not kept, so the synthesized netlists were not compared.
 
 ============================== ================== ==================
 figure                         run r43            this run
 ============================== ================== ==================
-synthesized cells              67,856             67,864
 fenced placement, wirelength   2,245,956 um       2,277,431 um
 after legalization             (run r18)
 second placement, wirelength   2,279,370 um       2,303,182 um
@@ -32,7 +34,7 @@ global route stage             909 s              1,987 s
 first detailed route           1,057 s            1,416 s
 ============================== ================== ==================
 
-The cause of the synthesis difference was not looked for in this run.
+The cause of the placement difference was not looked for in this run.
 
 Gates at the global route
 -------------------------
