@@ -59,6 +59,7 @@ r44  d297b7e routing   -- / -0.154     -- / -0.188    +0.059    --       0 (rout
 r45  73b1d3f sign-off  +0.184 (routed) 0              +0.080    0        0 (deck)       586,380
 r46  b2f06f1 ECO       +0.012 (flow)   0              +0.082    --       0 (router)     --
 r47  b2f06f1 routing   -- / -2.854     -- / -10.631   +0.072    0        0 (router)     --
+r48  8e9efd5 sign-off  -0.069 (routed) -0.069         +0.080    0        0 (deck)       589,310
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -114,6 +115,12 @@ Run r47 (runs/r47_new_machine_groute.rst) is ``make signoff`` of commit
 b2f06f1 on a clean checkout on a new machine, stopped after its first
 detailed route; its figures are that route's own with the flow's
 constraints, and its overflow the global route's.
+
+Run r48 (runs/r48_straightened_global_route.rst) is ``make signoff`` in
+a copy of run r47's folder, redone from the global route on with the
+detours straightened, under three commits in turn (the record says
+which stage ran under which); its figures are A0's sign-off figures, and
+its commit the last of the three.
 
 Records
 -------
@@ -219,3 +226,7 @@ Records
   from run r43's: setup -2.152 ns at the global route on a net routed
   over ten times its pins' spread, 36 detoured nets; stopped after the
   first detailed route.
+* r48_straightened_global_route.rst: detours straightened from the
+  global route on, in a copy of run r47's folder, to a sign-off run: A0
+  SIGNOFF FAIL with 16 clock-branch slew pins and setup -0.069 ns on one
+  endpoint; no signal slew pin; clock skew 0.266 ns within the plan.

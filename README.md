@@ -10,12 +10,12 @@ level, silba_cci, on sky130hd at 80 MHz at the slow corner, with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros (revision A0). A metal-only
 revision A1 follows.
 
-![routed silba_cci, run r43](doc/images/route_r43.png)
+![routed silba_cci, run r48](doc/images/route_r48.png)
 
 The picture (drawn from the GDS by scripts/gds_image.py) is the routed
-design of run r43 (runs/r43_release_make_signoff.rst), release 1.0, at
-the frozen RTL, in the
-outline inside the die-area goal: the eight macros in a three by three
+design of run r48 (runs/r48_straightened_global_route.rst), the latest
+sign-off run, at the frozen RTL, in the outline inside the die-area goal
+(doc/images/route_r43.png is release 1.0's): the eight macros in a three by three
 grid around the hub, the logic in the hub and the channels, and the
 routing strips round the grid free of cells.
 
@@ -51,6 +51,34 @@ with 27 checks passing: setup +0.184 ns, hold +0.080 ns, and 21 slew
 pins at ss, 3 at tt and none at ff, none of them a clock pin. The own
 clock report's slew passes (0.743 ns at ss); its skew (0.312 ns) and
 check_floorplan (v1 at 60.5%) still miss.
+
+The latest sign-off run is run r48 (runs/r48_straightened_global_route.rst),
+`make signoff SIGNOFF_FLAGS=--record` of commit 8e9efd5 in a copy of the
+folder of run r47, a clean checkout of commit b2f06f1 on a new machine
+(runs/r47_new_machine_groute.rst); make kept run r47's stages up to the
+tree, whose inputs had not changed, and redid the rest. On this machine
+the placements differ from run r43's, and the global route left 36 nets
+routed round the die. The global-route stage now straightens such nets
+through the channels (routed length of the 36: 27,201 um, against 61,527
+um in run r47), and the repair rounds and the closing ECO keep them
+straight. Its A0 is SIGNOFF FAIL with 26 checks passing:
+
+- electrical, open: 16 slew pins at ss, all of them the leaf-buffer
+  inputs of one clock branch net, clock_branch_h2_east_3_net (worst
+  0.768 ns); no signal pin over the limit at any corner, and none at tt
+  or ff;
+- slack, failed: setup -0.069 ns at ss on one endpoint,
+  u_gain_lms/u_lms.rows_carry[25], behind eleven buffers that the
+  global-route stage's repair placed along a detour before it was
+  straightened; hold +0.080 ns;
+- power 140.1 mW at tt; antenna, routing, DRC, LVS, IR drop and goals
+  pass.
+
+Its own checks: spares, scan shift and the reset simulation pass; the
+clock report passes insertion (2.907 ns) and skew (0.266 ns, the first
+run within the plan's 0.3 ns) and misses that branch's slew (0.765 ns at
+ss); check_floorplan misses v1 (60.8%). The table below keeps run r43's
+figures, release 1.0's, and names run r48's where they differ.
 
 How the new outline came to route: the flow places each unit inside a
 fence of its zone first (run r15), and the global placement then stops at
@@ -114,18 +142,18 @@ specification (doc/plan.rst, section Floorplan) gives the derivation.
 | utilization | about 45% | 42.8% placed, 48.3% routed (0.605 mm2 of cells, diodes, repair buffers and ECO repeaters included, over 1.251 mm2) | check_floorplan, runs r37 (placed) and r43 (routed) |
 | die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um), pass | sign-off run r43 (run r12: 3,801,069 um2) |
 | outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um) | check_floorplan, run r43 |
-| region densities | at most 60% | placed hub 50, h1 47, h2 45, v1 55, v2 47%; after the global route's repair hub 55.5, h1 52.2, h2 49.9, v1 59.9, v2 53.1%; routed hub 56.1, h1 53.1, h2 51.3, v1 60.4 (open), v2 54.2% | check_floorplan, runs r37 and r43 (the same placement and global route) |
+| region densities | at most 60% | placed hub 50, h1 47, h2 45, v1 55, v2 47%; after the global route's repair hub 55.5, h1 52.2, h2 49.9, v1 59.9, v2 53.1%; routed hub 56.1, h1 53.1, h2 51.3, v1 60.4 (open), v2 54.2%; run r48 routed hub 56.0, h1 52.9, h2 51.9, v1 60.8 (open), v2 55.3% | check_floorplan, runs r37 and r43 (the same placement and global route), r48 |
 | units in their zones | the first placement at least 95% of each unit's area | 99.4 to 100%; the final placement keeps 0 to 95.1% (specification, section Floorplan) | check_floorplan, runs r37 and r43 |
-| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | `make check-groute`, runs r37 and r40; run r43's global-route stage gives the same overflow, setup and hold |
+| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | `make check-groute`, runs r37 and r40; run r43's global-route stage gives the same overflow, setup and hold; run r47 (new machine): overflow 0, setup -2.152 ns (open), hold +0.082 ns, 12 nets over, v1 60.3% (open); run r48 straightens the detours after the gate's figures, and its 36 straightened nets route at 27,201 um, none over (the gate's own count, which reads corridors as detours, gives 23) |
 | first detailed route | converges | 0 violations; run r37: after ten iterations, 19 minutes on twelve threads; run r43: 17.6 minutes | runs r37 and r43 |
-| clock insertion delay, slow corner | at most 3 ns | 2.645 to 2.961 ns routed (tree stage 2.517 to 2.762 ns) | clock report, run r43 (run r12: 4.592 ns) |
-| clock skew | at most 0.3 ns | 0.316 ns routed at ss, open | clock report, run r43 (run r12: 1.148 ns) |
+| clock insertion delay, slow corner | at most 3 ns | 2.645 to 2.961 ns routed (tree stage 2.517 to 2.762 ns); run r48: 2.642 to 2.907 ns | clock report, runs r43 and r48 (run r12: 4.592 ns) |
+| clock skew | at most 0.3 ns | 0.316 ns routed at ss, open; run r48: 0.266 ns, pass (not yet a clean checkout of its commit) | clock report, runs r43 and r48 (run r12: 1.148 ns) |
 | port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | within 0.160 ns at ss, 0.116 at tt, 0.081 at ff | clock report and sign-off clocks, run r43 |
-| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | sign-off's clocks pass; own report 0.797 ns at ss on 16 of 8,588 clock pins (the loads of one branch net, clock_branch_h1_east_3_net), 0.534 ns at tt, open | sign-off run r43, clock report |
+| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | sign-off's clocks pass; own report 0.797 ns at ss on 16 of 8,588 clock pins (the loads of one branch net, clock_branch_h1_east_3_net), 0.534 ns at tt, open; run r48: 0.765 ns at ss on the 16 loads of clock_branch_h2_east_3_net, 0.496 ns at tt, open | sign-off run r43, clock report |
 | spare cells | about 3% of cell area, within 75 um | 2.87% of routed cell area, 139 clusters, none in the strips, farthest cell 70.9 um | check_spares, run r43 |
 | scan chains | one clock per chain, balanced | 15 of 455 or 456 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 (4,451 bits over 712 cycles) | scan shift, run r43 |
-| setup and hold, routed | no negative slack | setup +0.148 ns at the worst corner, hold +0.081 ns, pass | sign-off run r43 |
-| slew and capacitance | Liberty and SDC limits | 26 pins over 0.75 ns at ss (16 of them the loads of one clock branch net), 5 at tt and none at ff (worst u_remodulator/_08913_/B, 1.205 ns); no capacitance miss; open after four attempts (run r37: 128 at ss; run r40: 42) | sign-off run r43 |
+| setup and hold, routed | no negative slack | setup +0.148 ns at the worst corner, hold +0.081 ns, pass; run r48: setup -0.069 ns at ss on one endpoint (open), hold +0.080 ns | sign-off runs r43 and r48 |
+| slew and capacitance | Liberty and SDC limits | 26 pins over 0.75 ns at ss (16 of them the loads of one clock branch net), 5 at tt and none at ff (worst u_remodulator/_08913_/B, 1.205 ns); no capacitance miss; open after four attempts (run r37: 128 at ss; run r40: 42); run r48: 16 at ss, all of them the loads of one clock branch net, no signal pin, none at tt or ff | sign-off runs r43 and r48 |
 | antennas | none | none, pass (run r37: 22 nets) | sign-off run r43 |
 | routing, DRC, LVS | clean | pass | sign-off run r43 |
 | static IR drop, power | 3% per rail | 0.386% on the worse rail (6.94 mV), ideal supplies at the 40 feed points; 139.9 mW at tt on the workload | sign-off run r43 |
@@ -143,9 +171,10 @@ the self-checking bench, coverage and mutants in CI, the constraints of
 both modes, the crossing schemes, the flow to GDS and hand-off views,
 and the outline inside the die-area goal, now routed. The closing ECO
 stage on the routed database (flow/eco.tcl) clears every antenna net
-and cuts the slew misses from 130 to 26 by the flow's count. In
-sign-off run r43 every check passes but electrical, which is open
-(below). The own checks on run r43's final database:
+and cuts the slew misses from 130 to 26 by the flow's count (run r43;
+49 to 16 in run r48). In sign-off run r43 every check passes but
+electrical, which is open (below). The own checks on run r43's final
+database:
 
 - check_spares passes: no cell beyond 75 um of a cluster, none in the
   routing strips.
@@ -158,35 +187,36 @@ frozen RTL synthesizes to 67,856 cells (about 68,000 planned) of
 0.434 mm2. The specification (section Floorplan) gives why the count is
 1.8 times the first estimate.
 
-Open, each listed in signoff/pending with its figure from run r43:
+Open, each listed in signoff/pending with its figure from the latest
+run that measured it:
 
-- slew: 26 pins over 0.75 ns at ss, 5 at tt and none at ff. 16 of them
-  are the loads of one clock branch net (next item). The other ten are
-  eight u_remodulator pins (worst u_remodulator/_08913_/B, 1.205 ns)
-  and two ECO repeater inputs. There is no capacitance miss. Four
-  attempts are recorded: the repair rounds (run r37), the ECO with two
-  placements of its repeaters (run r40), and the ECO with
-  resistance-aware routes (runs r42 and r43). In run r45 (after the
-  release) no clock pin misses, and the signal pins rose from 10 to 21,
-  worst 1.357 ns, on the same nets. The worst nets run from
-  v2 north to h2 east and are routed round the die through the north
-  and east routing strips on met1 and met2 instead of through mouth4,
-  so splitting them does not bring them under the limit.
-- the clock tree as routed, in the own clock report:
-  - skew 0.316 ns at ss against 0.3 ns;
-  - 0.797 ns of slew at ss on the 16 loads of clock_branch_h1_east_3,
-    against the SDC's 0.75 ns. The global router gives that net 200 um
-    of met2 down the hub's centre, though the clock may use only met3
-    to met5 (run r44, runs/r44_clock_guides_raised.rst). The
-    global-route stage now raises such clock guides to met3 and met4.
-    In run r45, made after release 1.0 with that change, no clock pin
-    is over the limit (worst 0.743 ns at ss, on clock_branch_h2_east_3);
-    no clean-checkout run has confirmed it yet.
-  - Sign-off's clock checks pass.
-- region density: v1 at 60.4% routed against 60%.
-- the gate before detailed routing on detours: one net (net12848) is
-  routed over three times its pins' half-perimeter plus 200 um at the
-  global route.
+- slew (electrical): in run r48, 16 pins over 0.75 ns at ss and none at
+  tt or ff, all of them the leaf-buffer inputs of
+  clock_branch_h2_east_3_net (0.76 to 0.77 ns). That net's driver, a
+  clkbuf_16 in the hub, drives 16 clkbuf_16 leaf buffers in h2 east
+  1,447 um away through 0.356 pF of wire and 0.12 pF of pins, and its
+  own output slew is 0.731 ns at ss; the closing ECO leaves clock nets
+  to the tree. No signal pin is over the limit: the signal misses of
+  runs r43 (10 at ss) and r45 (21), nets routed round the die through
+  the routing strips, are gone since the global-route stage, the repair
+  rounds and the closing ECO straighten such nets through the channels.
+  There is no capacitance miss.
+- setup (slack): run r48 misses by 0.069 ns at ss on one endpoint,
+  u_gain_lms/u_lms.rows_carry[25]. Its data runs through eleven buffers
+  that the global-route stage's repair placed along the net's detour to
+  the core's east edge and back, before the stage straightened the
+  guides, and the capture clock is 0.29 ns early. Release 1.0 met setup
+  (+0.148 ns).
+- the clock tree as routed, in the own clock report: that branch's slew
+  (0.765 ns at ss). Skew (0.266 ns) and insertion (2.907 ns) pass in run
+  r48 (release 1.0: skew 0.316 ns). Sign-off's clock checks pass.
+- region density: v1 at 60.8% routed against 60% (run r48; release
+  1.0: 60.4%).
+- the gate before detailed routing: on this machine's placement (run
+  r47) the global route misses setup (-2.152 ns, the path above) and
+  holds 12 nets over three times their pins' half-perimeter plus 200 um,
+  which the stage then straightens (run r48: none of the 36 straightened
+  nets over the gate once routed).
 - chroma is cancelled by only 1.7 dB, a limit of the decimation filter
   at the plan's template rate.
 
@@ -194,6 +224,22 @@ Release 1.0 is commit a4daadd (section Release 1.0, below).
 
 Known weaknesses:
 
+- The flow does not repeat on another machine. On the machine that ran
+  runs r47 and r48, the same commit placed differently from run r43
+  (wirelength after the fenced placement 2,277,431 um against 2,245,956)
+  and every later figure moved, the global route's setup among them.
+  The cause was not looked for.
+- check_groute's detour gate measures a net's guides along each gcell on
+  every layer. Once the global-route stage has straightened a net, its
+  corridor of three gcells on three layers counts about nine times its
+  length, so the gate reports the straightened nets as detours (run r48:
+  23 nets) though they route at about their pins' half-perimeter. On a
+  straightened global route the gate's detour figure is therefore not
+  usable; run r48's record gives the straightened nets' routed lengths
+  instead, read by hand.
+- The global-route stage repairs slew on the first full route's
+  parasitics and straightens the guides afterwards, so buffers that
+  repair places along a detour stay there (run r48's setup miss).
 - The second placement's result depends on its session and thread count
   (run r36). A change upstream can so move it to a worse result, which
   the global route's gates then show.
