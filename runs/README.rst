@@ -60,6 +60,7 @@ r45  73b1d3f sign-off  +0.184 (routed) 0              +0.080    0        0 (deck
 r46  b2f06f1 ECO       +0.012 (flow)   0              +0.082    --       0 (router)     --
 r47  b2f06f1 routing   -- / -2.854     -- / -10.631   +0.072    0        0 (router)     --
 r48  8e9efd5 sign-off  -0.069 (routed) -0.069         +0.080    0        0 (deck)       589,310
+r49  336ec7d ECO       -0.177 (flow)   -3.651         +0.026    --       0 (router)     --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -121,6 +122,11 @@ a copy of run r47's folder, redone from the global route on with the
 detours straightened, under three commits in turn (the record says
 which stage ran under which); its figures are A0's sign-off figures, and
 its commit the last of the three.
+
+Run r49 (runs/r49_clock_branch_repeater.rst) is a diagnostic run of the
+closing ECO stage alone, with a repeater on the slow clock branch that
+the flow does not keep, on run r48's routed database; its figures are
+those of its first routing round with the flow's constraints.
 
 Records
 -------
@@ -230,3 +236,7 @@ Records
   global route on, in a copy of run r47's folder, to a sign-off run: A0
   SIGNOFF FAIL with 16 clock-branch slew pins and setup -0.069 ns on one
   endpoint; no signal slew pin; clock skew 0.266 ns within the plan.
+* r49_clock_branch_repeater.rst: a clkbuf_16 half way along the slow
+  clock branch in the closing ECO: its loads' slew falls to 0.559 ns,
+  but they arrive 0.34 ns later, past the plan's insertion and skew;
+  not kept.
