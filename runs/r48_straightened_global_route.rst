@@ -146,3 +146,37 @@ Own checks on A0
 
 runs/signoff.csv was rewritten by this run in its folder; the
 repository keeps run r43's, the release's.
+
+Revision A1
+-----------
+
+The same make run then built revision A1 on this A0 (commit 8e9efd5's
+A1 ECO, which gives straightened nets their guides back after its
+incremental route and straightens anew those that it routes again): 29
+spare cells used, 73 nets with changed pins, 9 detours straightened, 0
+router violations, no antenna net after its rounds, 10 li1 landings
+moved inside their pins and 15 A0 enclosures kept.
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 48 pins over; worst spare_63_mux2_1/S 0.9822 ns (at most 0.75)
+           fail slew/shift/ss_100C_1v60: the same
+   FAIL  slack        44 of 45 items passed
+           fail setup/func/ss_100C_1v60: -0.077499 ns, u_gain_lms/u_lms.multiplicand_held[15]$_DFF_P_/Q
+                to u_gain_lms/u_lms.rows_carry[25]$_DFF_P_/D; 1 of 14939 endpoints
+   FAIL  goals        8 of 9 items passed
+           fail nets_rerouted: 194 (at most 150)
+   PASS  frozen, faults, equiv, gatesim, routing, drc, lvs, power, ir and the rest
+   figures: power_mw=137.86 setup_slack_ns=-0.077499 hold_slack_ns=0.08006
+   SIGNOFF FAIL silba_cci_a1 (not signed off): 27 passed; failed: slack, goals; open: electrical
+
+No pin at tt or ff is over the limit (release 1.0's A1: 51 at ss, 13 at
+tt, 3 at ff). 16 of the 48 are A0's clock-branch pins; the rest lie on
+the ECO's nets, the worst on the selects of the out_data multiplexers
+(spare mux2_1 cells). The setup miss is A0's endpoint. The ECO rerouted
+194 nets by sign-off's count (release 1.0: 134) for 73 nets with changed
+pins; the cause of the rise was not looked for in this run. The A1 own
+checks that ran passed: scan shift (4,449 bits) and the reset
+simulation on the A1 netlist; the base-layer and landing comparisons
+had not reported when this record was written.

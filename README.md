@@ -290,6 +290,15 @@ run r43 (runs/r43_release_make_signoff.rst), release 1.0, built by the
 clean-checkout `make signoff` on run r43's A0. It ended SIGNOFF OPEN: 29
 checks pass, and electrical is open, as in A0.
 
+Run r48 (runs/r48_straightened_global_route.rst) built A1 on its own A0
+with the current flow: SIGNOFF FAIL with 27 checks passing. Electrical is
+open with 48 slew pins at ss and none at tt or ff (16 of them A0's clock
+branch, the rest on the ECO's spare cells, worst spare_63_mux2_1/S at
+0.982 ns); setup misses on A0's endpoint (-0.077 ns); and the goal
+nets_rerouted fails, 194 against at most 150, cause not yet looked for.
+Scan shift and the reset simulation pass on its netlist. The table
+below is release 1.0's.
+
 | item | result | from |
 |---|---|---|
 | A1 bench against the model's A1 revision | pass (15 items: the A1 cases single, burst, first and last sample of a line, writes stopped and resumed, a cut first pass, and the A0 cases that hold in A1) | sign-off run r43 |
