@@ -177,6 +177,7 @@ the ECO's nets, the worst on the selects of the out_data multiplexers
 (spare mux2_1 cells). The setup miss is A0's endpoint. The ECO rerouted
 194 nets by sign-off's count (release 1.0: 134) for 73 nets with changed
 pins; the cause of the rise was not looked for in this run. The A1 own
-checks that ran passed: scan shift (4,449 bits) and the reset
-simulation on the A1 netlist; the base-layer and landing comparisons
-had not reported when this record was written.
+checks passed: scan shift (4,449 bits) and the reset simulation on the
+A1 netlist, the base-layer comparison (every base layer identical, 413
+s; it rejects the copy with a moved cell) and the li1 landing comparison
+(every enclosure as in A0; it rejects the moved landing).

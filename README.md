@@ -296,7 +296,8 @@ open with 48 slew pins at ss and none at tt or ff (16 of them A0's clock
 branch, the rest on the ECO's spare cells, worst spare_63_mux2_1/S at
 0.982 ns); setup misses on A0's endpoint (-0.077 ns); and the goal
 nets_rerouted fails, 194 against at most 150, cause not yet looked for.
-Scan shift and the reset simulation pass on its netlist. The table
+Scan shift, the reset simulation, the base-layer comparison and the li1
+landing comparison pass. The table
 below is release 1.0's.
 
 | item | result | from |
