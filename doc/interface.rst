@@ -99,7 +99,12 @@ Registers
 Registers are 32 bits wide and addresses are given in hex. Unlisted bits
 read 0 and ignore writes. Writes
 to registers marked S reach the datapath at the next wrap of the line NCO
-(specification, section Configuration timing).
+(specification, section Configuration timing). The line increment in use
+never falls below 0x10000 (1/16 word a clock), whatever LINE_INC and the
+timing loop ask for (specification, section Timing tracker). A line
+therefore lasts at most ``ceil(LINE_LEN / 65536)`` samples, never more
+than 8,192, and an S write is in effect at most that many samples plus
+about 20 adc_clk cycles after the block carries it out.
 
 ==== ============= ==== ======== =================================================
 addr name          kind default  fields

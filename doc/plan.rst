@@ -338,7 +338,7 @@ error and the loop are
    e_t   = clamp(e_slow + (e_fine >>> FINE_SHIFT), -512, 511)
    integ = sat22(integ + e_t)                   only if |e_slow| <= 16
    corr  = sat15(KP * e_t + (integ >>> KI_SHIFT))
-   inc   = LINE_INC + corr                      for NCO line L+1
+   inc   = max(LINE_INC + corr, 65536)          for NCO line L+1
 
 The integrator holds while the edge is more than four words away, so that
 it does not wind up during acquisition. KP defaults to 8, at which a good
@@ -348,9 +348,14 @@ does not cut lines.
 
 The loop updates at the wrap that opens line ``L+1`` when the timing loop
 is enabled (CONTROL) and the slicer's levels are valid. Otherwise
-``integ`` holds and ``inc = LINE_INC + (integ >>> KI_SHIFT)``, saturated
-alike. ``e_t`` is computed and reported on every line. ``integ`` resets
-to 0.
+``integ`` holds and ``corr = sat15(integ >>> KI_SHIFT)``, with the same
+floor on ``inc``. ``e_t`` is computed and reported on every line. ``integ``
+resets to 0.
+
+The floor INC_FLOOR = 65,536 (1/16 word a clock) keeps every NCO line
+finite, so that a write to a shadowed register always reaches the
+datapath. The interface specification, section Registers, gives the
+longest wait.
 
 Carrier tracker
 ---------------
@@ -381,13 +386,20 @@ never issued (DR-4). Macro contents are not reset. Each class has a pass
 count (4 bits, saturating at 15) that resets to 0.
 
 On a frame line ``L`` that has a class, is locked, is not split, follows
-a good line (section Line sequencer) and has the updater enabled
-(CONTROL), each word ``k`` is read and written back. A good line before it
-bounds the loop's correction, so the frame line and the NCO line stay
-within a few samples of each other and every canceller read of a word
-comes before the updater rewrites it. After a bad line (for example a
-sudden timing jump while lock still holds) the correction can stretch the
-NCO line by more than 1%, and the updater would overtake the canceller.
+a good line (section Line sequencer), has the updater enabled (CONTROL)
+and is not slow, each word ``k`` is read and written back. The line is
+slow when ``inc`` of NCO line ``L``, the increment that the sequencer sets
+at the wrap sample opening it (section Timing tracker), is below
+INC_WRITE_MIN = 104,333 (0.0995 word a clock, 0.5% below the default). A
+slow line is treated as one that does not follow a good line: it reads
+and writes no word, its ``e_fine`` is 0 and its class's pass count does
+not change. Frames are always ten samples long, so only the increment
+decides how far the canceller's read of word ``k``, which follows the
+line phase, trails the updater's write of word ``k``, which follows the
+frames. At INC_WRITE_MIN the read of word 507 comes about 25 samples
+closer to its write than at the default increment, which the canceller's
+read-ahead still covers, while a line about 1% slower than the default
+would let the updater overtake the canceller.
 
 .. code-block:: text
 
