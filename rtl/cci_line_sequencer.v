@@ -184,6 +184,13 @@ module cci_line_sequencer #(
     wire signed [31:0] quad_increment_new = increment_new <<< 2;
     wire signed [31:0] octo_increment_new = increment_new <<< 3;
 
+    // floor of the increment
+    // the floored values come from the length alone and are picked last, so the
+    // floor's test runs beside the limit adders instead of ahead of them
+    localparam signed [31:0] INC_FLOOR = 32'sd65536;
+
+    wire increment_floored = increment_sum[21] || increment_sum[20:16] == 5'd0;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             increment_load <= 1'b0;
@@ -197,8 +204,8 @@ module cci_line_sequencer #(
             increment <= $signed({2'b00, LINE_INC_DEFAULT});
             wrap_step <= WRAP_STEP_RESET;
         end else if (increment_load) begin
-            increment <= $signed(increment_sum);
-            wrap_step <= increment_new - length_new;
+            increment <= increment_floored ? INC_FLOOR[21:0] : $signed(increment_sum);
+            wrap_step <= increment_floored ? INC_FLOOR - length_new : increment_new - length_new;
         end
     end
 
@@ -206,7 +213,7 @@ module cci_line_sequencer #(
         if (!rst_n) begin
             second_limit <= SECOND_LIMIT_RESET;
         end else if (increment_load) begin
-            second_limit <= length_new - double_increment_new - increment_new;
+            second_limit <= increment_floored ? length_new - 3 * INC_FLOOR : length_new - double_increment_new - increment_new;
         end
     end
 
@@ -214,7 +221,7 @@ module cci_line_sequencer #(
         if (!rst_n) begin
             third_limit <= THIRD_LIMIT_RESET;
         end else if (increment_load) begin
-            third_limit <= length_new - quad_increment_new;
+            third_limit <= increment_floored ? length_new - 4 * INC_FLOOR : length_new - quad_increment_new;
         end
     end
 
@@ -222,7 +229,7 @@ module cci_line_sequencer #(
         if (!rst_n) begin
             start_at_wrap_limit <= START_AT_WRAP_LIMIT_RESET;
         end else if (increment_load) begin
-            start_at_wrap_limit <= double_length_new - quad_increment_new - increment_new;
+            start_at_wrap_limit <= increment_floored ? double_length_new - 5 * INC_FLOOR : double_length_new - quad_increment_new - increment_new;
         end
     end
 
@@ -230,7 +237,7 @@ module cci_line_sequencer #(
         if (!rst_n) begin
             start_early_limit <= START_EARLY_LIMIT_RESET;
         end else if (increment_load) begin
-            start_early_limit <= double_length_new - octo_increment_new + increment_new;
+            start_early_limit <= increment_floored ? double_length_new - 7 * INC_FLOOR : double_length_new - octo_increment_new + increment_new;
         end
     end
 
