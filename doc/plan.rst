@@ -396,10 +396,10 @@ and writes no word, its ``e_fine`` is 0 and its class's pass count does
 not change. Frames are always ten samples long, so only the increment
 decides how far the canceller's read of word ``k``, which follows the
 line phase, trails the updater's write of word ``k``, which follows the
-frames. At INC_WRITE_MIN the read of word 507 comes about 25 samples
-closer to its write than at the default increment, which the canceller's
-read-ahead still covers, while a line about 1% slower than the default
-would let the updater overtake the canceller.
+frames. The canceller reads word 507 at least 54 samples before the
+updater writes it at the default increment and at least 29 samples
+before at INC_WRITE_MIN, while about 1.1% below the default the updater
+would overtake the canceller.
 
 .. code-block:: text
 

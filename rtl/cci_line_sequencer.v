@@ -37,7 +37,7 @@ module cci_line_sequencer #(
 
     output reg line_locked,
     output reg line_split,
-    output reg line_after_good,
+    output reg line_writable,
     output reg line_timing_ok,
 
     output reg sample_frame_start,
@@ -596,7 +596,6 @@ module cci_line_sequencer #(
             line_number <= 10'd0;
             line_locked <= 1'b0;
             line_split <= 1'b0;
-            line_after_good <= 1'b0;
             ahead_class_low <= 3'd0;
             ahead_class_high <= 3'd0;
             line_active <= 1'b0;
@@ -617,7 +616,6 @@ module cci_line_sequencer #(
                 line_number <= final_line_number;
                 line_locked <= final_locked;
                 line_split <= next_split;
-                line_after_good <= final_good;
                 ahead_class_low <= next_class_low;
                 ahead_class_high <= next_class_high;
                 line_active <= next_active;
@@ -634,6 +632,31 @@ module cci_line_sequencer #(
     end
 
     assign ahead_active = line_active && cfg_cancel_enable;
+
+    // write bound
+    // a line that follows a good line still writes nothing when its increment is
+    // below INC_WRITE_MIN, because frames stay ten samples long while the
+    // canceller's reads follow the phase, so on a slower line the updater would
+    // rewrite words before the canceller has read them
+    // the compare is made from the increment register a cycle after it loads,
+    // well before the updater takes the flag at word 0
+    localparam signed [21:0] INC_WRITE_MIN = 22'sd104333;
+
+    reg increment_settled;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            increment_settled <= 1'b0;
+            line_writable <= 1'b0;
+        end else begin
+            increment_settled <= increment_load;
+            if (wrap_soon) begin
+                line_writable <= final_good;
+            end else if (increment_settled && increment < INC_WRITE_MIN) begin
+                line_writable <= 1'b0;
+            end
+        end
+    end
 
     // delay to the capture register
     // bit i describes sample t + LOOKAHEAD - 1 - i, and the wrap of sample 0

@@ -7,7 +7,7 @@ module cci_template_updater (
 
     input line_locked,
     input line_split,
-    input line_after_good,
+    input line_writable,
     input [2:0] line_class,
     input clear_chroma_passes,
 
@@ -44,7 +44,7 @@ module cci_template_updater (
     reg first_pass;
 
     wire line_first = dec_valid && dec_word == 9'd0;
-    wire write_decision = line_locked && line_after_good && !line_split && cfg_update_enable;
+    wire write_decision = line_locked && line_writable && !line_split && cfg_update_enable;
     wire [3:0] class_passes = pass_counts[{line_class, 2'b00} +: 4];
     wire write_now = line_first ? write_decision : line_write;
     wire [2:0] class_now = line_first ? line_class : write_class;

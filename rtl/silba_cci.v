@@ -186,7 +186,7 @@ module silba_cci (
     wire        level_first;
     wire        line_locked;
     wire        line_split;
-    wire        line_after_good;
+    wire        line_writable;
     wire        line_timing_ok;
     wire        sample_frame_start;
     wire        sample_frame_end;
@@ -225,7 +225,7 @@ module silba_cci (
         .level_first            (level_first),
         .line_locked            (line_locked),
         .line_split             (line_split),
-        .line_after_good        (line_after_good),
+        .line_writable          (line_writable),
         .line_timing_ok         (line_timing_ok),
         .sample_frame_start     (sample_frame_start),
         .sample_frame_end       (sample_frame_end),
@@ -356,7 +356,7 @@ module silba_cci (
         .cfg_leak            (cfg_leak),
         .line_locked         (line_locked),
         .line_split          (line_split),
-        .line_after_good     (line_after_good),
+        .line_writable       (line_writable),
         .line_class          (ahead_class_low),
         .clear_chroma_passes (clear_chroma_passes),
         .dec_valid           (dec_valid),
