@@ -220,16 +220,22 @@ module cci_lms_update (
     reg [299:0] pending;
     reg [2:0]   write_index;
     reg [2:0]   read_index;
+    reg [2:0]   following_index;
+
+    wire [2:0] due_index = commit ? following_index : read_index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_index <= 3'd0;
             read_index <= 3'd0;
+            following_index <= 3'd1;
         end else begin
             if (phase[13])
                 write_index <= (write_index == 3'd5) ? 3'd0 : write_index + 3'd1;
-            if (commit)
-                read_index <= (read_index == 3'd5) ? 3'd0 : read_index + 3'd1;
+            if (commit) begin
+                read_index <= following_index;
+                following_index <= (following_index == 3'd5) ? 3'd0 : following_index + 3'd1;
+            end
         end
     end
 
@@ -240,14 +246,15 @@ module cci_lms_update (
             if (phase[13] && write_index == entry[2:0])
                 pending[entry*50 +: 50] <= {delta_i_step, delta_q_step};
 
-    // the entry due next is read a cycle ahead, so the commit starts from a register. It was written at least
-    // 39 cycles before its commit, and commits come at least five cycles apart, so the copy is current.
+    // the entry due next is read a cycle ahead, so the commit starts from a register. A commit already takes the
+    // following entry, because a one-sample frame's update and the next line's first commit in consecutive cycles.
+    // Each entry is written at least 39 cycles before its commit, so the copy is current.
     reg [24:0] delta_i_due;
     reg [24:0] delta_q_due;
 
     always @(posedge clk) begin
-        delta_i_due <= pending[read_index*50+25 +: 25];
-        delta_q_due <= pending[read_index*50 +: 25];
+        delta_i_due <= pending[due_index*50+25 +: 25];
+        delta_q_due <= pending[due_index*50 +: 25];
     end
 
     assign delta_i = delta_i_due;
