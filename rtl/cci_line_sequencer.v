@@ -37,7 +37,7 @@ module cci_line_sequencer #(
 
     output reg line_locked,
     output reg line_split,
-    output reg line_after_good,
+    output reg line_writable,
     output reg line_timing_ok,
 
     output reg sample_frame_start,
@@ -184,6 +184,13 @@ module cci_line_sequencer #(
     wire signed [31:0] quad_increment_new = increment_new <<< 2;
     wire signed [31:0] octo_increment_new = increment_new <<< 3;
 
+    // floor of the increment
+    // the floored values come from the length alone and are picked last, so the
+    // floor's test runs beside the limit adders instead of ahead of them
+    localparam signed [31:0] INC_FLOOR = 32'sd65536;
+
+    wire increment_floored = increment_sum[21] || increment_sum[20:16] == 5'd0;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             increment_load <= 1'b0;
@@ -197,8 +204,8 @@ module cci_line_sequencer #(
             increment <= $signed({2'b00, LINE_INC_DEFAULT});
             wrap_step <= WRAP_STEP_RESET;
         end else if (increment_load) begin
-            increment <= $signed(increment_sum);
-            wrap_step <= increment_new - length_new;
+            increment <= increment_floored ? INC_FLOOR[21:0] : $signed(increment_sum);
+            wrap_step <= increment_floored ? INC_FLOOR - length_new : increment_new - length_new;
         end
     end
 
@@ -206,7 +213,7 @@ module cci_line_sequencer #(
         if (!rst_n) begin
             second_limit <= SECOND_LIMIT_RESET;
         end else if (increment_load) begin
-            second_limit <= length_new - double_increment_new - increment_new;
+            second_limit <= increment_floored ? length_new - 3 * INC_FLOOR : length_new - double_increment_new - increment_new;
         end
     end
 
@@ -214,7 +221,7 @@ module cci_line_sequencer #(
         if (!rst_n) begin
             third_limit <= THIRD_LIMIT_RESET;
         end else if (increment_load) begin
-            third_limit <= length_new - quad_increment_new;
+            third_limit <= increment_floored ? length_new - 4 * INC_FLOOR : length_new - quad_increment_new;
         end
     end
 
@@ -222,7 +229,7 @@ module cci_line_sequencer #(
         if (!rst_n) begin
             start_at_wrap_limit <= START_AT_WRAP_LIMIT_RESET;
         end else if (increment_load) begin
-            start_at_wrap_limit <= double_length_new - quad_increment_new - increment_new;
+            start_at_wrap_limit <= increment_floored ? double_length_new - 5 * INC_FLOOR : double_length_new - quad_increment_new - increment_new;
         end
     end
 
@@ -230,7 +237,7 @@ module cci_line_sequencer #(
         if (!rst_n) begin
             start_early_limit <= START_EARLY_LIMIT_RESET;
         end else if (increment_load) begin
-            start_early_limit <= double_length_new - octo_increment_new + increment_new;
+            start_early_limit <= increment_floored ? double_length_new - 7 * INC_FLOOR : double_length_new - octo_increment_new + increment_new;
         end
     end
 
@@ -589,7 +596,6 @@ module cci_line_sequencer #(
             line_number <= 10'd0;
             line_locked <= 1'b0;
             line_split <= 1'b0;
-            line_after_good <= 1'b0;
             ahead_class_low <= 3'd0;
             ahead_class_high <= 3'd0;
             line_active <= 1'b0;
@@ -610,7 +616,6 @@ module cci_line_sequencer #(
                 line_number <= final_line_number;
                 line_locked <= final_locked;
                 line_split <= next_split;
-                line_after_good <= final_good;
                 ahead_class_low <= next_class_low;
                 ahead_class_high <= next_class_high;
                 line_active <= next_active;
@@ -627,6 +632,31 @@ module cci_line_sequencer #(
     end
 
     assign ahead_active = line_active && cfg_cancel_enable;
+
+    // write bound
+    // a line that follows a good line still writes nothing when its increment is
+    // below INC_WRITE_MIN, because frames stay ten samples long while the
+    // canceller's reads follow the phase, so on a slower line the updater would
+    // rewrite words before the canceller has read them
+    // the compare is made from the increment register a cycle after it loads,
+    // well before the updater takes the flag at word 0
+    localparam signed [21:0] INC_WRITE_MIN = 22'sd104333;
+
+    reg increment_settled;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            increment_settled <= 1'b0;
+            line_writable <= 1'b0;
+        end else begin
+            increment_settled <= increment_load;
+            if (wrap_soon) begin
+                line_writable <= final_good;
+            end else if (increment_settled && increment < INC_WRITE_MIN) begin
+                line_writable <= 1'b0;
+            end
+        end
+    end
 
     // delay to the capture register
     // bit i describes sample t + LOOKAHEAD - 1 - i, and the wrap of sample 0
