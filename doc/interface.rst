@@ -137,7 +137,8 @@ bit name            kind meaning
 1   timing_ok       RO   line timing locked
 2   vertical_found  RO   frame line numbers known
 3   field_2         RO   current line is in field 2 (lines 263 to 525)
-6:4 line_class      RO   class of the current line (first half if split)
+6:4 line_class      RO   class of the current line (first half if split,
+                         0 on a line without a class)
 7   chroma_phase    RO   cp of the current line
 8   adc_reset_seen  W1C  sets on adc_rst_n
 9   link_reset_seen W1C  sets on either reset
@@ -159,10 +160,10 @@ Where requests meet
 ==================================== ==================================================
 requests                             outcome
 ==================================== ==================================================
-host writes GAIN while the LMS       The write sets the gain from the next wrap sample;
-adapts it                            an LMS update that takes effect at that same
-                                     sample is lost, and later updates apply on top of
-                                     the written value.
+host writes GAIN while the LMS       The write sets the gain from the sample after the
+adapts it                            next wrap sample; an LMS update that takes effect
+                                     at that same sample is lost, and later updates
+                                     apply on top of the written value.
 host reads GAIN while the LMS        The read returns the gain in use in that cycle.
 adapts it
 host writes OVERRANGE (any data)     Both counters clear. A count in the same cycle is

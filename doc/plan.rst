@@ -286,7 +286,8 @@ Lock. ``locked = timing_ok AND vertical_found AND settled`` for line
 eight wraps, the wrap at which it sets included (a 4-bit count of wraps
 with ``timing_ok``, cleared when it falls). The carrier loop runs only while ``timing_ok`` is 1, so the wait
 lets it pull in before any template is written or used. When
-``locked`` rises, the pass counts of classes 0 to 3 are cleared, because a
+``locked`` rises, the pass counts of classes 0 to 3 are cleared and
+classes 0 to 3 are not usable on the line at which lock rises, because a
 lock regained after an odd line slip would otherwise swap the two chroma
 phases (DR-13). When ``locked`` falls, the sticky bit lock_lost sets.
 
@@ -295,7 +296,8 @@ follows from the line number and ``cp``. When ``locked`` is 0 the line has
 no class, reads no template and writes none.
 
 Counters. The line counter (16 bits) counts every wrap. ``cp`` toggles at
-every wrap and resets to 0.
+every wrap and resets to 0. The line counter and ``cp`` are 0 on line 0,
+since the wrap at sample 0 is not counted.
 
 Timing tracker
 --------------
@@ -402,9 +404,12 @@ write strobes that reach the macro, so a pass cut short never counts
 (DR-11).
 
 A template is usable for NCO line ``L+1`` when its pass count, counting
-only passes completed by lines up to ``L-1``, is at least
-``max(USE_PASSES, 1)``. A pass of line ``L`` completes after the first
-reads of line ``L+1`` have been made, which is why it is not counted.
+only passes completed by lines up to ``L-1``, and the pass of line ``L``
+too when its frame 507 ended at least 29 samples before the wrap that
+opens line ``L+1``, is at least ``max(USE_PASSES, 1)``. On a line of
+normal length frame 507 ends about six samples before the wrap, so the
+pass of line ``L`` completes after the usability of line ``L+1`` has been
+decided and counts from line ``L+2``.
 
 Port 0 of each macro serves one access a clock. The updater reads and
 writes word ``k`` at fixed offsets after its decimated sample (five cycles
@@ -455,7 +460,8 @@ accumulator per component, ``GI = GI_acc >>> 8``.
 
 when the replica is active for sample ``n``, and ``r[n] = 0`` otherwise.
 The replica is active when cancellation is enabled (CONTROL), the NCO line
-of ``n`` is locked, and every template that it reads is usable.
+of ``n`` is locked, and every template that the NCO line reads (both of
+a split line) is usable.
 
 LMS
 ---
@@ -550,6 +556,9 @@ msg_rst_n alone The register file and the datapath keep running. Both
                 in its hunt state, and link_reset_seen sets.
 both            Both of the above.
 =============== ======================================================
+
+out_data and out_lock are 0 while adc_rst_n is low and until sample 0
+reaches them.
 
 The link is reset as one unit. Either reset pin asserts, asynchronously
 and at once, the link reset in both clock domains: both FIFOs' pointers
@@ -904,10 +913,26 @@ Operating bounds
 ----------------
 
 The design is exact to this specification for NCO lines longer than five
-samples. The canceller keeps up with the line NCO while LINE_INC stays
-below 0.2 word a clock, and it reads every word before the updater
-rewrites it while LINE_LEN is within 1% of the true line, which the
-default (508.446 words) meets for NTSC at 80 MHz.
+samples.
+
+Once locked, the line NCO steps LINE_LEN words per station line, so the
+line increment settles at LINE_LEN over the station's line length in
+samples (0.1 word a clock, 104,858 LSB, for NTSC at 80 MHz and the default
+LINE_LEN). A line is sure to be measured only while its increment is at
+most 105,973 LSB, since above that frame 479 can end less than 40 samples
+before the deadline at phase 489 words, and templates are written only at
+increments of at least INC_WRITE_MIN (section Template store and
+updater). LINE_LEN must therefore be less than 0.5% below and at most 1%
+above the station's line length in samples divided by ten, which the
+default (508.446 words) meets.
+
+After reset the increment is LINE_INC itself until lines are measured,
+so LINE_INC must meet the same bound. The block then acquires and cancels when
+LINE_INC is within 16 KP LSB (128 LSB at the default KP) of the settled
+increment. Before the loop pulls in, only its proportional term moves the
+increment, since the integrator holds while the sync edge is more than
+four words from E0, and that term keeps the edge within four words only
+up to that offset.
 
 Revision A1
 -----------
@@ -957,7 +982,9 @@ pass count is
 so the first overranged template sample of a line and every later write of
 that line are suppressed, and the next line writes normally. Words written
 before the stop keep their new values. A suppressed write leaves port 0
-free in its cycle, and a waiting canceller read may take it.
+free in its cycle, and a waiting canceller read may take it. The updater
+still reads every word of a line whose writes were stopped, so the fine
+term is computed as in A0.
 
 The pass count counts the gated strobes, and a pass completes only with the
 write of word 507. A line whose writes were stopped therefore never counts
