@@ -25,7 +25,7 @@ of those runs are in runs/ and the README.
      - Frames restart at the sample nearest line phase 0 (specification,
        section Decimation grid), error at most 0.05 word.
      - workload, checked against the model on every cycle. The model
-       gives 1.7 dB of chroma cancellation (specification, section
+       gives 1.5 dB of chroma cancellation (specification, section
        Expected performance): the grid loss is gone, but the decimation
        filter's droop at 3.58 MHz remains, and chroma cancellation stays
        open as a limitation of the architecture.

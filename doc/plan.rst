@@ -444,7 +444,8 @@ are Lagrange weights at the middle of each 1/32 interval, scaled by 4,096:
    c_i(m) = round(4096 * product over k != i of (u - k) / (i - k))
 
 with ``i`` and ``k`` over the window offsets. model/tables.py writes them
-for every allowed ``TAPS`` into rtl/cci_interp_coeffs.vh.
+for every allowed ``TAPS`` into rtl/cci_interp_coeffs.vh. The design is
+built with TAPS 2.
 
 Gain and remodulator
 --------------------
@@ -870,7 +871,7 @@ Expected performance
 --------------------
 
 These figures come from the reference model (model/figures.py) with the
-register defaults and TAPS 4, on the stimulus of model/stimulus.py: an
+register defaults and TAPS 2, on the stimulus of model/stimulus.py: an
 NTSC interferer with a 7.5 to 100 IRE picture and 20 IRE chroma on the
 45.75 MHz carrier, a weaker 8-VSB signal and noise. They are the model's,
 and the bench holds the design to the model on every cycle, so they are
@@ -880,28 +881,28 @@ over the residual power on samples with out_lock high.
 ======================================== ===========================
 figure                                   value
 ======================================== ===========================
-active lines, classes 0 and 1            21.2 dB
+active lines, classes 0 and 1            21.0 dB
 blanking lines, classes 2 and 3          33.4, 33.6 dB
-equalizing lines, classes 4 and 5        33.0, 32.6 dB
-vertical-sync lines, classes 6 and 7     32.9, 33.1 dB
-split lines of field 2                   24.4 to 36.6 dB
-all locked samples, 1,100 lines          20.3 dB
-same, carrier 50 Hz off the NCO (DR-3)   20.3 dB, every class within
-                                         1.7 dB of the 0 Hz figure
+equalizing lines, classes 4 and 5        33.2, 32.9 dB
+vertical-sync lines, classes 6 and 7     33.1, 33.5 dB
+split lines of field 2                   24.3 to 36.8 dB
+all locked samples, 1,100 lines          20.1 dB
+same, carrier 50 Hz off the NCO (DR-3)   20.1 dB, every class within
+                                         1.8 dB of the 0 Hz figure
 workload case, TAPS 2, 4 and 6           19.9, 20.0, 20.1 dB
-chroma band 3.0 to 4.2 MHz, active lines 1.7 dB
+chroma band 3.0 to 4.2 MHz, active lines 1.5 dB
 sync edge over 1,084 locked lines (DR-2) mean 23.6 quarter words
                                          (E0 24), drift 0.05 quarter
                                          word per 1,000 lines
-line ends, words 0 to 2 and 504 to 507   30.9 to 37.1 dB
+line ends, words 0 to 2 and 504 to 507   30.9 to 37.0 dB
 time to timing lock, 32 start phases     9 to 98 lines, median 42
 ======================================== ===========================
 
 Chroma is cancelled by under 2 dB, and it limits the active lines to
 about 21 dB. The decimation filter passes 0.35 of the 3.58 MHz
 subcarrier, and the interpolator works at 0.45 of the template rate,
-where four taps cannot restore it. The grid alignment of DR-1 removes the
-loss from the sliding grid, but chroma cancellation needs a higher
+where no allowed number of taps restores it. The grid alignment of DR-1
+removes the loss from the sliding grid, but chroma cancellation needs a higher
 template rate or a compensating interpolator, neither of which the eight
 512-word macros allow. This is an open limitation of the architecture.
 

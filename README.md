@@ -159,9 +159,9 @@ specification (doc/plan.rst, section Floorplan) gives the derivation.
 | static IR drop, power | 3% per rail | 0.386% on the worse rail (6.94 mV), ideal supplies at the 40 feed points; 139.9 mW at tt on the workload | sign-off run r43 |
 
 Cancellation figures from the reference model, which the bench holds the
-RTL to on every cycle, are in the specification (doc/plan.rst, section
-Expected performance): about 21 dB on active lines and 33 dB on blanking
-and vertical-interval lines, but only 1.7 dB on chroma.
+RTL to on every cycle, are in the specification (section Expected
+performance): about 21 dB on active lines and 33 dB on blanking and
+vertical-interval lines, but only 1.5 dB on chroma.
 
 ## What is closed and what is open
 
@@ -217,7 +217,7 @@ run that measured it:
   holds 12 nets over three times their pins' half-perimeter plus 200 um,
   which the stage then straightens (run r48: none of the 36 straightened
   nets over the gate once routed).
-- chroma is cancelled by only 1.7 dB, a limit of the decimation filter
+- chroma is cancelled by only 1.5 dB, a limit of the decimation filter
   at the plan's template rate.
 
 Release 1.0 is commit a4daadd (section Release 1.0, below).
