@@ -246,9 +246,9 @@ module cci_lms_update (
             if (phase[13] && write_index == entry[2:0])
                 pending[entry*50 +: 50] <= {delta_i_step, delta_q_step};
 
-    // the entry due next is read a cycle ahead, so the commit starts from a register. A commit already takes the
-    // following entry, because a one-sample frame's update and the next line's first commit in consecutive cycles.
-    // Each entry is written at least 39 cycles before its commit, so the copy is current.
+    // the entry due next is read a cycle ahead, so the commit starts from a register. A commit takes the copy of
+    // the following entry at once, because a one-sample frame's update and the next line's first update can commit
+    // in consecutive cycles. Each entry is written at least 39 cycles before its commit, so the copy is current.
     reg [24:0] delta_i_due;
     reg [24:0] delta_q_due;
 
