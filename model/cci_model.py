@@ -20,6 +20,8 @@ MEASURE_MARGIN = 40
 STATUS_SETTLE = 40
 NO_EDGE = 0xFFFF
 LMS_DELAY = 64
+INC_FLOOR = 65536
+INC_WRITE_MIN = 104333
 REVISIONS = ("A0", "A1")
 DECIMATOR_TAPS = tables.decimator_taps()
 
@@ -433,7 +435,8 @@ class Datapath:
             correction = sat(old.kp * e_t + (self.integ >> old.ki_shift), 15)
         else:
             correction = sat(self.integ >> old.ki_shift, 15)
-        inc = new.line_inc + correction
+        # the floor bounds every NCO line, and with it the wait of every S write
+        inc = max(new.line_inc + correction, INC_FLOOR)
 
         # carrier loop
         e_c = last.sum_q if last.sum_i >= 0 else -last.sum_q
@@ -442,7 +445,7 @@ class Datapath:
             cinc = (new.carrier_inc + (e_c >> old.ckp_shift) + (self.ci >> old.cki_shift)) & MASK32
         else:
             cinc = (new.carrier_inc + (self.ci >> old.cki_shift)) & MASK32
-        if inc <= 0 or inc >= new.line_len:
+        if inc >= new.line_len:
             raise ModelError(f"line increment {inc} out of range at sample {w}")
         self.next_steps = (inc, cinc, new.line_len)
 
@@ -461,9 +464,10 @@ class Datapath:
             self.window_i = None
             self.window_q = None
 
-        # template writes of the frame line that starts at w or w - 1, only after a good line
+        # template writes of the frame line that starts at w or w - 1, only after a good line.
+        # A line whose increment is below the write bound writes nothing, since its updater would pass the canceller.
         properties = {"writes": False}
-        if self.locked and len(self.classes) == 1 and new.update_enable and good:
+        if self.locked and len(self.classes) == 1 and new.update_enable and good and inc >= INC_WRITE_MIN:
             c = self.classes[0]
             first_pass = self.passes[c] == 0
             properties = {"writes": True, "class": c, "leak": new.leak, "first_pass": first_pass}
