@@ -72,7 +72,10 @@
       "+test=reset_sweep",
       "+test=overrange",
       "+test=lock_slip",
-      "+test=carrier_offset"
+      "+test=carrier_offset",
+      "+test=line_stretch",
+      "+test=line_inc_zero",
+      "+test=lms_back_to_back"
     ]
   },
   "spec": "doc/plan.rst",

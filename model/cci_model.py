@@ -288,6 +288,7 @@ class Datapath:
         self.write_log = []
         self.write_data = []
         self.cut_lines = []
+        self.lms_log = []
 
     # host writes
 
@@ -821,6 +822,7 @@ class Datapath:
                 a = (ti * cs - tq * sn + 1024) >> 11
                 bb = (ti * sn + tq * cs + 1024) >> 11
                 updates.append((n + LMS_DELAY, round_shift(e * a, mu), -round_shift(e * bb, mu)))
+                self.lms_log.append(n)
 
             phase = following
             theta = (theta + cinc) & MASK32

@@ -55,6 +55,9 @@ class Case:
         self.revision = "A0"
         self.anchored = []
         self.memory_seed = None
+        self.list_writes = False
+        self.refused_at = None
+        self.back_to_back_at = None
 
     def start(self):
         self.script.reset_adc(0, RESET_EDGES)
@@ -336,6 +339,12 @@ def read_margin(datapath):
     return worst
 
 
+def back_to_back(datapath):
+    """Samples n whose LMS update is followed by another from sample n + 1."""
+    log = datapath.lms_log
+    return [n for n, following in zip(log, log[1:]) if following == n + 1]
+
+
 def check_invariants(case, result):
     """Template addresses and writes, pass counts, and the tracker rules of every line."""
     for epoch in result.epochs:
@@ -366,6 +375,22 @@ def check_invariants(case, result):
         if skipped:
             case.notes_out.append("locked lines that write nothing after a line that was not good: "
                                   + ", ".join(skipped))
+        refused = [line for line in datapath.lines if line.locked and len(line.classes) == 1 and line.good
+                   and not line.writes and line.inc < cm.INC_WRITE_MIN]
+        if refused:
+            case.notes_out.append("locked lines that write nothing because their increment is below the write "
+                                  "bound: " + ", ".join(f"{line.index} ({line.number}, inc {line.inc})"
+                                                        for line in refused))
+        if case.refused_at is not None and [line.index for line in refused] != case.refused_at:
+            raise cm.ModelError(f"{case.name}: lines {[line.index for line in refused]} are refused by the write "
+                                f"bound, the case is built for {case.refused_at}")
+        pairs = back_to_back(datapath)
+        if pairs:
+            case.notes_out.append("LMS updates on consecutive samples: "
+                                  + ", ".join(f"{epoch.base + n} and {epoch.base + n + 1}" for n in pairs))
+        if case.back_to_back_at is not None and len(pairs) != case.back_to_back_at:
+            raise cm.ModelError(f"{case.name}: {len(pairs)} pairs of LMS updates on consecutive samples, "
+                                f"the case is built for {case.back_to_back_at}")
         margin = read_margin(datapath)
         if margin is not None:
             if margin[0] <= 0:
@@ -388,7 +413,8 @@ def check_invariants(case, result):
                 line = starts.get(start)
                 where = f"NCO line {line.index} (frame line {line.number})" if line else f"sample {start}"
                 cut.append(f"{where} after {frames} frames")
-            case.notes_out.append("frame lines cut short: " + ", ".join(cut))
+            more = f" and {len(cut) - 8} more" if len(cut) > 8 else ""
+            case.notes_out.append("frame lines cut short: " + ", ".join(cut[:8]) + more)
     expected = getattr(case, "lock_at", None)
     if expected is not None:
         rises = [line.index for epoch in result.epochs for previous, line in zip(epoch.datapath.lines, epoch.datapath.lines[1:])
@@ -732,9 +758,83 @@ def carrier_offset():
     case.figures = True
     return case
 
+
+def line_stretch():
+    case = Case("line_stretch", 22.6, "a good line with a large loop correction stretches the next line")
+    case.summary = ("USE_PASSES 1 and LMS off (CONTROL 0x1D) from line 1, lock at NCO line 17 (frame line 5). "
+                    "TIMING with KP 16 and FINE_SHIFT 3 is written in NCO line 19 and the default again in NCO line "
+                    "20, and from NCO line 20 on the interferer's amplitude is 7% lower. Line 20 stays good, but its "
+                    "fine term against the class 4 template clamps e_t to -512, so NCO line 21 runs 7.8% long. Line "
+                    "21 follows a good line and is cancelled, but its increment is below the write bound, so it "
+                    "writes nothing and the canceller reads only words written before it. PASSES is read before and "
+                    "after line 21, and every macro write is checked against the model.")
+    case.lock_at = [17]
+    case.refused_at = [21]
+    case.list_writes = True
+    case.start()
+    case.use_passes(1)
+    case.write(line_edge(0, 0.02), cm.CONTROL, 0x0000001D)
+    case.write(line_edge(19), cm.TIMING, 0x00183410)
+    case.write(line_edge(20), cm.TIMING, 0x0018B408)
+    case.read(line_edge(21), cm.TIMING_ERROR)
+    case.read(line_edge(21), cm.PASSES)
+    case.read(line_edge(22, 0.35), cm.PASSES)
+    s = scene(case, seed=13)
+    s.amplitude_step(line_edge(20, 0), 0.93)
+    case.notes.append(f"the interferer's amplitude falls by 7% at edge {line_edge(20, 0)}")
+    return case
+
+
+def line_inc_zero():
+    case = Case("line_inc_zero", 6.5, "LINE_INC 0 and its restoring write, without a reset")
+    first = line_edge(0)
+    restore = first + 12000
+    case.summary = ("No interferer. LINE_INC 0 is written in NCO line 0 and acts at the next wrap, where the "
+                    "increment floor of 1/16 word a clock makes each NCO line about 8,135 samples long. 12,000 "
+                    "samples later LINE_INC 0x0001999A and LINE_LEN 0x00100000 (one word) are written, and act "
+                    "at the next wrap, after which the lines are ten samples long. LINE is read during the long "
+                    "lines and over the following lines, so that the line counter is seen to move again.")
+    case.start()
+    case.write(first, cm.LINE_INC, 0)
+    case.read(first + 6000, cm.LINE)
+    case.write(restore, cm.LINE_INC, 0x0001999A)
+    case.write(restore, cm.LINE_LEN, 0x00100000)
+    case.read(restore + 400, cm.LINE_INC)
+    case.read(restore + 400, cm.LINE_LEN)
+    for offset in (1000, 10500, 14000, 17500):
+        case.read(restore + offset, cm.LINE)
+    scene(case, seed=91, start_line=100, amplitude=0.0, dtv_rms=20.0)
+    return case
+
+
+def lms_back_to_back():
+    case = Case("lms_back_to_back", 29.3, "two LMS updates on consecutive samples")
+    case.summary = ("USE_PASSES 1 from line 1 and lock at NCO line 17 (frame line 5). TIMING with KP 32 is "
+                    "written in NCO line 22 and CONTROL 0x1B (template updates off) in NCO line 23. The "
+                    "interferer's timing jumps 24 samples early in NCO line 22 and 26 samples early in NCO line "
+                    "25, so the loop shortens NCO lines 24 and 27 to 5,070 samples and their frame lines to 5,071. "
+                    "Frame 507 of each of these frame lines holds one sample, and its LMS update is followed by "
+                    "that of frame 0 of the next line on the next sample. All these lines are cancelled, and each "
+                    "update adds its own delta.")
+    case.lock_at = [17]
+    case.back_to_back_at = 2
+    case.start()
+    case.use_passes(1)
+    case.write(line_edge(22), cm.TIMING, 0x0018B420)
+    case.write(line_edge(23), cm.CONTROL, 0x0000001B)
+    case.read(line_edge(28), cm.GAIN)
+    s = scene(case, seed=17)
+    for line, samples in ((22, 24), (25, 26)):
+        s.jump(line_edge(line), samples / stimulus.LINE_SAMPLES)
+        case.notes.append(f"the interferer jumps {samples} samples early at edge {line_edge(line)}")
+    case.figures = True
+    return case
+
+
 BUILDERS = {"workload": workload, "packets": packets, "reset_adc": reset_adc, "reset_msg": reset_msg,
             "reset_sweep": reset_sweep, "overrange": overrange, "lock_slip": lock_slip,
-            "carrier_offset": carrier_offset}
+            "carrier_offset": carrier_offset, "line_stretch": line_stretch, "line_inc_zero": line_inc_zero,
+            "lms_back_to_back": lms_back_to_back}
 
 
 # revision A1 cases
@@ -1153,9 +1253,10 @@ def main():
         if db is not None and case.figures:
             script.figure("residual_db", math.floor(db - 0.5), math.ceil(db + 0.5),
                           f"residual_db from the model is {db:.2f} over {count} edges with out_lock high")
-        if case.revision != "A0":
+        if case.revision != "A0" or case.list_writes:
             for g, bank, first, last, crc in write_runs(result, script.end_edge - WRITE_MARGIN):
                 script.commands.append((g, f"writes {g} {bank} {first} {last} {crc:08x}"))
+        if case.revision != "A0":
             case.notes_out += stopped_lines(result)
             flagged = sum(1 for w in words if (w >> 10) & 1)
             case.notes_out.append(f"{flagged} samples with adc_ovr")

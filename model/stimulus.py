@@ -183,6 +183,7 @@ class Scene:
         self.noise_rms = noise_rms
         self.picture = picture
         self.jumps = []
+        self.steps = []
         self.dropouts = []
         self.spikes = []
         self.flags = []
@@ -190,6 +191,10 @@ class Scene:
 
     def jump(self, edge, lines):
         self.jumps.append((edge, lines))
+
+    def amplitude_step(self, edge, factor):
+        """The interferer's amplitude multiplied by factor from an edge on."""
+        self.steps.append((edge, factor))
 
     def dropout(self, first, last):
         self.dropouts.append((first, last))
@@ -217,6 +222,8 @@ class Scene:
         t_us = self.signal_time()
         level = composite(t_us, self.picture)
         envelope = self.amplitude * (0.75 - 0.00625 * level)
+        for edge, factor in self.steps:
+            envelope[edge:] *= factor
         for first, last in self.dropouts:
             envelope[first:last] = 0.0
         shaped = vestigial(envelope)
