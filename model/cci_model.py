@@ -22,6 +22,7 @@ NO_EDGE = 0xFFFF
 LMS_DELAY = 64
 INC_FLOOR = 65536
 INC_WRITE_MIN = 104333
+PASS_COUNT_LEAD = 29
 REVISIONS = ("A0", "A1")
 DECIMATOR_TAPS = tables.decimator_taps()
 
@@ -266,6 +267,7 @@ class Datapath:
         self.templates_q = [[0] * WORDS for _ in range(CLASSES)]
         self.passes = [0] * CLASSES
         self.pass_snapshot = [0] * CLASSES
+        self.passes_since_wrap = []
         self.window_i = None
         self.window_q = None
         self.pending_properties = None
@@ -410,7 +412,12 @@ class Datapath:
         settled = 1 if self.settle_count >= 8 else 0
         locked_before = self.locked
         self.locked = self.timing_ok & self.vertical_found & settled
+        # a pass of the line that this wrap closes counts when its frame 507 ended early enough
         usable_counts = list(self.pass_snapshot)
+        for end, c in self.passes_since_wrap:
+            if end <= w - PASS_COUNT_LEAD:
+                usable_counts[c] = min(usable_counts[c] + 1, 15)
+        self.passes_since_wrap = []
         if self.locked and not locked_before:
             for c in range(4):
                 self.passes[c] = 0
@@ -606,6 +613,7 @@ class Datapath:
             self.write_data.append(((ti[k] & 0xFFFF) << 16) | (tq[k] & 0xFFFF))
             if k == WORDS - 1:
                 self.passes[c] = min(self.passes[c] + 1, 15)
+                self.passes_since_wrap.append((n, c))
                 self._log_passes(n)
 
         line.frame = k + 1
