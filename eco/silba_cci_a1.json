@@ -75,7 +75,8 @@
       "+test=reset_msg +revision=A1",
       "+test=reset_sweep +revision=A1",
       "+test=lock_slip +revision=A1",
-      "+test=carrier_offset +revision=A1"
+      "+test=carrier_offset +revision=A1",
+      "+test=line_stretch +revision=A1"
     ]
   },
   "spec": "doc/plan.rst",

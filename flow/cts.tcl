@@ -232,42 +232,110 @@ $line setSigType CLOCK
 [$west findITerm Y] connect $line
 $west setLocation {*}[[$block findInst adc_clk_root_buffer] getLocation]
 $west setPlacementStatus PLACED
-set hub_count [expr {int(ceil(([dict size $groups] + [llength $gates]) / double($hub_fanout)))}]
-set hub_nets {}
-for {set index 0} {$index < $hub_count} {incr index} {
-    set inverter [odb::dbInst_create $block [$db findMaster $clock_inverter] clock_hub_$index]
-    set net [odb::dbNet_create $block clock_hub_$index]
+set branch_master [$db findMaster $clock_branch_buffer]
+set branch_x [expr {[dbu $hub_x] - [$branch_master getWidth] / 2}]
+set branch_y [expr {[dbu $hub_y] - [$branch_master getHeight] / 2}]
+
+# far branches
+# a branch driver at the hub drove 1,447 um of wire and 16 leaf buffers in h2's east segment, whose inputs had
+# 0.768 ns of slew at the slow corner in run r48, and a repeater on that net cost 0.34 ns of latency (run r49). a
+# driver whose net would span more than branch_reach (half-perimeter from the hub over its registers) therefore
+# stands half way along the channel to its group, and the far drivers of one channel segment share a hub inverter
+# of their own, whose net carries the first half of the wire, so that no stage is added. on the shared hub
+# inverters such drivers' wires slowed every head by 0.4 ns at the slow corner, and 23 far drivers on eight
+# clkinv_16 of their own left the trunk at 0.74 ns of slew, 0.16 ns later, so only the farthest groups move and
+# their inverters are smaller
+set branch_reach 1250.0
+set far_inverter sky130_fd_sc_hd__clkinv_8
+proc branch_location {name members hub_x hub_y} {
+    global branch_reach
+    set xs {}
+    set ys {}
+    foreach iterm $members {
+        lassign [cell_center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    lappend xs $hub_x
+    lappend ys $hub_y
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $branch_reach} {
+        return {}
+    }
+    set x [mean [lrange $xs 0 end-1]]
+    set y [mean [lrange $ys 0 end-1]]
+    if {[string match h* $name]} {
+        return [list [expr {($x + $hub_x) / 2.0}] $y]
+    }
+    if {[string match v* $name]} {
+        return [list $x [expr {($y + $hub_y) / 2.0}]]
+    }
+    return {}
+}
+
+set locations {}
+set near_count 0
+dict for {name members} $groups {
+    set location [branch_location $name $members $hub_x $hub_y]
+    dict set locations $name $location
+    if {$location eq ""} {
+        incr near_count
+    }
+}
+
+proc hub_inverter {name master} {
+    global block db line hub_x hub_y
+    set inverter [odb::dbInst_create $block [$db findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$inverter findITerm A] connect $line
     [$inverter findITerm Y] connect $net
     $inverter setLocation [dbu $hub_x] [dbu $hub_y]
     $inverter setPlacementStatus PLACED
-    lappend hub_nets $net
+    return $net
 }
-set branch_master [$db findMaster $clock_branch_buffer]
-set branch_x [expr {[dbu $hub_x] - [$branch_master getWidth] / 2}]
-set branch_y [expr {[dbu $hub_y] - [$branch_master getHeight] / 2}]
+
+set hub_count [expr {int(ceil(($near_count + [llength $gates]) / double($hub_fanout)))}]
+set hub_nets {}
+for {set index 0} {$index < $hub_count} {incr index} {
+    lappend hub_nets [hub_inverter clock_hub_$index $clock_inverter]
+}
+set far_nets {}
 set tree_nets {}
 set head 0
 dict for {name members} $groups {
     set buffer [odb::dbInst_create $block $branch_master clock_branch_$name]
     set net [odb::dbNet_create $block clock_branch_$name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $hub_nets [expr {$head % $hub_count}]]
+    set location [dict get $locations $name]
+    if {$location eq ""} {
+        [$buffer findITerm A] connect [lindex $hub_nets [expr {$head % $hub_count}]]
+        $buffer setLocation $branch_x $branch_y
+        incr head
+    } else {
+        set segment [regsub {_[0-9]+$} $name {}]
+        if {![dict exists $far_nets $segment]} {
+            dict set far_nets $segment [hub_inverter clock_hub_$segment $far_inverter]
+        }
+        [$buffer findITerm A] connect [dict get $far_nets $segment]
+        lassign $location x y
+        $buffer setLocation [expr {[dbu $x] - [$branch_master getWidth] / 2}] [expr {[dbu $y] - [$branch_master getHeight] / 2}]
+        puts [format "far branch clock_branch_%s: driver at (%.1f, %.1f) um" $name $x $y]
+    }
     [$buffer findITerm X] connect $net
     foreach iterm $members {
         $iterm connect $net
     }
-    $buffer setLocation $branch_x $branch_y
     $buffer setPlacementStatus PLACED
     lappend tree_nets [$net getName]
-    incr head
 }
 foreach iterm $gates {
     $iterm connect [lindex $hub_nets [expr {$head % $hub_count}]]
     incr head
 }
-puts "branches: [dict size $groups] in [dict size $regions] regions, [llength $gates] clock gates, $hub_count hub inverters"
+set shared_hub_nets $hub_nets
+lappend hub_nets {*}[dict values $far_nets]
+puts "branches: [dict size $groups] in [dict size $regions] regions, [expr {[dict size $groups] - $near_count}] far on [dict size $far_nets] hub inverters of their own, [llength $gates] clock gates, $hub_count shared hub inverters"
 
 # deep clock gates
 # a gate with more than branch_sinks registers behind it, such as the shadow gate whose registers trail 900 um
@@ -532,7 +600,7 @@ foreach entry $macro_pins {
         set feed [odb::dbNet_create $block clock_branch_corner_$corner_leaves]
         $feed setSigType CLOCK
         set driver [odb::dbInst_create $block $branch_master clock_branch_corner_$corner_leaves]
-        set hub_net [lindex [lsort -integer -index 1 [lmap net $hub_nets {list $net [llength [$net getITerms]]}]] 0 0]
+        set hub_net [lindex [lsort -integer -index 1 [lmap net $shared_hub_nets {list $net [llength [$net getITerms]]}]] 0 0]
         [$driver findITerm A] connect $hub_net
         [$driver findITerm X] connect $feed
         $driver setLocation $branch_x $branch_y

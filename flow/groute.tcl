@@ -109,6 +109,12 @@ route_clock_before_signals $report_dir/congestion_first.rpt
 estimate_parasitics -global_routing
 report_timing_summary "global route"
 
+set held_detours [detour_nets [ord::get_db_block]]
+foreach net $held_detours {
+    $net setDoNotTouch 1
+}
+puts "detours of the first global route held from repair: [llength $held_detours]"
+
 # electrical repair on global route parasitics
 # with margins, since the extracted wires of run r06 left 1,988 pins over the slew limit after a repair without
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
@@ -125,6 +131,9 @@ global_route -start_incremental
 legalize_around_strip_flops
 global_route -end_incremental -allow_congestion
 global_connect
+foreach net $held_detours {
+    $net setDoNotTouch 0
+}
 
 # final global route
 # the incremental routes after repair may leave overflow, so the guides for detailed routing come from a full

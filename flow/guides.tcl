@@ -180,13 +180,41 @@ proc gcell_rect {g0 g1 h0 h1 gcell ox oy die_x1 die_y1} {
         [expr {min($die_x1, $ox + ($g1 + 1) * $gcell)}] [expr {min($die_y1, $oy + ($h1 + 1) * $gcell)}]]
 }
 
-proc straighten_detours {nets} {
+proc is_detour {net gcell} {
     global detour_factor detour_allowance
+    if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial] || ![llength [$net getGuides]]} {
+        return 0
+    }
+    set box [$net getTermBBox]
+    return [expr {[guide_length $net $gcell] > $detour_factor * ([$box dx] + [$box dy]) + $detour_allowance * [ord::microns_to_dbu 1]}]
+}
+
+proc gcell_size {block} {
+    set grid_x [[$block getGCellGrid] getGridX]
+    return [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+}
+
+# nets of the first global route that went round the die. repair on that route's parasitics buffered one of them
+# along its detour in run r48 (eleven wire buffers out to the core's east edge and back, for pins 241 um apart,
+# which still missed setup once the net had been straightened), so they are held from repair at the global route
+# and left to the repair rounds after detailed routing, which see the straightened route
+proc detour_nets {block} {
+    set gcell [gcell_size $block]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[is_detour $net $gcell]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc straighten_detours {nets} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set grid_x [[$block getGCellGrid] getGridX]
     set grid_y [[$block getGCellGrid] getGridY]
-    set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set gcell [gcell_size $block]
     set origin_x [lindex $grid_x 0]
     set origin_y [lindex $grid_y 0]
     set die [$block getDieArea]
@@ -196,13 +224,12 @@ proc straighten_detours {nets} {
     set changed {}
     set before_total 0
     foreach net $nets {
-        if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial] || ![llength [$net getGuides]]} continue
+        if {![is_detour $net $gcell]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set box [$net getTermBBox]
         set hpwl [expr {[$box dx] + [$box dy]}]
         set length [guide_length $net $gcell]
-        if {$length <= $detour_factor * $hpwl + $detour_allowance * [ord::microns_to_dbu 1]} continue
         lassign [$driver getAvgXY] found dx dy
         if {!$found} continue
         set paths {}
