@@ -820,16 +820,28 @@ register tree. Targets at the slow corner: insertion delay at most 3 ns,
 skew at most 0.3 ns between registers, and port registers within 0.3 ns of
 their mean. msg_clk has a small tree at the north end of v1.
 
-Each branch driver and clock gate on the hub nets (a head) has a delay
-chain in front of it, chosen at the tree stage on placement wires so that
-the heads' sinks arrive together. The global route routes the clock nets
+The branch drivers stand at the hub, except where a group's net would
+span more than 1,250 um from the hub: such a driver stands half way along
+the channel to its group, and the far drivers of one channel segment share
+a clkinv_8 of their own at the hub, so that the long wire is split between
+two stages that the tree already has. Each branch driver and clock gate
+fed from the hub (a head) has a delay chain in front of it, chosen at the
+tree stage on placement wires so that the heads' sinks arrive together. The global route routes the clock nets
 above the leaves first, on an empty grid. The global router does not hold
 those nets to the clock's layers (met3 to met5), so the stage then raises
 each of their met1 or met2 guide segments longer than two gcells to met3
 or met4, keeping the old layer and the layer between at its two ends. The
-detailed router then routes the branches on met3 and met4. The repair rounds after detailed
-routing measure each head's latest sink on the extracted wires and give a
-head that is later than 2.97 ns faster cells in its chain.
+detailed router then routes the branches on met3 and met4. The repair
+rounds after detailed routing measure each head's latest sink on the
+extracted wires and give a head that is later than 2.97 ns faster cells in
+its chain.
+
+The first global route sends some signal nets round the die through the
+routing strips. The stage's repair leaves those nets alone, since their
+route is about to change, and after the final route the stage gives every
+such net new guides through the channels, from its driver to each sink.
+The repair rounds and the closing ECO keep those guides, and the nets that
+they route again are straightened anew.
 
 The grid has met1 followpins, met4 straps in the channels and the hub, met5
 straps across the whole core and over the macros, and a core ring on met4
