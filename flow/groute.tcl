@@ -109,9 +109,11 @@ route_clock_before_signals $report_dir/congestion_first.rpt
 estimate_parasitics -global_routing
 report_timing_summary "global route"
 
-set held_detours [detour_nets [ord::get_db_block]]
-foreach net $held_detours {
+set held_detours {}
+foreach net [detour_nets [ord::get_db_block]] {
+    if {[$net isDoNotTouch]} continue
     $net setDoNotTouch 1
+    lappend held_detours $net
 }
 puts "detours of the first global route held from repair: [llength $held_detours]"
 

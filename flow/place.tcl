@@ -16,6 +16,21 @@ set block [ord::get_db_block]
 # synthesis buffers go, and the reset, test and scan enable nets get their trees by gain before placement;
 # left to the timing-driven placer's own repair, those nets of several thousand pins took it 20 minutes
 remove_buffers
+
+# synchronizer stages
+# each first stage drives its second stage straight, which the scan stitch and the crossing schemes rely on. on
+# the repaired RTL's placement (run r51) the placer's repair buffered u_link_open_sync's stage net, 82 um long,
+# and the stitch stopped, so these nets are dont_touch from here to the end of the flow
+set synchronizer_nets 0
+foreach inst [$block getInsts] {
+    if {![regexp {stage_1} [$inst getName]]} continue
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    [$output getNet] setDoNotTouch 1
+    incr synchronizer_nets
+}
+puts "synchronizer first-stage nets held from repair: $synchronizer_nets"
+
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -pre_placement
 

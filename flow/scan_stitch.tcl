@@ -156,6 +156,16 @@ proc output_net {inst} {
     return $net
 }
 
+# the synchronizer nets and the spare ties are dont_touch, which the chain edits must pass, so the flag is lifted
+# while the chains are stitched and set again before the long chain nets are repaired
+set untouchable {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend untouchable [$net getName]
+    }
+}
+
 set buffer_master [$db findMaster $scan_port_buffer]
 set report [open $report_dir/scan_chains.txt w]
 set listing [open $report_dir/scan_chains.tsv w]
@@ -272,6 +282,13 @@ foreach inst [dict keys $second_of] {
     }
     if {[llength [lsort -unique $loads]] != 1 || [llength [[[$inst findITerm Q] getNet] getBTerms]]} {
         error "[$inst getName] feeds [lsort -unique $loads] in the scan chain"
+    }
+}
+
+foreach name $untouchable {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
     }
 }
 
