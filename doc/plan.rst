@@ -838,7 +838,10 @@ its chain.
 
 The first global route sends some signal nets round the die through the
 routing strips. The stage's repair leaves those nets alone, since their
-route is about to change, and after the final route the stage gives every
+route is about to change: its electrical repair may not edit them, and its
+timing repair leaves out the paths through them, which the repair rounds
+after detailed routing time on the straightened route. After the final
+route the stage gives every
 such net new guides through the channels, from its driver to each sink.
 The repair rounds and the closing ECO keep those guides, and the nets that
 they route again are straightened anew.

@@ -125,17 +125,36 @@ legalize_around_strip_flops
 global_route -end_incremental -allow_congestion
 
 # timing repair on global route parasitics
+# the held detours are released first: on run r53, timing repair with 261 of them dont_touch stopped at its first
+# move with ODB-0372 (a pin of a dont_touch net disconnected). the paths through them are left to the repair rounds
+# after detailed routing, which time them on the straightened route, by a false path through the held nets that
+# lasts only while this repair runs. it is no constraint of the design: no SDC and no later stage carries it
 estimate_parasitics -global_routing
 report_timing_summary "global route after electrical repair"
+foreach net $held_detours {
+    $net setDoNotTouch 0
+}
+set held_detour_nets {}
+foreach net $held_detours {
+    set found [get_nets -quiet [$net getName]]
+    if {[llength $found] != 1} {
+        error "held detour [$net getName] names [llength $found] nets in the timer"
+    }
+    lappend held_detour_nets $found
+}
+if {[llength $held_detour_nets]} {
+    set_false_path -through $held_detour_nets
+    report_timing_summary "global route after electrical repair, paths through held detours left out"
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $held_detour_nets]} {
+    unset_path_exceptions -through $held_detour_nets
+}
 global_route -start_incremental
 legalize_around_strip_flops
 global_route -end_incremental -allow_congestion
 global_connect
-foreach net $held_detours {
-    $net setDoNotTouch 0
-}
 
 # final global route
 # the incremental routes after repair may leave overflow, so the guides for detailed routing come from a full
