@@ -61,6 +61,8 @@ r46  b2f06f1 ECO       +0.012 (flow)   0              +0.082    --       0 (rout
 r47  b2f06f1 routing   -- / -2.854     -- / -10.631   +0.072    0        0 (router)     --
 r48  8e9efd5 sign-off  -0.069 (routed) -0.069         +0.080    0        0 (deck)       589,310
 r49  336ec7d ECO       -0.177 (flow)   -3.651         +0.026    --       0 (router)     --
+r50  fe74e47 groute    -- / -3.600     -- / -4.056    +0.049    0        --             --
+r53  378c338 groute    +2.08 / -4.033  0 / -85.546    +0.084    986      --             --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -240,3 +242,26 @@ Records
   clock branch in the closing ECO: its loads' slew falls to 0.559 ns,
   but they arrive 0.34 ns later, past the plan's insertion and skew;
   not kept.
+
+Run r50 (runs/r50_far_branch_tree.rst) is a diagnostic run of the tree
+stage and the global route with the first form of the far-branch tree
+and the held detours, on a clean checkout of commit fe74e47 whose tree
+and global-route scripts were replaced before make reached them; its
+figures are the global route's own after repair with the flow's
+constraints, and its commit is the one that the clone was made from.
+
+Run r51 is ``make signoff`` on a clean checkout of commit ff114f2. It
+stopped in the scan-stitch stage, which found no second stage behind
+u_packet_port/u_link_open_sync.stage_1: the placement's repair had put a
+buffer on that synchronizer's 82 um stage net. Commit 2a31d6a holds every
+synchronizer's first-stage net from placement repair. Run r52 is ``make
+signoff`` on a clean checkout of commit 2a31d6a; its machine was replaced
+during its global-route stage, and nothing of it remains but the figures
+that the record of run r53 quotes. Neither run has a row.
+
+Run r53 (runs/r53_repaired_rtl_make_signoff.rst) is ``make signoff`` of
+the repaired RTL on a clean checkout of commit 2a31d6a, continued from
+the global route under commit 378c338 in the same clone. Its figures are
+the fenced placement's and the global route's after repair with the
+flow's constraints, taken before the stage straightens 258 detours, and
+its overflow is the final global route's.

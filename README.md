@@ -14,12 +14,47 @@ revision A1 follows.
 
 The picture (drawn from the GDS by scripts/gds_image.py) is the routed
 design of run r48 (runs/r48_straightened_global_route.rst), the latest
-sign-off run, at the frozen RTL, in the outline inside the die-area goal
-(doc/images/route_r43.png is release 1.0's): the eight macros in a three by three
-grid around the hub, the logic in the hub and the channels, and the
-routing strips round the grid free of cells.
+sign-off run, on the RTL before the repairs of the RTL freeze below, in
+the outline inside the die-area goal (doc/images/route_r43.png is
+release 1.0's): the eight macros in a three by three grid around the
+hub, the logic in the hub and the channels, and the routing strips round
+the grid free of cells. The repaired RTL has no routed layout yet; the
+global-route demand of run r53, its latest run, is drawn in
+doc/images/congestion_r53.png (scripts/congestion_map.tcl, converted to
+PNG by ImageMagick's convert).
 
-The design is **not signed off**. The RTL is frozen at commit a855993.
+The design is **not signed off**. The RTL is frozen at commit 7b565ee,
+which repairs three defects of the RTL of release 1.0 (section RTL
+freeze). No layout of the repaired RTL has reached sign-off yet:
+run r53 (runs/r53_repaired_rtl_make_signoff.rst), `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 2a31d6a, continued
+from the global route under commit 378c338 in the same clone,
+synthesized 68,351 cells, placed them and built the tree, and then met
+two problems:
+
+- the global-route stage's timing repair stopped on the 261 nets that
+  the stage held from repair (ODB-0372); commit 378c338 releases them
+  before timing repair and leaves the paths through them out of that
+  repair alone;
+- the repaired RTL places with 25% more wire than release 1.0's after the
+  fenced placement (2,847,881 um legalized against 2,277,431) and 9% more
+  after the second placement. Its final global route left 986 gcells
+  over capacity (runs r43 and r48: none), 258 nets were straightened
+  through the channels, and the first detailed route stood at 14,246
+  violations after six iterations, when it was stopped as not converging
+  (run r37, on release 1.0's RTL: 163 at that point, none after ten).
+
+The same flow places release 1.0's RTL with run r43's figures exactly
+(a diagnostic placement in run r53's record), so the RTL change, not the
+flow, moved the placement: the fenced placement's routability and
+timing-driven rounds took another course. A layout of the repaired RTL
+that routes as release 1.0's did is the first open item.
+
+Every sign-off figure in this README below comes from layouts of the RTL
+before the repairs (frozen at commit a855993), which carries the three
+defects; those layouts no longer describe the design, and their figures
+stand only as the flow's latest sign-off results.
+
 The sign-off run of release 1.0 is run r43 (runs/r43_release_make_signoff.rst):
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
 a4daadd, release 1.0, which built both revisions from the committed
@@ -118,34 +153,43 @@ over.
 
 ## RTL freeze
 
-The RTL is frozen at commit a855993. Its placement (run r07) holds
-0.557 mm2 of standard cells. At 45% utilization and an aspect of 1.5 that
-area gives a core of 2,295.7 by 1,530.5 um and a die of 3.677 mm2; the
-locked limits bound the die at 3.70 mm2. The flow's outline (runs r14 and
-r15) has a core of 2,299.5 by 1,534.1 um (aspect 1.499) and a die of
-2,340.0 by 1,577.6 um (3.692 mm2), with 42.8% placed in run r15. Runs r10
-to r13 used a core of 2,316.1 by 1,569.4 um (die 3.801 mm2). The
-specification (doc/plan.rst, section Floorplan) gives the derivation.
+The RTL is frozen at commit 7b565ee. It repairs three defects of the RTL
+of release 1.0 (frozen at commit a855993), each with a bench case that
+fails on the old RTL and passes on the new one:
+
+| defect | repair | case |
+|---|---|---|
+| a good line with a large loop correction stretched the next line, which still wrote its template, and the updater overtook the canceller's reads | a line writes only if its increment is at least INC_WRITE_MIN, 104,333 (specification, section Template store and updater) | line_stretch |
+| LINE_INC 0 stopped the line NCO and with it every later write to a register marked S | the increment never falls below 65,536, so a line lasts at most 8,192 samples (specification, section Timing tracker; interface specification, section Registers) | line_inc_zero |
+| two LMS updates that commit in consecutive cycles applied the first step twice | the step due next is read from the following entry when a commit happens | lms_back_to_back |
+
+The repaired RTL synthesizes to 68,351 cells (runs r52 and r53; 67,856 before).
+The placement of run r07 held 0.557 mm2 of standard cells. At 45%
+utilization and an aspect of 1.5 that area gives a core of 2,295.7 by
+1,530.5 um and a die of 3.677 mm2; the locked limits bound the die at
+3.70 mm2. The flow's outline (runs r14 and r15) has a core of 2,299.5 by
+1,534.1 um (aspect 1.499) and a die of 2,340.0 by 1,577.6 um (3.692
+mm2). The specification (section Floorplan) gives the derivation.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| bench_latency_cycles | at most 4 | 3 | bench, sign-off run r43 |
-| bench_sample_interval_clocks | at most 1 | 1 | bench, sign-off run r43 |
-| bench_update_interval_clocks | at most 10 | 10 | bench, sign-off run r43 |
-| bench (eight runs against the model) | pass | pass | sign-off run r43 |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.4% of branches | sign-off run r43 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 16 of 20 (80%) | sign-off run r43, runs/r03_mutants.rst |
-| cells | about 68,000 synthesized at TAPS 2 (specification, section Floorplan); at most 76,000 (locked) | 67,856 in the synthesized netlist | sign-off run r43 |
-| standard-cell area | about 0.46 mm2 (plan) | 0.434 mm2 synthesized, 0.536 mm2 placed, 0.586 mm2 routed | sign-off run r43 |
+| bench_latency_cycles | at most 4 | 3 | bench, CI rehearsal of commit 378c338 (repaired RTL) |
+| bench_sample_interval_clocks | at most 1 | 1 | bench, CI rehearsal of commit 378c338 |
+| bench_update_interval_clocks | at most 10 | 10 | bench, CI rehearsal of commit 378c338 |
+| bench (eleven runs against the model, line_stretch, line_inc_zero and lms_back_to_back among them) | pass | pass, 15 of 15 items | CI rehearsal of commit 378c338 |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | CI rehearsal of commit 378c338 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 16 of 20 (80%) | CI rehearsal of commit 378c338, runs/r03_mutants.rst |
+| cells | about 68,000 synthesized at TAPS 2 (specification, section Floorplan); at most 76,000 (locked) | 68,351 in the synthesized netlist (release 1.0's RTL: 67,856) | run r53 |
+| standard-cell area | about 0.46 mm2 (plan) | 0.436 mm2 synthesized (run r53); release 1.0's RTL: 0.434 mm2 synthesized, 0.536 mm2 placed, 0.586 mm2 routed (sign-off run r43) | runs r53 and r43 |
 | utilization | about 45% | 42.8% placed, 48.3% routed (0.605 mm2 of cells, diodes, repair buffers and ECO repeaters included, over 1.251 mm2) | check_floorplan, runs r37 (placed) and r43 (routed) |
 | die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um), pass | sign-off run r43 (run r12: 3,801,069 um2) |
 | outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um) | check_floorplan, run r43 |
 | region densities | at most 60% | placed hub 50, h1 47, h2 45, v1 55, v2 47%; after the global route's repair hub 55.5, h1 52.2, h2 49.9, v1 59.9, v2 53.1%; routed hub 56.1, h1 53.1, h2 51.3, v1 60.4 (open), v2 54.2%; run r48 routed hub 56.0, h1 52.9, h2 51.9, v1 60.8 (open), v2 55.3% | check_floorplan, runs r37 and r43 (the same placement and global route), r48 |
 | units in their zones | the first placement at least 95% of each unit's area | 99.4 to 100%; the final placement keeps 0 to 95.1% (specification, section Floorplan) | check_floorplan, runs r37 and r43 |
-| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | `make check-groute`, runs r37 and r40; run r43's global-route stage gives the same overflow, setup and hold; run r47 (new machine): overflow 0, setup -2.152 ns (open), hold +0.082 ns, 12 nets over, v1 60.3% (open); run r48 straightens the detours after the gate's figures, and its 36 straightened nets route at 27,201 um, none over (the gate's own count, which reads corridors as detours, gives 23) |
-| first detailed route | converges | 0 violations; run r37: after ten iterations, 19 minutes on twelve threads; run r43: 17.6 minutes | runs r37 and r43 |
+| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | run r53 (repaired RTL): final route overflow 986 gcells, setup -4.033 ns at ss before 258 nets were straightened, open; release 1.0's RTL: overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | run r53's global-route stage log; `make check-groute`, runs r37 and r40; run r43's global-route stage gives the same overflow, setup and hold; run r47 (new machine): overflow 0, setup -2.152 ns (open), hold +0.082 ns, 12 nets over, v1 60.3% (open); run r48 straightens the detours after the gate's figures, and its 36 straightened nets route at 27,201 um, none over (the gate's own count, which reads corridors as detours, gives 23) |
+| first detailed route | converges | run r53 (repaired RTL): 14,246 violations after six iterations, stopped as not converging, open; release 1.0's RTL: 0 violations; run r37: after ten iterations, 19 minutes on twelve threads; run r43: 17.6 minutes | runs r37 and r43, r53 |
 | clock insertion delay, slow corner | at most 3 ns | 2.645 to 2.961 ns routed (tree stage 2.517 to 2.762 ns); run r48: 2.642 to 2.907 ns | clock report, runs r43 and r48 (run r12: 4.592 ns) |
 | clock skew | at most 0.3 ns | 0.316 ns routed at ss, open; run r48: 0.266 ns, pass (not yet a clean checkout of its commit) | clock report, runs r43 and r48 (run r12: 1.148 ns) |
 | port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | within 0.160 ns at ss, 0.116 at tt, 0.081 at ff | clock report and sign-off clocks, run r43 |
@@ -166,30 +210,32 @@ vertical-interval lines, but only 1.5 dB on chroma.
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review table, the
-full-size RTL (frozen), the bit-exact reference model and its test cases,
-the self-checking bench, coverage and mutants in CI, the constraints of
-both modes, the crossing schemes, the flow to GDS and hand-off views,
-and the outline inside the die-area goal, now routed. The closing ECO
+full-size RTL (frozen at commit 7b565ee, with the three repairs), the
+bit-exact reference model and its test cases, the self-checking bench
+(eleven runs, the three repair cases among them), coverage and mutants
+in CI, the constraints of both modes, the crossing schemes, the flow to
+GDS and hand-off views, and the outline inside the die-area goal. The
+repaired RTL synthesizes to 68,351 cells (about 68,000 planned) of 0.436
+mm2 (run r53); the specification (section Floorplan) gives why the count
+is 1.8 times the first estimate.
+
+On the RTL before the repairs the flow reached sign-off: the closing ECO
 stage on the routed database (flow/eco.tcl) clears every antenna net
 and cuts the slew misses from 130 to 26 by the flow's count (run r43;
-49 to 16 in run r48). In sign-off run r43 every check passes but
-electrical, which is open (below). The own checks on run r43's final
-database:
-
-- check_spares passes: no cell beyond 75 um of a cluster, none in the
-  routing strips.
-- scan shift passes all 16 chains.
-- the four-state reset simulation passes.
-- check_floorplan and the clock report each miss (below).
-
-Each own check rejects its bad inputs. The planned size is met: the
-frozen RTL synthesizes to 67,856 cells (about 68,000 planned) of
-0.434 mm2. The specification (section Floorplan) gives why the count is
-1.8 times the first estimate.
+49 to 16 in run r48). In sign-off run r43 every check passed but
+electrical, which was open. The own checks on run r43's final database:
+check_spares (no cell beyond 75 um of a cluster, none in the routing
+strips), scan shift on all 16 chains and the four-state reset simulation
+passed; check_floorplan and the clock report each missed (below). Each
+own check rejects its bad inputs.
 
 Open, each listed in signoff/pending with its figure from the latest
 run that measured it:
 
+- a layout of the repaired RTL: run r53 (above) placed it with 25% more
+  wire than release 1.0's RTL, and its global route overflowed; no
+  routed database, sign-off run, A1 ECO or views of the repaired RTL
+  exist yet. Every item below is a figure of the RTL before the repairs.
 - slew (electrical): in run r48, 16 pins over 0.75 ns at ss and none at
   tt or ff, all of them the leaf-buffer inputs of
   clock_branch_h2_east_3_net (0.76 to 0.77 ns). That net's driver, a
@@ -212,11 +258,13 @@ run that measured it:
   r48 (release 1.0: skew 0.316 ns). Sign-off's clock checks pass.
 - region density: v1 at 60.8% routed against 60% (run r48; release
   1.0: 60.4%).
-- the gate before detailed routing: on this machine's placement (run
-  r47) the global route misses setup (-2.152 ns, the path above) and
-  holds 12 nets over three times their pins' half-perimeter plus 200 um,
-  which the stage then straightens (run r48: none of the 36 straightened
-  nets over the gate once routed).
+- the gate before detailed routing: on run r53's placement of the
+  repaired RTL the final global route leaves 986 gcells over capacity
+  and setup at -4.033 ns at ss before the stage straightens 258 nets; on
+  release 1.0's RTL, run r47's global route missed setup (-2.152 ns, the
+  path above) and held 12 nets over three times their pins'
+  half-perimeter plus 200 um, which the stage then straightened (run
+  r48: none of the 36 straightened nets over the gate once routed).
 - chroma is cancelled by only 1.5 dB, a limit of the decimation filter
   at the plan's template rate.
 
@@ -224,22 +272,25 @@ Release 1.0 is commit a4daadd (section Release 1.0, below).
 
 Known weaknesses:
 
-- The flow does not repeat on another machine. On the machine that ran
-  runs r47 and r48, the same commit placed differently from run r43
-  (wirelength after the fenced placement 2,277,431 um against 2,245,956)
-  and every later figure moved, the global route's setup among them.
-  The cause was not looked for.
-- check_groute's detour gate measures a net's guides along each gcell on
-  every layer. Once the global-route stage has straightened a net, its
-  corridor of three gcells on three layers counts about nine times its
-  length, so the gate reports the straightened nets as detours (run r48:
-  23 nets) though they route at about their pins' half-perimeter. On a
-  straightened global route the gate's detour figure is therefore not
-  usable; run r48's record gives the straightened nets' routed lengths
-  instead, read by hand.
-- The global-route stage repairs slew on the first full route's
-  parasitics and straightens the guides afterwards, so buffers that
-  repair places along a detour stay there (run r48's setup miss).
+- Whether the flow repeats across machines of this kind is not
+  settled. Run r50 placed commit fe74e47 with run r43's figures
+  (legalized at 2,277,430.6 um, 2,245,956.2 um after detailed
+  placement) and its tree stage gave run r43's sinks (2.517 to 2.762 ns
+  at ss). Run r47's tree gave 2.459 to 2.705 ns from commit b2f06f1,
+  and its later figures differed as well; the cause was not looked for.
+- The global-route stage holds the nets that its first route sends
+  round the die (guides longer than twice their pins' half-perimeter
+  plus 100 um) from its own repair, and straightens their guides at the
+  end. Their slew and the paths through them are then repaired only in
+  the repair rounds after detailed routing, on the straightened route.
+- The fenced placement follows another course after a small netlist
+  change: the repaired RTL (0.7% more cells) legalizes with 25% more
+  wire than release 1.0's RTL, on the same flow (run r53). Its
+  routability and timing-driven rounds inside the fences are where the
+  two placements part; no change to them has been tried on a routed run.
+- The global-route stage straightens every detour through corridors of
+  three gcells. With 258 such nets (run r53, against 36 in run r48) the
+  corridors crowd the channels, and the detailed route did not converge.
 - The second placement's result depends on its session and thread count
   (run r36). A change upstream can so move it to a worse result, which
   the global route's gates then show.
@@ -285,7 +336,17 @@ that line (specification, section Revision A1; doc/interface.rst). The RTL
 change is eco/silba_cci_a1.patch, which `make a1-rtl` applies to a copy in
 build/a1/rtl; rtl/ stays frozen, so make still rebuilds A0.
 
-Revision A1 is **not signed off**. Its latest sign-off run is that of
+The patch applies exactly to the repaired RTL, and the A1 bench passes
+on it: `make a1-rtl`, then `signoff run signoff/silba_cci_a1.toml --only
+lock,design,bench` on a clean clone of commit 378c338 gave 16 of 16
+bench items (line_stretch among them). No A1 ECO of a repaired A0
+exists yet, since there is no routed A0 of the repaired RTL (run r53).
+No ECO script or patch has been set aside by the repairs: the closing
+ECO stage (flow/eco.tcl) and the A1 ECO (flow/eco_a1.tcl) find their
+sites by query and stay in the flow.
+
+Revision A1 is **not signed off**. Its sign-off runs so far are on A0s
+of the RTL before the repairs. The sign-off run of release 1.0 is that of
 run r43 (runs/r43_release_make_signoff.rst), release 1.0, built by the
 clean-checkout `make signoff` on run r43's A0. It ended SIGNOFF OPEN: 29
 checks pass, and electrical is open, as in A0.
@@ -343,11 +404,16 @@ doc/integration.rst tells how to take them.
 
 ## Release 1.0
 
+Release 1.0 carries the three RTL defects that the RTL freeze above
+repairs, so it is withdrawn as a hand-off; a release of the repaired
+RTL waits until both revisions are signed off. This section keeps its
+record.
+
 Release 1.0 is commit a4daadd: both revisions, A0 from the routed
 database that `make signoff` builds from that commit (the closing ECO
 with its resistance-aware routes included) and A1 as the metal-only ECO
-of that A0. It is released with the misses listed above: **neither
-revision is signed off**. The release run is run r43
+of that A0. It was released with the misses that its run left open:
+**neither revision was signed off**. The release run is run r43
 (runs/r43_release_make_signoff.rst): `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of that commit, then
 `signoff run --release` on each level in the same folder:
@@ -360,8 +426,8 @@ SIGNOFF_FLAGS=--record` on a clean checkout of that commit, then
 The release bars allow nothing open, so the slew misses that the
 ordinary runs list as pending fail both levels there. Nothing else
 fails. The hand-off views of both revisions come from the same run.
-The flow has changed since the release (the global-route stage's clock
-guides, run r44); no sign-off run has used that change yet.
+The flow has changed since the release: runs r44 to r53 give each
+change.
 
 ## Using the repository
 
