@@ -942,13 +942,19 @@ foreach head $heads {
 for {set round 0} {$round < 8} {incr round} {
     set figures [head_figures $block $heads]
     set full {}
+    set latest_head {}
     dict for {head values} $figures {
         if {[dict get $choice $head] eq {0 {}}} {
             lappend full [lindex $values 1]
+            if {$latest_head eq {} || [lindex $values 1] > [lindex [dict get $figures $latest_head] 1]} {
+                set latest_head $head
+            }
         }
     }
     if {[llength $full] && ($round == 0 || [tcl::mathfunc::max {*}$full] > $target)} {
         set target [tcl::mathfunc::max {*}$full]
+        puts [format "balancing round %d: target set by %s at full drive, fed at %.3f ns" $round \
+            [$latest_head getName] [lindex [dict get $figures $latest_head] 0]]
     }
     set changed 0
     dict for {head values} $figures {
