@@ -740,10 +740,7 @@ detailed route converged, had 95), and a first detailed route that still
 had 19,710 violations after eight iterations. Spreading the units inside
 their fences, by padding or by the routability mode, lengthened the
 wires until the first global route overflowed (runs r25, r30, r32 and
-r34). Inside the fences the routability mode also sent the placement
-onto another course after a small netlist change (run r53), so the
-fenced placement runs without that mode. The flow places the design a
-second time, without fences,
+r34). The flow therefore places the design a second time, without fences,
 from the fenced positions (flow/spread.tcl): the routability mode at
 work, a target density of 0.58, the macro pin cells on signal nets locked
 so that they stay within reach of their pins. Congestion then moves cells

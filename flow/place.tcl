@@ -343,12 +343,8 @@ foreach filled $filled_boxes {
 puts "fillers in the mouths and empty zones while fenced: [llength $mouth_fillers]"
 
 # global placement
-# the placer's own allowance for pin density would take the target past the 60% that the channels may hold.
-# no routability mode inside the fences: routability is the second placement's task (flow/spread.tcl), and here
-# its inflation rounds sent the repaired RTL onto another course (run r53: a second inflation round and a
-# timing-driven round that filled one fence past a density of one, legalized at 2,847,881 um of wire against
-# 2,277,431 um for release 1.0's RTL). without it the repaired RTL legalized at 2,301,164 um (run r54)
-global_placement -timing_driven -density $place_density -disable_pin_density_adjust
+# the placer's own allowance for pin density would take the target past the 60% that the channels may hold
+global_placement -timing_driven -routability_driven -density $place_density -disable_pin_density_adjust
 
 # the fences go before the first repair, whose buffers belong to no group
 foreach region $fence_regions {
