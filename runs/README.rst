@@ -63,6 +63,7 @@ r48  8e9efd5 sign-off  -0.069 (routed) -0.069         +0.080    0        0 (deck
 r49  336ec7d ECO       -0.177 (flow)   -3.651         +0.026    --       0 (router)     --
 r50  fe74e47 groute    -- / -3.600     -- / -4.056    +0.049    0        --             --
 r53  378c338 groute    +2.08 / -4.033  0 / -85.546    +0.084    986      --             --
+r54  9744593 groute    +1.87 / +0.016  0 / 0          +0.074    6        --             --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -265,3 +266,10 @@ the global route under commit 378c338 in the same clone. Its figures are
 the fenced placement's and the global route's after repair with the
 flow's constraints, taken before the stage straightens 258 detours, and
 its overflow is the final global route's.
+
+Run r54 (runs/r54_fenced_placement_without_routability.rst) is a
+diagnostic run of the repaired RTL with the fenced placement's
+routability mode left out, a flow that commit 9744593 kept and commit
+1f192d8 reverted; its figures are the fenced placement's and the global
+route's after repair with the flow's constraints, and its overflow is
+the final global route's.

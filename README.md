@@ -47,8 +47,19 @@ two problems:
 The same flow places release 1.0's RTL with run r43's figures exactly
 (a diagnostic placement in run r53's record), so the RTL change, not the
 flow, moved the placement: the fenced placement's routability and
-timing-driven rounds took another course. A layout of the repaired RTL
-that routes as release 1.0's did is the first open item.
+timing-driven rounds took another course. Run r54
+(runs/r54_fenced_placement_without_routability.rst) placed the repaired
+RTL with the fenced placement's routability mode left out: 2,301,164 um
+of legalized wire and 2,297,730 um after the second placement, within 1%
+of release 1.0's RTL, and check_floorplan holds every target. That flow
+is not kept: on its placement CI's placement report stopped in its
+trial global route with GRT-0228 (commit 9744593, reverted in 1f192d8).
+On that placement the tree stage balanced to 3.072 ns at ss (run r53:
+2.571 ns), so adc_clk's sinks arrive at up to 3.294 ns, past the plan's
+3 ns; the global route left 6 gcells over (run r53: 986) and setup at
++0.016 ns after repair, with 145 detours straightened. No detailed route
+of it was made. A layout of the repaired RTL that routes and signs off
+is the first open item.
 
 Every sign-off figure in this README below comes from layouts of the RTL
 before the repairs (frozen at commit a855993), which carries the three
@@ -233,9 +244,12 @@ Open, each listed in signoff/pending with its figure from the latest
 run that measured it:
 
 - a layout of the repaired RTL: run r53 (above) placed it with 25% more
-  wire than release 1.0's RTL, and its global route overflowed; no
-  routed database, sign-off run, A1 ECO or views of the repaired RTL
-  exist yet. Every item below is a figure of the RTL before the repairs.
+  wire than release 1.0's RTL, its global route overflowed and its
+  detailed route did not converge; run r54 placed it within 1% of
+  release 1.0's RTL without the fenced routability mode, a flow that
+  CI's placement report does not pass. No routed database, sign-off run, A1 ECO or views of the
+  repaired RTL exist yet. Every item below is a figure of the RTL before
+  the repairs.
 - slew (electrical): in run r48, 16 pins over 0.75 ns at ss and none at
   tt or ff, all of them the leaf-buffer inputs of
   clock_branch_h2_east_3_net (0.76 to 0.77 ns). That net's driver, a
@@ -287,7 +301,10 @@ Known weaknesses:
   change: the repaired RTL (0.7% more cells) legalizes with 25% more
   wire than release 1.0's RTL, on the same flow (run r53). Its
   routability and timing-driven rounds inside the fences are where the
-  two placements part; no change to them has been tried on a routed run.
+  two placements part. Without the routability mode (run r54) the
+  repaired RTL places within 1% of release 1.0's RTL, but the placement
+  report's trial global route then stops with GRT-0228, so the flow
+  keeps the mode.
 - The global-route stage straightens every detour through corridors of
   three gcells. With 258 such nets (run r53, against 36 in run r48) the
   corridors crowd the channels, and the detailed route did not converge.
