@@ -66,7 +66,21 @@ head to a target of 3.072 ns at ss with placement wires (run r53:
 plan's 3 ns of insertion; most heads got a chain of delay cells
 (clkdlybuf4s15_2 or s25_2) to meet the target. The target is the latest
 head at full drive, and the stage did not print which head that was;
-commit d4fe7a1 makes it print the head that sets the target.
+commit d4fe7a1 makes it print the head that sets the target. That
+commit's tree stage, run by hand on this run's stitched database (its
+own build folder, cores 2 to 13, twelve threads), gives the same tree
+and names the head:
+
+.. code-block:: text
+
+   balancing round 0: target set by u_registers/u_carrier_inc_gate.u_gate at full drive, fed at 1.466 ns
+   u_registers/u_carrier_inc_gate.u_gate sky130_fd_sc_hd__sdlclkp_4   32 sinks, input 1.669, arrivals 3.130 to 3.218 ns
+
+The clock gate of the carrier increment's 32 registers is fed at 1.466
+ns, and its sinks arrive 1.6 ns after that at full drive; in run r53 the
+same gate's sinks arrived at 2.571 to 2.593 ns. The gate and its
+registers lie apart on this placement; where they lie was not looked
+at.
 
 Global route
 ------------
