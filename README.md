@@ -55,7 +55,8 @@ of release 1.0's RTL, and check_floorplan holds every target. That flow
 is not kept: on its placement CI's placement report stopped in its
 trial global route with GRT-0228 (commit 9744593, reverted in 1f192d8).
 On that placement the tree stage balanced to 3.072 ns at ss (run r53:
-2.571 ns), so adc_clk's sinks arrive at up to 3.294 ns, past the plan's
+2.571 ns), a target set by the clock gate of the carrier increment's
+registers, so adc_clk's sinks arrive at up to 3.294 ns, past the plan's
 3 ns; the global route left 6 gcells over (run r53: 986) and setup at
 +0.016 ns after repair, with 145 detours straightened. No detailed route
 of it was made. A layout of the repaired RTL that routes and signs off
