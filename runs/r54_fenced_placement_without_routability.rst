@@ -122,6 +122,13 @@ The placement report then gave setup at ss with placement parasitics of
    Error: place_report.tcl, 124 GRT-0228
 
 A usage of 65535 on one edge is the largest 16-bit count, not a demand
-that the placement could make; the cause was not looked for. Since CI
+that the placement could make; the cause was not looked for. The same
+placement report, run by hand on this run's second placement (cores 2
+to 13), ended without error: setup -1.932 ns with placement parasitics
+and -3.865 ns with its trial route's. The two second placements differ:
+from the same fenced placement (2,301,164.1 um in both), CI's legalized
+at 2,296,204.5 um and this run's at 2,297,730.3 um, both on four threads
+and three cores. So the second placement does not repeat exactly even at
+a fixed thread count, and the report's crash follows the placement. Since CI
 does not pass on that flow, commit 1f192d8 takes the routability mode
 back into the fenced placement, and run r53's course stands.

@@ -310,7 +310,9 @@ Known weaknesses:
   three gcells. With 258 such nets (run r53, against 36 in run r48) the
   corridors crowd the channels, and the detailed route did not converge.
 - The second placement's result depends on its session and thread count
-  (run r36). A change upstream can so move it to a worse result, which
+  (run r36), and does not always repeat even at a fixed thread count:
+  from one fenced placement, run r54 and a CI rehearsal of its flow
+  legalized at 2,297,730.3 and 2,296,204.5 um. A change upstream can so move it to a worse result, which
   the global route's gates then show.
 - Each incremental global route that is given
   `-congestion_report_file` and still finds overflow writes its report
