@@ -103,8 +103,27 @@ the die (run r53: 261, run r50: 59). The final route left 6 gcells
 over (met3 5, met5 1; run r53: 986), and setup after repair is +0.016
 ns at ss, taken with the final route's detours in the parasitics, before
 145 nets were straightened. The stage took 1,960 s on twelve threads
-(run r53: 4,716 s). No detailed route of this global route was made in
-this run, and nothing of it is kept in the flow (below).
+(run r53: 4,716 s). Nothing of this flow is kept (below).
+
+A first detailed route of this global route then ran in the same folder
+(``make build/flow/route_unrepaired.odb``, cores 2 to 13, twelve
+threads):
+
+=========== ============ ============ ==========================
+iteration   this run     run r53      run r37 (release 1.0's RTL)
+=========== ============ ============ ==========================
+0           92,162       95,579       47,715
+1           53,867       55,090       27,706
+2           46,385       50,235       27,015
+3           19,696       22,946       5,165
+=========== ============ ============ ==========================
+
+With 6 gcells over instead of 986, the route follows run r53's course
+and not run r37's, so the global route's overflow is not what holds the
+detailed route back. What the two runs of the repaired RTL share and
+run r37 lacks includes the straightened detours (145 and 258 nets, run
+r37 none), the far clock branches' drivers in the channels, and the
+repaired RTL itself; which of them it is was not found in this run.
 
 CI on that flow
 ---------------

@@ -58,8 +58,10 @@ On that placement the tree stage balanced to 3.072 ns at ss (run r53:
 2.571 ns), a target set by the clock gate of the carrier increment's
 registers, so adc_clk's sinks arrive at up to 3.294 ns, past the plan's
 3 ns; the global route left 6 gcells over (run r53: 986) and setup at
-+0.016 ns after repair, with 145 detours straightened. No detailed route
-of it was made. A layout of the repaired RTL that routes and signs off
++0.016 ns after repair, with 145 detours straightened, but its first
+detailed route followed run r53's course (19,696 violations after four
+iterations, against 22,946 in run r53 and 5,165 in run r37), so the
+overflow is not what holds the detailed route back. A layout of the repaired RTL that routes and signs off
 is the first open item.
 
 Every sign-off figure in this README below comes from layouts of the RTL
