@@ -116,7 +116,10 @@ iteration   this run     run r53      run r37 (release 1.0's RTL)
 1           53,867       55,090       27,706
 2           46,385       50,235       27,015
 3           19,696       22,946       5,165
+4           10,467       15,789       755
 =========== ============ ============ ==========================
+
+It was stopped by hand after iteration 4, 34 minutes into the route.
 
 With 6 gcells over instead of 986, the route follows run r53's course
 and not run r37's, so the global route's overflow is not what holds the

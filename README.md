@@ -59,8 +59,8 @@ On that placement the tree stage balanced to 3.072 ns at ss (run r53:
 registers, so adc_clk's sinks arrive at up to 3.294 ns, past the plan's
 3 ns; the global route left 6 gcells over (run r53: 986) and setup at
 +0.016 ns after repair, with 145 detours straightened, but its first
-detailed route followed run r53's course (19,696 violations after four
-iterations, against 22,946 in run r53 and 5,165 in run r37), so the
+detailed route followed run r53's course (10,467 violations after five
+iterations, against 15,789 in run r53 and 755 in run r37), so the
 overflow is not what holds the detailed route back. A layout of the repaired RTL that routes and signs off
 is the first open item.
 
