@@ -121,12 +121,41 @@ iteration   this run     run r53      run r37 (release 1.0's RTL)
 
 It was stopped by hand after iteration 4, 34 minutes into the route.
 
+The router's reports
+--------------------
+
+The same global route was then routed once more in a session of its own
+(``detailed_route -droute_end_iter 5 -drc_report_iter_step 1``, cores 2
+to 13, twelve threads), which wrote the violation report of each
+iteration. Iterations 0 to 4 gave the counts above, and iteration 5 left
+7,560 (run r37: 163). The reports were read by a script that bins each
+marker's box centre and names its nets:
+
+- iteration 5: 3,772 met1 shorts, 1,720 met2 shorts, 1,171 met1 and 605
+  met2 spacing markers; 263 on met3 and above;
+- 4,293 of the 7,560 lie in h2 west, x from 500 to 800 um, most of them
+  at y 1,080 to 1,130 um, under bank 0's pin row; in that area the
+  carrier tracker's cells fill 46% of the area next to the pins and 58%
+  below (63% after the global route's repair), against 40% and 45% in
+  release 1.0's RTL's second placement (run r53's diagnostic);
+- 952 lie in v1 at x 750 to 780 um, the one corridor of three gcells
+  on v1's centre line that every straightened detour between h1 and h2
+  takes; the congestion picture of this global route shows that corridor
+  and the legs to it over capacity;
+- 1,738 of the 7,560 (23%) name one of the 145 straightened nets (12%
+  after iteration 1).
+
+So the detailed route is held back by two things on this placement: the
+units packed past what the router can reach the pins of (the carrier
+tracker in h2 west, the line sequencer in the hub's west at 69% after
+repair), and the straightened detours sharing one corridor.
+
 With 6 gcells over instead of 986, the route follows run r53's course
 and not run r37's, so the global route's overflow is not what holds the
 detailed route back. What the two runs of the repaired RTL share and
 run r37 lacks includes the straightened detours (145 and 258 nets, run
 r37 none), the far clock branches' drivers in the channels, and the
-repaired RTL itself; which of them it is was not found in this run.
+repaired RTL itself; the router's reports (above) point at the placement's density and at the straightened detours' shared corridor.
 
 CI on that flow
 ---------------
