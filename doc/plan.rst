@@ -741,9 +741,16 @@ had 19,710 violations after eight iterations. Spreading the units inside
 their fences, by padding or by the routability mode, lengthened the
 wires until the first global route overflowed (runs r25, r30, r32 and
 r34). The flow therefore places the design a second time, without fences,
-from the fenced positions (flow/spread.tcl): the routability mode at
-work, a target density of 0.58, the macro pin cells on signal nets locked
-so that they stay within reach of their pins. Congestion then moves cells
+from the fenced positions (flow/spread.tcl): every cell padded by one
+site on its right, in global placement and legalization, a target
+density of 0.66 (the padded cells fill 60.7% of the free area), the
+macro pin cells on signal nets locked so that they stay within reach of
+their pins. Until run r54 this placement ran the routability mode at a
+target density of 0.58; its congestion estimate counted about two thirds
+of its tiles over on every placement and raised the target density as
+it inflated cells, and on the repaired RTL it left the carrier tracker
+and the line sequencer packed to 58 to 70% of their areas, where the
+detailed router did not converge (runs r53 and r54). Density then moves cells
 out of the zones, and v2, which the fenced placement leaves at 18%, takes
 the hub's overflow, as the region table has it. check_floorplan holds the
 first placement to the zones (at least 95% of each unit's cell area) and
@@ -843,7 +850,11 @@ timing repair leaves out the paths through them, which the repair rounds
 after detailed routing time on the straightened route. After the final
 route the stage gives every
 such net new guides through the channels, from its driver to each sink.
-The repair rounds and the closing ECO keep those guides, and the nets that
+A leg that runs along a channel takes one of the channel's lanes, three
+gcells apart across its width, each lane costing more for every
+straightened leg already on it: on the channel's centre line alone, run
+r54's 145 such nets shared one corridor of v1, where 952 of its detailed
+route's last 7,560 violations lay. The repair rounds and the closing ECO keep those guides, and the nets that
 they route again are straightened anew.
 
 The grid has met1 followpins, met4 straps in the channels and the hub, met5

@@ -126,35 +126,46 @@ proc leg_clear {a b grid macros} {
     return 1
 }
 
-# the shortest clear path from a to b: the two Ls, then Zs whose middle leg runs along a channel's centre line
-proc channel_path {a b grid macros} {
+# the cheapest clear path from a to b: the two Ls, then Zs whose middle leg runs along a lane of a channel. the
+# lanes lie three gcells apart across each channel between two macros, keeping two gcells clear of the macros'
+# edges, and a lane costs lane_penalty gcells more for each straightened leg that already runs along it
+# (lane_load, keyed by axis and coordinate). with the middle legs on the channel's centre line alone, run r54's
+# 145 straightened nets shared one corridor of three gcells in v1, where the first detailed route still had 952 of
+# its 7,560 violations after six iterations, on x from 750 to 780 um. returns the path and the lane that it takes
+set lane_penalty 3
+proc channel_path {a b grid macros gcell lane_load} {
+    global lane_penalty
     lassign $a ax ay
     lassign $b bx by
-    set candidates [list [list $a [list $ax $by] $b] [list $a [list $bx $ay] $b]]
-    # channel centre lines: the gaps between the macros' rows and columns
-    set xs {}
-    set ys {}
+    set candidates [list [list {} [list $a [list $ax $by] $b]] [list {} [list $a [list $bx $ay] $b]]]
+    # lanes across the gaps between the macros' rows and columns
+    set step [expr {3 * $gcell}]
+    set lanes {}
     foreach box $macros {
         lassign $box mx0 my0 mx1 my1
         foreach other $macros {
             lassign $other ox0 oy0 ox1 oy1
             if {$ox0 > $mx1 && $oy0 < $my1 && $oy1 > $my0} {
-                lappend xs [expr {($mx1 + $ox0) / 2}]
+                lappend lanes {*}[channel_lanes x $mx1 $ox0 $step $gcell]
             }
             if {$oy0 > $my1 && $ox0 < $mx1 && $ox1 > $mx0} {
-                lappend ys [expr {($my1 + $oy0) / 2}]
+                lappend lanes {*}[channel_lanes y $my1 $oy0 $step $gcell]
             }
         }
     }
-    foreach y [lsort -unique -integer $ys] {
-        lappend candidates [list $a [list $ax $y] [list $bx $y] $b]
-    }
-    foreach x [lsort -unique -integer $xs] {
-        lappend candidates [list $a [list $x $ay] [list $x $by] $b]
+    foreach lane [lsort -unique $lanes] {
+        lassign $lane axis position
+        if {$axis eq "y"} {
+            lappend candidates [list $lane [list $a [list $ax $position] [list $bx $position] $b]]
+        } else {
+            lappend candidates [list $lane [list $a [list $position $ay] [list $position $by] $b]]
+        }
     }
     set best {}
-    set best_length 1e30
-    foreach path $candidates {
+    set best_lane {}
+    set best_cost 1e30
+    foreach candidate $candidates {
+        lassign $candidate lane path
         set length 0
         set clear 1
         for {set i 1} {$i < [llength $path]} {incr i} {
@@ -166,12 +177,31 @@ proc channel_path {a b grid macros} {
             }
             set length [expr {$length + abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1])}]
         }
-        if {$clear && $length < $best_length} {
+        if {!$clear} continue
+        set cost $length
+        if {$lane ne "" && [dict exists $lane_load $lane]} {
+            set cost [expr {$cost + $lane_penalty * $gcell * [dict get $lane_load $lane]}]
+        }
+        if {$cost < $best_cost} {
             set best $path
-            set best_length $length
+            set best_lane $lane
+            set best_cost $cost
         }
     }
-    return $best
+    return [list $best $best_lane]
+}
+
+# lanes of one channel from low to high (dbu): its centre line and lines step apart on either side, at least two
+# gcells from both edges. a channel too narrow for that keeps its centre line alone
+proc channel_lanes {axis low high step gcell} {
+    set centre [expr {($low + $high) / 2}]
+    set lanes [list [list $axis $centre]]
+    for {set k 1} {1} {incr k} {
+        set offset [expr {$k * $step}]
+        if {$centre - $offset < $low + 2 * $gcell || $centre + $offset > $high - 2 * $gcell} break
+        lappend lanes [list $axis [expr {$centre - $offset}]] [list $axis [expr {$centre + $offset}]]
+    }
+    return $lanes
 }
 
 # the rectangle of gcells g0..g1 by h0..h1, inside the die
@@ -223,6 +253,7 @@ proc straighten_detours {nets} {
     set stack {li1 met1 met2 met3 met4}
     set changed {}
     set before_total 0
+    set lane_load {}
     foreach net $nets {
         if {![is_detour $net $gcell]} continue
         set driver [$net getFirstOutput]
@@ -233,6 +264,7 @@ proc straighten_detours {nets} {
         lassign [$driver getAvgXY] found dx dy
         if {!$found} continue
         set paths {}
+        set lanes {}
         set pins [list [list $dx $dy]]
         foreach iterm [$net getITerms] {
             if {$iterm eq $driver} continue
@@ -242,12 +274,15 @@ proc straighten_detours {nets} {
                 break
             }
             lappend pins [list $sx $sy]
-            set path [channel_path [list $dx $dy] [list $sx $sy] $grid $macros]
+            lassign [channel_path [list $dx $dy] [list $sx $sy] $grid $macros $gcell $lane_load] path lane
             if {![llength $path]} {
                 set paths {}
                 break
             }
             lappend paths $path
+            if {$lane ne ""} {
+                lappend lanes $lane
+            }
         }
         if {![llength $paths]} {
             puts "detour of [$net getName] kept: no clear path through the channels"
@@ -292,6 +327,9 @@ proc straighten_detours {nets} {
             for {set i 1} {$i < [llength $stack]} {incr i} {
                 odb::dbGuide_create $net [$tech findLayer [lindex $stack [expr {$i - 1}]]] [$tech findLayer [lindex $stack $i]] $rect 0
             }
+        }
+        foreach lane [lsort -unique $lanes] {
+            dict incr lane_load $lane
         }
         lappend changed $net
         puts [format "detour straightened: %s, %d sinks, pins %.0f um apart, guides %.0f um before" [$net getName] \

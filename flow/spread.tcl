@@ -6,20 +6,28 @@ source flow/load.tcl
 # placement, whose detailed route converged, and a detailed route that still had 19,710 violations after
 # eight iterations (run r18). padding the dense cells, the routability mode inside the fences and taller
 # channels all lengthened the wires until the first global route overflowed (runs r25, r30, r32 and r34).
-# this stage places the design once more from the fenced positions, without fences and with the routability
-# mode at work: the dense bins spread for about 2% more wirelength, the global route has no overflow and the
-# first detailed route converges (runs r26 and r35). the units keep their fenced first placement only as far
-# as congestion allows, as the plan's region table has it (a first placement of logic, with v1 and v2 taking
-# the hub's overflow); check_floorplan holds the first placement to the zones. the macro pin cells on signal
-# nets are locked, so that they stay within reach of their pins, and the routability mode estimates
-# congestion with the global route's own layer adjustments. the stage runs on four threads, the count that
-# placed run r26
+# this stage places the design once more from the fenced positions, without fences; the units keep their fenced
+# first placement only as far as density allows, as the plan's region table has it (a first placement of
+# logic, with v1 and v2 taking the hub's overflow); check_floorplan holds the first placement to the zones. the
+# macro pin cells on signal nets are locked, so that they stay within reach of their pins. the stage runs on four
+# threads, the count that placed run r26
+#
+# every cell is padded by one site on its right, in global placement and in legalization, and the routability
+# mode is left out. with the routability mode (runs r37 to r54) the placer's own congestion estimate counted
+# 63 to 68% of its tiles over on every placement, release 1.0's RTL among them, and raised its target density
+# from 0.58 to 0.65 (release 1.0's RTL) or 0.74 (run r53) while it inflated cells, so that where the units
+# packed was left to chance: on the repaired RTL the carrier tracker reached 58% of the area of h2 west below
+# bank 3's row (release 1.0's RTL: 45%) and the line sequencer 70% in the hub's west (52%), and after the global
+# route's repair 63% and 69%; run r54's first detailed route still had 7,560 violations after six iterations, 57%
+# of them in the 200 by 140 um of h2 west under bank 0's pins. padded, the repaired RTL's second placement has
+# 61 bins of 200 pins or more and none of 250 (run r53: 212 and 11; release 1.0's RTL: 75 and none), 50 to 54%
+# in those areas, and 2,195,127 um of legalized wire (run r53: 2,453,239) (run r55). the padded cells fill 60.7%
+# of the free area, so the target density is 0.66
+set spread_padding 1
+set spread_density 0.66
 read_db $build_dir/place.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} {met1 0.35 met2 0.25 met3 0.1 met4 0.05 met5 0.05} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 set held {}
 foreach macro [$block getInsts] {
     if {![$macro isBlock]} continue
@@ -37,9 +45,10 @@ foreach macro [$block getInsts] {
     }
 }
 puts "second placement: [llength $held] macro pin cells locked"
-global_placement -skip_initial_place -routability_driven -density $place_density -disable_pin_density_adjust
+global_placement -skip_initial_place -density $spread_density -pad_right $spread_padding -disable_pin_density_adjust
 
-# legalization, with the tie cells' free sites as in the first placement
+# legalization, with the same padding, and the tie cells' free sites as in the first placement
+set_placement_padding -global -right $spread_padding
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {[catch {detailed_placement} message]} {
     write_db $build_dir/spread-failed.odb
