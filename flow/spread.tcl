@@ -16,13 +16,13 @@ source flow/load.tcl
 # mode is left out. with the routability mode (runs r37 to r54) the placer's own congestion estimate counted
 # 63 to 68% of its tiles over on every placement, release 1.0's RTL among them, and raised its target density
 # from 0.58 to 0.65 (release 1.0's RTL) or 0.74 (run r53) while it inflated cells, so that where the units
-# packed was left to chance: on the repaired RTL the carrier tracker reached 58% of the area of h2 west below
-# bank 3's row (release 1.0's RTL: 45%) and the line sequencer 70% in the hub's west (52%), and after the global
-# route's repair 63% and 69%; run r54's first detailed route still had 7,560 violations after six iterations, 57%
-# of them in the 200 by 140 um of h2 west under bank 0's pins. padded, the repaired RTL's second placement has
-# 61 bins of 200 pins or more and none of 250 (run r53: 212 and 11; release 1.0's RTL: 75 and none), 50 to 54%
-# in those areas, and 2,195,127 um of legalized wire (run r53: 2,453,239) (run r55). the padded cells fill 60.7%
-# of the free area, so the target density is 0.66
+# packed was left to chance. on the repaired RTL the carrier tracker filled 58% of h2 west's lower half from 500
+# to 713 um (release 1.0's RTL: 45%) and the hub's west from 1,100 to 1,250 um held 57 to 70% (52%), 63 to 72%
+# after the global route's repair (runs r53 to r55); run r54's first detailed route still had 7,560 violations
+# after six iterations, 57% of them in h2 west. padded, the repaired RTL's second placement has 61 bins of 13.8
+# um with 200 pins or more and none with 250 (run r53: 212 and 11; release 1.0's RTL: 75 and none), 50 to 54% in
+# those areas, and 2,195,127 um of legalized wire (run r53: 2,485,122) (run r55). the padded cells fill 60.7% of
+# the free area, so the target density is 0.66
 set spread_padding 1
 set spread_density 0.66
 read_db $build_dir/place.odb

@@ -64,6 +64,7 @@ r49  336ec7d ECO       -0.177 (flow)   -3.651         +0.026    --       0 (rout
 r50  fe74e47 groute    -- / -3.600     -- / -4.056    +0.049    0        --             --
 r53  378c338 groute    +2.08 / -4.033  0 / -85.546    +0.084    986      --             --
 r54  9744593 groute    +1.87 / +0.016  0 / 0          +0.074    6        --             --
+r55  64d7783 groute    +1.287 / +0.242 0 / 0          +0.097    0        --             --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -273,3 +274,10 @@ routability mode left out, a flow that commit 9744593 kept and commit
 1f192d8 reverted; its figures are the fenced placement's and the global
 route's after repair with the flow's constraints, and its overflow is
 the final global route's.
+
+Run r55 (runs/r55_padded_second_placement.rst) is a set of diagnostic
+second placements from run r53's fenced placement, two of them taken to
+the global route in copies of run r53's folder; its row is the padded
+placement that commit 64d7783 makes, with the placement report's setup
+and the global route's after repair with the flow's constraints, and
+the final global route's overflow.
