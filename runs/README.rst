@@ -65,6 +65,7 @@ r50  fe74e47 groute    -- / -3.600     -- / -4.056    +0.049    0        --     
 r53  378c338 groute    +2.08 / -4.033  0 / -85.546    +0.084    986      --             --
 r54  9744593 groute    +1.87 / +0.016  0 / 0          +0.074    6        --             --
 r55  64d7783 groute    +1.287 / +0.242 0 / 0          +0.097    0        --             --
+r56  64d7783 routing   -- / -0.015     -- / -0.097    +0.079    0        168 (router)   --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -281,3 +282,9 @@ the global route in copies of run r53's folder; its row is the padded
 placement that commit 64d7783 makes, with the placement report's setup
 and the global route's after repair with the flow's constraints, and
 the final global route's overflow.
+
+Run r56 (runs/r56_padded_placement_make_signoff.rst) is ``make signoff``
+on a clean checkout of commit 64d7783; its row is the first detailed
+route's, with the flow's constraints on the extracted wires, and the
+violations that the router left. Its repair rounds, ECO and sign-off had
+not ended when the record was written.

@@ -133,3 +133,16 @@ met2 shorts, 480 met1 and 213 met2 spacing) lie in three spots of about
 The flow's first detailed route runs 20 iterations, and the two repair
 rounds and the closing ECO each route again. Run r56 is ``make signoff``
 of commit 64d7783 from a clean checkout.
+
+Global-route adjustments raised
+-------------------------------
+
+From run r56's second placement (runs/r56_padded_placement_make_signoff.rst),
+which is run r55's, the backend stages of commit 42ceab3 ran once more
+up to the global route in a clone of its own with flow/backend_settings.tcl's layer
+adjustments raised from 0.35 and 0.25 to 0.5 and 0.4 on met1 and met2,
+to leave the cells' pins more of those layers (cores 0, 1 and 8 to 14,
+eight threads). Its first route gave setup -10.928 ns at ss (total
+-1,283.6 ns) with 203 detours held, against +0.025 ns and 78 on the
+flow's adjustments, so the stage was stopped there; the flow keeps 0.35
+and 0.25.

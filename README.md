@@ -18,51 +18,60 @@ sign-off run, on the RTL before the repairs of the RTL freeze below, in
 the outline inside the die-area goal (doc/images/route_r43.png is
 release 1.0's): the eight macros in a three by three grid around the
 hub, the logic in the hub and the channels, and the routing strips round
-the grid free of cells. The repaired RTL has no routed layout yet; the
-global-route demand of run r53, its latest run, is drawn in
-doc/images/congestion_r53.png (scripts/congestion_map.tcl, converted to
-PNG by ImageMagick's convert).
+the grid free of cells. The repaired RTL has no routed layout that
+reached sign-off yet; the global-route demand of run r53 is drawn in
+doc/images/congestion_r53.png and that of run r56, on the padded second
+placement, in doc/images/congestion_r56.png (scripts/congestion_map.tcl,
+converted to PNG by ImageMagick's convert).
 
 The design is **not signed off**. The RTL is frozen at commit 7b565ee,
 which repairs three defects of the RTL of release 1.0 (section RTL
-freeze). No layout of the repaired RTL has reached sign-off yet:
-run r53 (runs/r53_repaired_rtl_make_signoff.rst), `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 2a31d6a, continued
-from the global route under commit 378c338 in the same clone,
-synthesized 68,351 cells, placed them and built the tree, and then met
-two problems:
+freeze). No layout of the repaired RTL has reached sign-off yet. Its
+runs so far:
 
-- the global-route stage's timing repair stopped on the 261 nets that
-  the stage held from repair (ODB-0372); commit 378c338 releases them
-  before timing repair and leaves the paths through them out of that
-  repair alone;
-- the repaired RTL places with 25% more wire than release 1.0's after the
-  fenced placement (2,847,881 um legalized against 2,277,431) and 9% more
-  after the second placement. Its final global route left 986 gcells
-  over capacity (runs r43 and r48: none), 258 nets were straightened
-  through the channels, and the first detailed route stood at 14,246
-  violations after six iterations, when it was stopped as not converging
-  (run r37, on release 1.0's RTL: 163 at that point, none after ten).
+- run r53 (runs/r53_repaired_rtl_make_signoff.rst), `make signoff` from
+  a clean checkout of commit 2a31d6a: the fenced placement legalized
+  with 25% more wire than release 1.0's RTL (2,847,881 um against
+  2,277,431), the final global route left 986 gcells over capacity, and
+  the first detailed route stood at 14,246 violations after six
+  iterations when it was stopped; the global-route stage's timing repair
+  had first stopped with ODB-0372, which commit 378c338 mends;
+- run r54 (runs/r54_fenced_placement_without_routability.rst), the fenced
+  placement without its routability mode: 6 gcells over, but the first
+  detailed route followed run r53's course (7,560 violations after six
+  iterations). The router's reports place 57% of them in h2 west, where
+  the carrier tracker filled 58 to 63% of the area, and 952 in v1's one
+  corridor of straightened detours. CI's placement report stopped with
+  GRT-0228 on that flow, which is not kept;
+- run r55 (runs/r55_padded_second_placement.rst), second placements
+  from run r53's fenced placement: the second placement's routability
+  mode counted two thirds of its tiles over on every placement, release
+  1.0's RTL among them, and raised its own target density while it
+  inflated cells. Commit 64d7783 leaves it out and pads every cell by one
+  site at a target density of 0.66: 61 bins of 13.8 um with 200 pins or
+  more (run r53: 212), 2,195,127 um of legalized wire, a tree of 2.555 to
+  2.806 ns at ss, a global route with no overflow, setup +0.242 ns and
+  hold +0.097 ns after repair, and 74 detours straightened, now in lanes
+  across each channel instead of on its centre line. Raising the global
+  route's met1 and met2 adjustments to 0.5 and 0.4 on top of it made the
+  first route worse (setup -10.928 ns, 203 detours), and was stopped;
+- run r56 (runs/r56_padded_placement_make_signoff.rst), `make signoff
+  SIGNOFF_FLAGS=--record` from a clean checkout of commit 64d7783,
+  repeats run r55's placement, tree and global route exactly. Its first
+  detailed route converges, slowly: after 21 iterations it left 168
+  violations (61,807 after the first, 3,300 after the seventh; run r37
+  on release 1.0's RTL: none after ten), in two spots of the hub and h2
+  west, on timing-tracker and carrier-NCO nets, with setup -0.015 ns at
+  ss, hold +0.079 ns, 664 slew misses and 413 antenna nets on the
+  extracted wires, all of them left to the repair rounds and the closing
+  ECO, which route again.
+  Its repair rounds, closing ECO and sign-off had not ended when this
+  README was written, so it has no sign-off result. `.ci/run` passed on
+  a clean clone of the same commit with an empty HOME (2,290 s); later
+  commits change only comments, the README, run records and pending.
 
-The same flow places release 1.0's RTL with run r43's figures exactly
-(a diagnostic placement in run r53's record), so the RTL change, not the
-flow, moved the placement: the fenced placement's routability and
-timing-driven rounds took another course. Run r54
-(runs/r54_fenced_placement_without_routability.rst) placed the repaired
-RTL with the fenced placement's routability mode left out: 2,301,164 um
-of legalized wire and 2,297,730 um after the second placement, within 1%
-of release 1.0's RTL, and check_floorplan holds every target. That flow
-is not kept: on its placement CI's placement report stopped in its
-trial global route with GRT-0228 (commit 9744593, reverted in 1f192d8).
-On that placement the tree stage balanced to 3.072 ns at ss (run r53:
-2.571 ns), a target set by the clock gate of the carrier increment's
-registers, so adc_clk's sinks arrive at up to 3.294 ns, past the plan's
-3 ns; the global route left 6 gcells over (run r53: 986) and setup at
-+0.016 ns after repair, with 145 detours straightened, but its first
-detailed route followed run r53's course (10,467 violations after five
-iterations, against 15,789 in run r53 and 755 in run r37), so the
-overflow is not what holds the detailed route back. A layout of the repaired RTL that routes and signs off
-is the first open item.
+A layout of the repaired RTL that routes and signs off is the first open
+item.
 
 Every sign-off figure in this README below comes from layouts of the RTL
 before the repairs (frozen at commit a855993), which carries the three
@@ -202,9 +211,9 @@ mm2). The specification (section Floorplan) gives the derivation.
 | outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um) | check_floorplan, run r43 |
 | region densities | at most 60% | placed hub 50, h1 47, h2 45, v1 55, v2 47%; after the global route's repair hub 55.5, h1 52.2, h2 49.9, v1 59.9, v2 53.1%; routed hub 56.1, h1 53.1, h2 51.3, v1 60.4 (open), v2 54.2%; run r48 routed hub 56.0, h1 52.9, h2 51.9, v1 60.8 (open), v2 55.3% | check_floorplan, runs r37 and r43 (the same placement and global route), r48 |
 | units in their zones | the first placement at least 95% of each unit's area | 99.4 to 100%; the final placement keeps 0 to 95.1% (specification, section Floorplan) | check_floorplan, runs r37 and r43 |
-| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | run r53 (repaired RTL): final route overflow 986 gcells, setup -4.033 ns at ss before 258 nets were straightened, open; release 1.0's RTL: overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | run r53's global-route stage log; `make check-groute`, runs r37 and r40; run r43's global-route stage gives the same overflow, setup and hold; run r47 (new machine): overflow 0, setup -2.152 ns (open), hold +0.082 ns, 12 nets over, v1 60.3% (open); run r48 straightens the detours after the gate's figures, and its 36 straightened nets route at 27,201 um, none over (the gate's own count, which reads corridors as detours, gives 23) |
-| first detailed route | converges | run r53 (repaired RTL): 14,246 violations after six iterations, stopped as not converging, open; release 1.0's RTL: 0 violations; run r37: after ten iterations, 19 minutes on twelve threads; run r43: 17.6 minutes | runs r37 and r43, r53 |
-| clock insertion delay, slow corner | at most 3 ns | 2.645 to 2.961 ns routed (tree stage 2.517 to 2.762 ns); run r48: 2.642 to 2.907 ns | clock report, runs r43 and r48 (run r12: 4.592 ns) |
+| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | run r56 (repaired RTL, commit 64d7783): first and final route overflow 0, setup +0.242 ns at ss and hold +0.097 ns at ff after repair, 74 detours straightened, by the stage's log (`make check-groute` was not run on it); run r53: final route overflow 986 gcells, setup -4.033 ns at ss before 258 nets were straightened, open; release 1.0's RTL: overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | run r53's global-route stage log; `make check-groute`, runs r37 and r40; run r43's global-route stage gives the same overflow, setup and hold; run r47 (new machine): overflow 0, setup -2.152 ns (open), hold +0.082 ns, 12 nets over, v1 60.3% (open); run r48 straightens the detours after the gate's figures, and its 36 straightened nets route at 27,201 um, none over (the gate's own count, which reads corridors as detours, gives 23) |
+| first detailed route | converges | run r56 (repaired RTL): 168 violations left after 21 iterations (8,639 s on twelve threads), in two spots, left to the repair rounds, open; run r53: 14,246 violations after six iterations, stopped as not converging; release 1.0's RTL: 0 violations; run r37: after ten iterations, 19 minutes on twelve threads; run r43: 17.6 minutes | runs r37 and r43, r53, r56 |
+| clock insertion delay, slow corner | at most 3 ns | repaired RTL, run r56: 2.555 to 2.806 ns at the tree stage, not yet routed; release 1.0's RTL: 2.645 to 2.961 ns routed (tree stage 2.517 to 2.762 ns); run r48: 2.642 to 2.907 ns | tree stage, run r56; clock report, runs r43 and r48 (run r12: 4.592 ns) |
 | clock skew | at most 0.3 ns | 0.316 ns routed at ss, open; run r48: 0.266 ns, pass (not yet a clean checkout of its commit) | clock report, runs r43 and r48 (run r12: 1.148 ns) |
 | port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | within 0.160 ns at ss, 0.116 at tt, 0.081 at ff | clock report and sign-off clocks, run r43 |
 | clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | sign-off's clocks pass; own report 0.797 ns at ss on 16 of 8,588 clock pins (the loads of one branch net, clock_branch_h1_east_3_net), 0.534 ns at tt, open; run r48: 0.765 ns at ss on the 16 loads of clock_branch_h2_east_3_net, 0.496 ns at tt, open | sign-off run r43, clock report |
@@ -246,13 +255,16 @@ own check rejects its bad inputs.
 Open, each listed in signoff/pending with its figure from the latest
 run that measured it:
 
-- a layout of the repaired RTL: run r53 (above) placed it with 25% more
-  wire than release 1.0's RTL, its global route overflowed and its
-  detailed route did not converge; run r54 placed it within 1% of
-  release 1.0's RTL without the fenced routability mode, a flow that
-  CI's placement report does not pass. No routed database, sign-off run, A1 ECO or views of the
-  repaired RTL exist yet. Every item below is a figure of the RTL before
-  the repairs.
+- a layout of the repaired RTL: on the padded second placement of
+  commit 64d7783, run r56's global route has no overflow and setup
+  +0.242 ns after repair, but its first detailed route left 168
+  violations after 21 iterations, in the hub among the timing tracker's
+  cells and the tree stage's delay cells (79% of the area there after
+  the global route's repair) and in h2 west among the carrier NCO's
+  cells. Its repair rounds, ECO and sign-off had not ended when this
+  README was written. No sign-off run, A1 ECO or views of the repaired
+  RTL exist yet. Every item below is a figure of the RTL before the
+  repairs.
 - slew (electrical): in run r48, 16 pins over 0.75 ns at ss and none at
   tt or ff, all of them the leaf-buffer inputs of
   clock_branch_h2_east_3_net (0.76 to 0.77 ns). That net's driver, a
@@ -307,10 +319,21 @@ Known weaknesses:
   two placements part. Without the routability mode (run r54) the
   repaired RTL places within 1% of release 1.0's RTL, but the placement
   report's trial global route then stops with GRT-0228, so the flow
-  keeps the mode.
+  keeps the mode. The second placement, padded and without its own
+  routability mode since commit 64d7783, now sets the final spread
+  (run r55); the fenced placement's 25% of extra wire still stands
+  before it.
 - The global-route stage straightens every detour through corridors of
   three gcells. With 258 such nets (run r53, against 36 in run r48) the
-  corridors crowd the channels, and the detailed route did not converge.
+  corridors crowded the channels' centre lines; since commit 64d7783
+  each leg takes the least-used of the channel's lanes (run r55: 61,807
+  violations after the first detailed-route iteration against 70,538 on
+  the centre lines). The lanes are not weighed by the channel's other
+  traffic.
+- The tree stage puts each head's delay cells beside the head, so the
+  heads in the hub's west gather 56 delay cells with the timing
+  tracker's cells, where run r56's detailed route kept most of its last
+  violations (run r55's record).
 - The second placement's result depends on its session and thread count
   (run r36), and does not always repeat even at a fixed thread count:
   from one fenced placement, run r54 and a CI rehearsal of its flow
