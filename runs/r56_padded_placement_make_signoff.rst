@@ -73,6 +73,41 @@ is clean. With the extracted wires: setup -0.015 ns at ss (total
 413 antenna nets, which the two repair rounds and the closing ECO take
 next, each routing again.
 
+First repair round
+------------------
+
+The first repair round (flow/route_repair.tcl through
+flow/route_repair_1.tcl) repaired on the extracted wires: 115 cells
+added (62 of them buf_6), 39 slew misses left by its own count on the
+new nets without wire and none on placement estimates, 11 cells moved
+more than 50 um in legalization (farthest 574.6 um), and 2,731 nets
+routed again. It gave 10 of 30 straightened nets their guides back,
+routed 19 straightened nets again and straightened them anew, and
+straightened 139 detours of its incremental route. Its detailed route
+then gave:
+
+=========== =========
+iteration   violations
+=========== =========
+0           35,759
+1           8,987
+2           7,262
+3           4,007
+4           3,032
+5           2,548
+6           2,381
+7           2,217
+8           2,163
+9           2,054
+10          1,255
+11          905
+12          678
+=========== =========
+
+It was still routing at 22:05 UTC, 5 hours 24 minutes into the run, so
+each repair round costs about as much routing as the first detailed
+route.
+
 Not reached when this record was written: the repair rounds, the closing
 ECO, the GDS, the views, the sign-off command on A0, the A1 ECO and its
 sign-off. Nothing of this run is a sign-off result.

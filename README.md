@@ -65,8 +65,10 @@ runs so far:
   ss, hold +0.079 ns, 664 slew misses and 413 antenna nets on the
   extracted wires, all of them left to the repair rounds and the closing
   ECO, which route again.
-  Its repair rounds, closing ECO and sign-off had not ended when this
-  README was written, so it has no sign-off result. `.ci/run` passed on
+  Its first repair round added 115 cells, routed 2,731 nets again and
+  was still routing (678 violations after thirteen iterations) when
+  this README was written; the second round, the closing ECO and
+  sign-off had not started, so it has no sign-off result. `.ci/run` passed on
   a clean clone of the same commit with an empty HOME (2,290 s); later
   commits change only comments, the README, run records and pending.
 
