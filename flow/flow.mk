@@ -72,7 +72,7 @@ $(eval $(call flow_stage,pdn,scan,pdn,))
 $(eval $(call flow_stage,place,pdn,place,$(FLOW_SDC)))
 # the second placement runs on four threads, the count that gave run r26's placement
 $(FLOW_DIR)/spread.hash: FORCE $(FLOW_DIR)/place.odb
-	@scripts/stamp.sh $@ $(FLOW_DIR)/place.odb flow/spread.tcl $(FLOW_COMMON)
+	@scripts/stamp.sh $@ $(FLOW_DIR)/place.odb flow/spread.tcl flow/backend_settings.tcl $(FLOW_COMMON)
 
 $(FLOW_DIR)/spread.odb: $(FLOW_DIR)/spread.hash
 	mkdir -p $(FLOW_LOGS)

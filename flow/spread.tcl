@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/backend_settings.tcl
 
 # second global placement, without fences
 # the fenced placement (flow/place.tcl) stops at an overflow of 0.194 and leaves the units packed in their
@@ -23,10 +24,25 @@ source flow/load.tcl
 # um with 200 pins or more and none with 250 (run r53: 212 and 11; release 1.0's RTL: 75 and none), 50 to 54% in
 # those areas, and 2,195,127 um of legalized wire (run r53: 2,485,122) (run r55). the padded cells fill 60.7% of
 # the free area, so the target density is 0.66
+#
+# the tree stage (flow/cts.tcl) puts its hub inverters, the branch drivers of the near groups and their delay
+# cells at the hub's centre and legalizes them there: on run r57's tree, 31 branch drivers, 30 delay cells and 4
+# hub inverters landed among 398 timing-tracker cells in 75 by 50 um south-west of the centre, which went from
+# 52.6% of the area at this stage to 82.8%, and run r56's first detailed route left 113 of its 168 violations
+# there. a square of hub_room um at the centre is therefore kept free of cells here, and its blockage is removed
+# before the database is written: the tree's 126 cells at the centre take about 2,500 um2, half the square
 set spread_padding 1
 set spread_density 0.66
+set hub_room 70.0
 read_db $build_dir/place.odb
 set block [ord::get_db_block]
+lassign [lindex [dict get [macro_regions $block] hub] 0] hub_x0 hub_y0 hub_x1 hub_y1
+set hub_x [expr {($hub_x0 + $hub_x1) / 2.0}]
+set hub_y [expr {($hub_y0 + $hub_y1) / 2.0}]
+set half [expr {$hub_room / 2.0}]
+set room [odb::dbBlockage_create $block [dbu [expr {$hub_x - $half}]] [dbu [expr {$hub_y - $half}]] \
+    [dbu [expr {$hub_x + $half}]] [dbu [expr {$hub_y + $half}]]]
+puts [format "second placement: %.0f by %.0f um kept free at the hub's centre (%.1f, %.1f)" $hub_room $hub_room $hub_x $hub_y]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set held {}
 foreach macro [$block getInsts] {
@@ -57,5 +73,6 @@ if {[catch {detailed_placement} message]} {
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+odb::dbBlockage_destroy $room
 
 write_db $build_dir/spread.odb
