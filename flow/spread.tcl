@@ -31,9 +31,20 @@ source flow/backend_settings.tcl
 # 52.6% of the area at this stage to 82.8%, and run r56's first detailed route left 113 of its 168 violations
 # there. a square of hub_room um at the centre is therefore kept free of cells here, and its blockage is removed
 # before the database is written: the tree's 126 cells at the centre take about 2,500 um2, half the square
+#
+# the carrier NCO's two sine-table lookups synthesize to about 3,300 cells of random logic whose address nets fan
+# out across the table; at this stage they fill h2 west under bank 0's data pins to 55 to 60% (x 50 to 550 um,
+# y 975 to 1,125 um on run r59's second placement), as the rest of h2 is filled, and run r56's first detailed
+# route left 55 violations among them after 21 iterations, its slowest iterations' last workers. during this
+# placement the unit's footprint (the 5th to 95th percentile of its cells' positions in the fenced placement)
+# therefore holds small hard blockages, one row tall, on every other row, that take sparse_share of its row
+# area, so that the placer spreads the table's cells thinner; they are removed before legalization
 set spread_padding 1
 set spread_density 0.66
 set hub_room 70.0
+set sparse_unit u_carrier_nco
+set sparse_share 0.15
+set sparse_dot_width 2.76
 read_db $build_dir/place.odb
 set block [ord::get_db_block]
 lassign [lindex [dict get [macro_regions $block] hub] 0] hub_x0 hub_y0 hub_x1 hub_y1
@@ -43,6 +54,47 @@ set half [expr {$hub_room / 2.0}]
 set room [odb::dbBlockage_create $block [dbu [expr {$hub_x - $half}]] [dbu [expr {$hub_y - $half}]] \
     [dbu [expr {$hub_x + $half}]] [dbu [expr {$hub_y + $half}]]]
 puts [format "second placement: %.0f by %.0f um kept free at the hub's centre (%.1f, %.1f)" $hub_room $hub_room $hub_x $hub_y]
+
+# the sparse unit's footprint and its blockages, on the rows inside it
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+    if {![string match $sparse_unit/* [$inst getName]]} continue
+    lassign [cell_center $inst] x y
+    lappend xs $x
+    lappend ys $y
+}
+if {[llength $xs] < 100} {
+    error "sparse unit $sparse_unit has [llength $xs] cells, too few to take a footprint from"
+}
+set xs [lsort -real $xs]
+set ys [lsort -real $ys]
+set low [expr {int(0.05 * [llength $xs])}]
+set high [expr {int(0.95 * [llength $xs])}]
+lassign [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]] sx0 sy0 sx1 sy1
+set pitch [expr {$sparse_dot_width / $sparse_share / 2.0}]
+set dots {}
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMin]] >= $sy0 && [um [$box yMax]] <= $sy1} {
+        dict lappend row_boxes [$box yMin] $box
+    }
+}
+set row_index 0
+foreach y [lsort -integer [dict keys $row_boxes]] {
+    incr row_index
+    if {$row_index % 2} continue
+    set offset [expr {($row_index / 2) % 2 ? $pitch / 2.0 : 0.0}]
+    foreach box [dict get $row_boxes $y] {
+        for {set x [expr {$sx0 + $offset}]} {$x + $sparse_dot_width <= $sx1} {set x [expr {$x + $pitch}]} {
+            if {$x < [um [$box xMin]] || $x + $sparse_dot_width > [um [$box xMax]]} continue
+            lappend dots [odb::dbBlockage_create $block [dbu $x] [$box yMin] [dbu [expr {$x + $sparse_dot_width}]] [$box yMax]]
+        }
+    }
+}
+puts [format "second placement: %s's footprint %.1f %.1f %.1f %.1f um holds %d blockages of %.2f um, %.0f%% of its rows on every other row" \
+    $sparse_unit $sx0 $sy0 $sx1 $sy1 [llength $dots] $sparse_dot_width [expr {100.0 * $sparse_share}]]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set held {}
 foreach macro [$block getInsts] {
@@ -62,6 +114,10 @@ foreach macro [$block getInsts] {
 }
 puts "second placement: [llength $held] macro pin cells locked"
 global_placement -skip_initial_place -density $spread_density -pad_right $spread_padding -disable_pin_density_adjust
+
+foreach dot $dots {
+    odb::dbBlockage_destroy $dot
+}
 
 # legalization, with the same padding, and the tie cells' free sites as in the first placement
 set_placement_padding -global -right $spread_padding
