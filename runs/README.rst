@@ -66,6 +66,10 @@ r53  378c338 groute    +2.08 / -4.033  0 / -85.546    +0.084    986      --     
 r54  9744593 groute    +1.87 / +0.016  0 / 0          +0.074    6        --             --
 r55  64d7783 groute    +1.287 / +0.242 0 / 0          +0.097    0        --             --
 r56  64d7783 routing   -- / -0.015     -- / -0.097    +0.079    0        168 (router)   --
+r57  718e6e4 tree      --              --             --        --       --             --
+r58  361aa8c groute    -- / +0.351     -- / 0         +0.087    0        --             --
+r59  361aa8c groute    -- / +0.351     -- / 0         +0.087    0        --             --
+r60  f4b27d3 groute    -- / -0.078     -- / -0.078    +0.091    0        --             --
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -288,3 +292,22 @@ on a clean checkout of commit 64d7783; its row is the first detailed
 route's, with the flow's constraints on the extracted wires, and the
 violations that the router left. Its repair rounds, ECO and sign-off had
 not ended when the record was written.
+
+Run r57 (runs/r57_hub_tree_cells.rst) is ``make signoff`` on a clean
+checkout of commit 718e6e4, stopped during its global route; it served
+to read where the tree stage's hub cells land and to try second
+placements beside it. Its row has no figure, since it was not taken to
+a global route.
+
+Run r58 (runs/r58_hub_room_make_signoff.rst) is ``make signoff`` of
+commit 361aa8c in a build folder seeded with run r57's files up to the
+fenced placement, and run r59 (runs/r59_hub_room_clean_checkout.rst) is
+the same on a clean checkout with an empty build folder; both give the
+global route's figures after repair with the flow's constraints. Both
+ended with their machine's session during the first detailed route.
+
+Run r60 (runs/r60_nco_blockages_groute.rst) is ``make signoff`` of
+commit f4b27d3 in a build folder seeded with run r59's files up to the
+fenced placement; its row is the global route's after repair with the
+flow's constraints. It ended with its machine's session during the first
+detailed route.
