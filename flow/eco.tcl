@@ -271,6 +271,40 @@ puts "eco: straightened nets routed again and straightened anew: [llength $again
 lassign [straighten_detours [nets_without $touched $again]] straightened detour_length
 puts [format "eco: detours straightened: %d nets, %.0f um of guides before" [llength $straightened] $detour_length]
 
+# signal nets that a violation of the repair rounds' last route names lose their wires too, and the ECO's route
+# takes them again on their guides from no wire, beside the changed nets. run r61's first detailed route left 5
+# shorts after 20 iterations in the hub's south-east, among u_line_sequencer's and u_interpolator's cells; its
+# first repair round, which routed 2,684 nets again there and elsewhere, cleared them and left 2 others in the
+# same spot after 20 iterations
+proc violation_nets {report} {
+    set block [ord::get_db_block]
+    if {![file exists $report]} {
+        error "the repair rounds' violation report $report is missing"
+    }
+    set file [open $report]
+    set nets {}
+    set markers 0
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "violation report $report: net $name not in the database"
+            }
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets $net 1
+        }
+    }
+    close $file
+    return [list $markers [dict keys $nets]]
+}
+lassign [violation_nets $report_dir/route_drc.rpt] markers stuck
+unroute $stuck
+puts "eco: router violations left by the repair rounds: $markers, their signal nets routed again: [llength $stuck]"
+
 # routing rounds: the changed nets, then up to antenna_rounds rounds of diodes on the nets that still break an
 # antenna rule, each inside an incremental global route. each routed round is written before the next starts,
 # and should the router stop, the round before stands and the stage fails
