@@ -70,6 +70,7 @@ r57  718e6e4 tree      --              --             --        --       --     
 r58  361aa8c groute    -- / +0.351     -- / 0         +0.087    0        --             --
 r59  361aa8c groute    -- / +0.351     -- / 0         +0.087    0        --             --
 r60  f4b27d3 groute    -- / -0.078     -- / -0.078    +0.091    0        --             --
+r61  73f91f5 sign-off  +0.739 (routed) 0              +0.083    0        0 (deck)       601,826
 ==== ======= ========= =============== ============== ========= ======== ============== ==========
 
 Runs r20 to r22 ran the flow of the commit given with the placement change
@@ -311,3 +312,9 @@ commit f4b27d3 in a build folder seeded with run r59's files up to the
 fenced placement; its row is the global route's after repair with the
 flow's constraints. It ended with its machine's session during the first
 detailed route.
+
+Run r61 (runs/r61_nco_blockages_make_signoff.rst) is ``make signoff`` on
+a clean clone of commit f4b27d3 with an empty build folder, fast-forwarded
+to commit 73f91f5 before make reached the closing ECO; its row is A0's
+sign-off (SIGNOFF FAIL: slack on a stale pending row, electrical open),
+with the global route's overflow.

@@ -2,19 +2,19 @@ name,figure,value
 silba_cci,bench_latency_cycles,3
 silba_cci,bench_sample_interval_clocks,1
 silba_cci,bench_update_interval_clocks,10
-silba_cci,cell_area_um2,586195
+silba_cci,cell_area_um2,601826
 silba_cci,core_area_um2,3.52768e+06
 silba_cci,die_area_um2,3.69162e+06
-silba_cci,excepted_endpoints,6098
+silba_cci,excepted_endpoints,6108
 silba_cci,exceptions,16
-silba_cci,hold_slack_ns,0.080766
+silba_cci,hold_slack_ns,0.082861
 silba_cci,max_delays_ns,12.5
 silba_cci,period_ns,12.5
-silba_cci,power_mw,139.859
-silba_cci,setup_slack_ns,0.147575
-silba_cci,synth_cells,67856
-silba_cci,timed_endpoints,35733
-silba_cci,wire_length_um,2.95318e+06
+silba_cci,power_mw,138.63
+silba_cci,setup_slack_ns,0.739042
+silba_cci,synth_cells,68343
+silba_cci,timed_endpoints,35773
+silba_cci,wire_length_um,2.87348e+06
 silba_cci_a1,bench_latency_cycles,3
 silba_cci_a1,bench_sample_interval_clocks,1
 silba_cci_a1,bench_update_interval_clocks,10

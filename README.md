@@ -10,164 +10,82 @@ level, silba_cci, on sky130hd at 80 MHz at the slow corner, with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros (revision A0). A metal-only
 revision A1 follows.
 
-![routed silba_cci, run r48](doc/images/route_r48.png)
+![routed silba_cci, run r61](doc/images/route_r61.png)
 
 The picture (drawn from the GDS by scripts/gds_image.py) is the routed
-design of run r48 (runs/r48_straightened_global_route.rst), the latest
-sign-off run, on the RTL before the repairs of the RTL freeze below, in
-the outline inside the die-area goal (doc/images/route_r43.png is
-release 1.0's): the eight macros in a three by three grid around the
-hub, the logic in the hub and the channels, and the routing strips round
-the grid free of cells. The repaired RTL has no routed layout that
-reached sign-off yet; the global-route demand of run r53 is drawn in
-doc/images/congestion_r53.png and that of run r56, on the padded second
-placement, in doc/images/congestion_r56.png (scripts/congestion_map.tcl,
-converted to PNG by ImageMagick's convert).
+A0 of run r61, the repaired RTL, in the outline inside the die-area goal
+(doc/images/route_r43.png is release 1.0's): the eight macros in a three
+by three grid around the hub, the logic in the hub and the channels, and
+the routing strips round the grid free of cells. The global-route demand of run r61, on the
+repaired RTL and the flow of this commit, is drawn in
+doc/images/congestion_r61.png (scripts/congestion_map.tcl, converted to
+PNG by ImageMagick's convert).
 
 The design is **not signed off**. The RTL is frozen at commit 7b565ee,
 which repairs three defects of the RTL of release 1.0 (section RTL
-freeze). No layout of the repaired RTL has reached sign-off yet. Its
-runs so far:
+freeze). Its latest run is run r61
+(runs/r61_nco_blockages_make_signoff.rst): `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit f4b27d3 with an empty
+build folder, fast-forwarded to commit 73f91f5 while its second repair
+round ran, before make reached the closing ECO (73f91f5 changes only that
+stage and run records, so every stage before it has the same inputs in
+both commits). Every figure in this README comes from run r61 unless it
+names another run; later commits change only the README, run records,
+pictures and pending.
 
-- run r53 (runs/r53_repaired_rtl_make_signoff.rst), `make signoff` from
-  a clean checkout of commit 2a31d6a: the fenced placement legalized
-  with 25% more wire than release 1.0's RTL (2,847,881 um against
-  2,277,431), the final global route left 986 gcells over capacity, and
-  the first detailed route stood at 14,246 violations after six
-  iterations when it was stopped; the global-route stage's timing repair
-  had first stopped with ODB-0372, which commit 378c338 mends;
-- run r54 (runs/r54_fenced_placement_without_routability.rst), the fenced
-  placement without its routability mode: 6 gcells over, but the first
-  detailed route followed run r53's course (7,560 violations after six
-  iterations). The router's reports place 57% of them in h2 west, where
-  the carrier tracker filled 58 to 63% of the area, and 952 in v1's one
-  corridor of straightened detours. CI's placement report stopped with
-  GRT-0228 on that flow, which is not kept;
-- run r55 (runs/r55_padded_second_placement.rst), second placements
-  from run r53's fenced placement: the second placement's routability
-  mode counted two thirds of its tiles over on every placement, release
-  1.0's RTL among them, and raised its own target density while it
-  inflated cells. Commit 64d7783 leaves it out and pads every cell by one
-  site at a target density of 0.66: 61 bins of 13.8 um with 200 pins or
-  more (run r53: 212), 2,195,127 um of legalized wire, a tree of 2.555 to
-  2.806 ns at ss, a global route with no overflow, setup +0.242 ns and
-  hold +0.097 ns after repair, and 74 detours straightened, now in lanes
-  across each channel instead of on its centre line. Raising the global
-  route's met1 and met2 adjustments to 0.5 and 0.4 on top of it made the
-  first route worse (setup -10.928 ns, 203 detours), and was stopped;
-- run r56 (runs/r56_padded_placement_make_signoff.rst), `make signoff
-  SIGNOFF_FLAGS=--record` from a clean checkout of commit 64d7783,
-  repeats run r55's placement, tree and global route exactly. Its first
-  detailed route converges, slowly: after 21 iterations it left 168
-  violations (61,807 after the first, 3,300 after the seventh; run r37
-  on release 1.0's RTL: none after ten), in two spots of the hub and h2
-  west, on timing-tracker and carrier-NCO nets, with setup -0.015 ns at
-  ss, hold +0.079 ns, 664 slew misses and 413 antenna nets on the
-  extracted wires, all of them left to the repair rounds and the closing
-  ECO, which route again.
-  Its first repair round added 115 cells, routed 2,731 nets again and
-  was still routing (678 violations after thirteen iterations) when
-  this README was written; the second round, the closing ECO and
-  sign-off had not started, so it has no sign-off result. `.ci/run` passed on
-  a clean clone of the same commit with an empty HOME (2,290 s); later
-  commits change only comments, the README, run records and pending.
+A0 of the repaired RTL is routed with no router violation left: the
+first detailed route left 5 after 21 iterations (5,792 s on twelve
+threads), the first repair round 2, the second repair round and the
+closing ECO none. A0's sign-off ended **SIGNOFF FAIL** with 27 checks
+passing, among them lock, bench, equiv, gatesim, rtl, mutants, routing,
+antenna, DRC, LVS, clocks, power (138.6 mW at tt on the workload), IR
+drop (0.395% on the worse rail) and goals (die 3,691,616 um2 against at
+most 3,700,000):
 
-A layout of the repaired RTL that routes and signs off is the first open
-item.
+- slack failed on one item only: the pending row silba_cci:slack, of run
+  r48's setup miss, under which nothing failed (setup +0.739 ns at the
+  worst corner, hold +0.083 ns, every slack item passing). The row has
+  been removed since; no sign-off run has been made with the pending list
+  as it now stands;
+- electrical is open: 27 pins over the 0.75 ns slew limit at ss, none at
+  tt or ff, none of them a clock pin (worst
+  u_store/u_bank_2.u_macro_din0_30__buffer/A, 0.998 ns).
 
-Every sign-off figure in this README below comes from layouts of the RTL
-before the repairs (frozen at commit a855993), which carries the three
-defects; those layouts no longer describe the design, and their figures
-stand only as the flow's latest sign-off results.
+Its own checks: check_spares, scan shift on all 16 chains and the reset
+simulation pass, and each rejects its bad input; the clock report
+misses adc_clk's skew (0.314 ns at ss against 0.3 ns) and passes
+insertion (2.926 ns) and clock pin slew (0.688 ns); check_floorplan on
+the final database misses the hub's density (61.9% against 60%).
 
-The sign-off run of release 1.0 is run r43 (runs/r43_release_make_signoff.rst):
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-a4daadd, release 1.0, which built both revisions from the committed
-files in 2 hours 35 minutes. Every figure below comes from that run
-unless a row names another. A0 ended SIGNOFF OPEN: 27 checks pass, among
-them:
+Revision A1 of the repaired RTL: run r61's `make signoff` went on to
+the A1 ECO on this A0 once A0's own checks were done; it had not ended
+when this README was written, so A1 of the repaired RTL has no sign-off
+result yet (section Revision A1).
 
-- lock, bench, equiv and gatesim;
-- slack: setup +0.148 ns and hold +0.081 ns at the worst corners;
-- antenna (no net breaks a rule), clocks, routing, DRC (no marker) and
-  LVS;
-- power, 139.9 mW at tt on the workload;
-- IR drop;
-- goals, the die-area goal among them (3,691,616 um2 against at most
-  3,700,000).
+The last layouts of the RTL before the repairs (frozen at commit a855993)
+carry the three defects: release 1.0, commit a4daadd, sign-off run r43
+(SIGNOFF OPEN, electrical open; runs/r43_release_make_signoff.rst and
+section Release 1.0), and run r48 of commit 8e9efd5
+(runs/r48_straightened_global_route.rst).
 
-Electrical is open, on the pending list: 26 slew misses at ss, 5 at tt
-and none at ff, 16 of them the loads of one clock branch net. Its
-figures are in runs/signoff.csv. Two own checks miss: the clock report
-(skew and that branch's slew) and check_floorplan (v1 density); the
-table below and the record give them.
+The flow at this commit places the design twice: a placement with each
+unit fenced in its zone, then a second placement without fences
+(flow/spread.tcl) that pads every cell by one site, keeps a 70 um square
+free at the hub's centre for the clock tree's hub cells, and holds small
+blockages over 15% of the carrier NCO's rows so that its sine-table
+logic spreads thinner below bank 0; the blockages and the square are
+removed before legalization. The runs of the repaired RTL from r53 on
+have their rows and records in runs/ (runs/README.rst).
 
-After the release the global-route stage raises the clock's guides to
-its layers (commit 73b1d3f). Run r45 (runs/r45_clock_guides_signoff.rst)
-is `make signoff` of that flow in a copy of run r43's build folder,
-redone by make from the global route on; it is not a clean checkout, and
-its A1 part had not ended when it was recorded. Its A0 is SIGNOFF OPEN
-with 27 checks passing: setup +0.184 ns, hold +0.080 ns, and 21 slew
-pins at ss, 3 at tt and none at ff, none of them a clock pin. The own
-clock report's slew passes (0.743 ns at ss); its skew (0.312 ns) and
-check_floorplan (v1 at 60.5%) still miss.
-
-The latest sign-off run is run r48 (runs/r48_straightened_global_route.rst),
-`make signoff SIGNOFF_FLAGS=--record` of commit 8e9efd5 in a copy of the
-folder of run r47, a clean checkout of commit b2f06f1 on a new machine
-(runs/r47_new_machine_groute.rst); make kept run r47's stages up to the
-tree, whose inputs had not changed, and redid the rest. On this machine
-the placements differ from run r43's, and the global route left 36 nets
-routed round the die. The global-route stage now straightens such nets
-through the channels (routed length of the 36: 27,201 um, against 61,527
-um in run r47), and the repair rounds and the closing ECO keep them
-straight. Its A0 is SIGNOFF FAIL with 26 checks passing:
-
-- electrical, open: 16 slew pins at ss, all of them the leaf-buffer
-  inputs of one clock branch net, clock_branch_h2_east_3_net (worst
-  0.768 ns); no signal pin over the limit at any corner, and none at tt
-  or ff;
-- slack, failed: setup -0.069 ns at ss on one endpoint,
-  u_gain_lms/u_lms.rows_carry[25], behind eleven buffers that the
-  global-route stage's repair placed along a detour before it was
-  straightened; hold +0.080 ns;
-- power 140.1 mW at tt; antenna, routing, DRC, LVS, IR drop and goals
-  pass.
-
-Its own checks: spares, scan shift and the reset simulation pass; the
-clock report passes insertion (2.907 ns) and skew (0.266 ns, the first
-run within the plan's 0.3 ns) and misses that branch's slew (0.765 ns at
-ss); check_floorplan misses v1 (60.8%). The table below keeps run r43's
-figures, release 1.0's, and names run r48's where they differ.
-
-How the new outline came to route: the flow places each unit inside a
-fence of its zone first (run r15), and the global placement then stops at
-an overflow of 0.194 with the units packed: run r18's placement has 637
-bins of 13.8 um with 200 pins or more (scripts/pin_density.tcl), and its
-first detailed route still had 19,710 violations after eight iterations.
-Runs r20 to r34 (runs/r20_placement_resize_revert.rst,
-runs/r21_placement_converged.rst, runs/r23_placement_dense_bins.rst,
-runs/r33_second_placement.rst) tried to spread those bins with the units
-held in their zones (no kept resizer changes, held pin cells, padding,
-the routability mode inside the fences, taller channels, wider
-global-route margins); each made the first global route overflow (788 to
-82,935 gcells where counted). The one placement whose first route had no
-overflow was run r26's, a second placement without fences in a
-diagnostic session. Since run r37 the fenced placement is the first
-placement of logic that the plan's region table gives, and a stage of
-its own (flow/spread.tcl) places the design once more without fences,
-with the routability mode at work and the macro pin cells locked. The
-dense bins fall to 75 (none of 250 pins) for 1.5% more wirelength, the
-global route has no overflow, and the first detailed route ends with no
-violation after ten iterations (19 minutes on twelve threads). The units
-then keep 0 to 95% of their area in their zones (the registers move into
-the hub, where the plan's region table puts the register file, and v2
-takes the hub's overflow); check_floorplan holds the fenced first
+The outline routes because of the two placements: the fenced placement
+alone packs the units (run r18: 637 bins of 13.8 um with 200 pins or
+more, scripts/pin_density.tcl, and 19,710 violations after eight
+iterations of the first detailed route), and the second placement
+spreads them for about 1.5% more wire; check_floorplan holds the fenced
 placement to the zones and reports the final shares (specification,
-section Floorplan). That stage's result depends on its thread count and
-session, which it pins: run r36, the same commands inside the placement's
-own session on eight threads, placed differently and missed three gates
-at the global route.
+section Floorplan). The second placement's result depends on its thread
+count and session, which it pins (run r36). The placements tried on the
+way are in the run records of runs r20 to r37.
 
 The global-route demand of run r37 is drawn in
 doc/images/congestion_r37.png by scripts/congestion_map.tcl (blue empty,
@@ -208,24 +126,24 @@ mm2). The specification (section Floorplan) gives the derivation.
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 16 of 20 (80%) | CI rehearsal of commit 378c338, runs/r03_mutants.rst |
 | cells | about 68,000 synthesized at TAPS 2 (specification, section Floorplan); at most 76,000 (locked) | 68,351 in the synthesized netlist (release 1.0's RTL: 67,856) | run r53 |
 | standard-cell area | about 0.46 mm2 (plan) | 0.436 mm2 synthesized (run r53); release 1.0's RTL: 0.434 mm2 synthesized, 0.536 mm2 placed, 0.586 mm2 routed (sign-off run r43) | runs r53 and r43 |
-| utilization | about 45% | 42.8% placed, 48.3% routed (0.605 mm2 of cells, diodes, repair buffers and ECO repeaters included, over 1.251 mm2) | check_floorplan, runs r37 (placed) and r43 (routed) |
-| die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um), pass | sign-off run r43 (run r12: 3,801,069 um2) |
+| utilization | about 45% | 42.8% placed (run r37); routed, 0.602 mm2 of standard cells (sign-off's cell area, diodes, repair buffers and ECO repeaters included) over the 1.251 mm2 of rows outside the macros that check_floorplan counted on run r43, 48.1% | check_floorplan, runs r37 and r43; sign-off run r61 |
+| die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um), pass | sign-off run r61 (goals) |
 | outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um) | check_floorplan, run r43 |
-| region densities | at most 60% | placed hub 50, h1 47, h2 45, v1 55, v2 47%; after the global route's repair hub 55.5, h1 52.2, h2 49.9, v1 59.9, v2 53.1%; routed hub 56.1, h1 53.1, h2 51.3, v1 60.4 (open), v2 54.2%; run r48 routed hub 56.0, h1 52.9, h2 51.9, v1 60.8 (open), v2 55.3% | check_floorplan, runs r37 and r43 (the same placement and global route), r48 |
+| region densities | at most 60% | routed hub 61.9% (open), h1 57.7, h2 54.6, v1 52.1, v2 44.5% | check_floorplan on run r61's final database |
 | units in their zones | the first placement at least 95% of each unit's area | 99.4 to 100%; the final placement keeps 0 to 95.1% (specification, section Floorplan) | check_floorplan, runs r37 and r43 |
-| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | run r56 (repaired RTL, commit 64d7783): first and final route overflow 0, setup +0.242 ns at ss and hold +0.097 ns at ff after repair, 74 detours straightened, by the stage's log (`make check-groute` was not run on it); run r53: final route overflow 986 gcells, setup -4.033 ns at ss before 258 nets were straightened, open; release 1.0's RTL: overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | run r53's global-route stage log; `make check-groute`, runs r37 and r40; run r43's global-route stage gives the same overflow, setup and hold; run r47 (new machine): overflow 0, setup -2.152 ns (open), hold +0.082 ns, 12 nets over, v1 60.3% (open); run r48 straightens the detours after the gate's figures, and its 36 straightened nets route at 27,201 um, none over (the gate's own count, which reads corridors as detours, gives 23) |
-| first detailed route | converges | run r56 (repaired RTL): 168 violations left after 21 iterations (8,639 s on twelve threads), in two spots, left to the repair rounds, open; run r53: 14,246 violations after six iterations, stopped as not converging; release 1.0's RTL: 0 violations; run r37: after ten iterations, 19 minutes on twelve threads; run r43: 17.6 minutes | runs r37 and r43, r53, r56 |
-| clock insertion delay, slow corner | at most 3 ns | repaired RTL, run r56: 2.555 to 2.806 ns at the tree stage, not yet routed; release 1.0's RTL: 2.645 to 2.961 ns routed (tree stage 2.517 to 2.762 ns); run r48: 2.642 to 2.907 ns | tree stage, run r56; clock report, runs r43 and r48 (run r12: 4.592 ns) |
-| clock skew | at most 0.3 ns | 0.316 ns routed at ss, open; run r48: 0.266 ns, pass (not yet a clean checkout of its commit) | clock report, runs r43 and r48 (run r12: 1.148 ns) |
-| port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | within 0.160 ns at ss, 0.116 at tt, 0.081 at ff | clock report and sign-off clocks, run r43 |
-| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | sign-off's clocks pass; own report 0.797 ns at ss on 16 of 8,588 clock pins (the loads of one branch net, clock_branch_h1_east_3_net), 0.534 ns at tt, open; run r48: 0.765 ns at ss on the 16 loads of clock_branch_h2_east_3_net, 0.496 ns at tt, open | sign-off run r43, clock report |
-| spare cells | about 3% of cell area, within 75 um | 2.87% of routed cell area, 139 clusters, none in the strips, farthest cell 70.9 um | check_spares, run r43 |
-| scan chains | one clock per chain, balanced | 15 of 455 or 456 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 (4,451 bits over 712 cycles) | scan shift, run r43 |
-| setup and hold, routed | no negative slack | setup +0.148 ns at the worst corner, hold +0.081 ns, pass; run r48: setup -0.069 ns at ss on one endpoint (open), hold +0.080 ns | sign-off runs r43 and r48 |
-| slew and capacitance | Liberty and SDC limits | 26 pins over 0.75 ns at ss (16 of them the loads of one clock branch net), 5 at tt and none at ff (worst u_remodulator/_08913_/B, 1.205 ns); no capacitance miss; open after four attempts (run r37: 128 at ss; run r40: 42); run r48: 16 at ss, all of them the loads of one clock branch net, no signal pin, none at tt or ff | sign-off runs r43 and r48 |
-| antennas | none | none, pass (run r37: 22 nets) | sign-off run r43 |
-| routing, DRC, LVS | clean | pass | sign-off run r43 |
-| static IR drop, power | 3% per rail | 0.386% on the worse rail (6.94 mV), ideal supplies at the 40 feed points; 139.9 mW at tt on the workload | sign-off run r43 |
+| gates before detailed routing | no overflow, no net over 3 x HPWL + 200 um, regions within 60%, setup within 0.1 ns, hold met | run r61 (repaired RTL): first and final route overflow 0, setup -0.078 ns at ss and hold +0.091 ns at ff after repair, 79 detours straightened, by the stage's log (`make check-groute` was not run on it); release 1.0's RTL: overflow 0, regions within 59.9%, setup +0.027 ns at ss, hold +0.079 ns at ff; one net over (net12848, 1,815 um for pins 519 um apart), open | run r61's global-route stage log; `make check-groute`, runs r37 and r40 |
+| first detailed route | converges | run r61 (repaired RTL): 5 violations left after 21 iterations (5,792 s on twelve threads), shorts in the hub's south-east, left to the repair rounds and the closing ECO, open; release 1.0's RTL: 0 violations after ten iterations (run r43: 17.6 minutes) | runs r61 and r43 |
+| clock insertion delay, slow corner | at most 3 ns | repaired RTL, run r61: 2.470 to 2.702 ns at the tree stage, 2.613 to 2.926 ns routed, pass; release 1.0's RTL: 2.645 to 2.961 ns routed (tree stage 2.517 to 2.762 ns); run r48: 2.642 to 2.907 ns | tree stage and clock report, run r61; clock report, runs r43 and r48 |
+| clock skew | at most 0.3 ns | 0.314 ns routed at ss (func and shift), open | clock report, run r61 |
+| port registers within their mean | 0.3 ns (own), 0.5 ns (sign-off) | within 0.084 ns at ss, 0.044 at tt, 0.031 at ff (own); sign-off's port skew 0.102 ns at ss | clock report and sign-off clocks, run r61 |
+| clock pin slew | 0.75 ns (SDC) and 150 ps at tt (sign-off) | 0.688 ns at ss on clkbuf_4_1_0_clock_branch_h1_east_2/A, none of 8,547 clock pins over (own); 115 ps at tt on flop clock pins (sign-off), pass | clock report and sign-off clocks, run r61 |
+| spare cells | about 3% of cell area, within 75 um | 2.89% of routed cell area, 144 clusters, none in the strips, farthest cell 68.6 um | check_spares, run r61 |
+| scan chains | one clock per chain, balanced | 15 of 454 to 458 flops on adc_clk, 1 of 109 on msg_clk; shift passes on all 16 | scan shift, run r61 |
+| setup and hold, routed | no negative slack | setup +0.739 ns at the worst corner (ss, func), hold +0.083 ns; every slack item passes | sign-off run r61 |
+| slew and capacitance | Liberty and SDC limits | 27 pins over 0.75 ns at ss, none at tt or ff, no clock pin among them (worst u_store/u_bank_2.u_macro_din0_30__buffer/A, 0.998 ns); no capacitance miss; open | sign-off run r61 |
+| antennas | none | none, pass | sign-off run r61 |
+| routing, DRC, LVS | clean | pass: no router violation, short or open; 236 KLayout rules without a marker; LVS without fault | sign-off run r61 |
+| static IR drop, power | 3% per rail | 0.395% on the worse rail (VDD, 7.12 mV), ideal supplies at the 40 feed points; 138.6 mW at tt on the workload | sign-off run r61 |
 
 Cancellation figures from the reference model, which the bench holds the
 RTL to on every cycle, are in the specification (section Expected
@@ -244,58 +162,32 @@ repaired RTL synthesizes to 68,351 cells (about 68,000 planned) of 0.436
 mm2 (run r53); the specification (section Floorplan) gives why the count
 is 1.8 times the first estimate.
 
-On the RTL before the repairs the flow reached sign-off: the closing ECO
-stage on the routed database (flow/eco.tcl) clears every antenna net
-and cuts the slew misses from 130 to 26 by the flow's count (run r43;
-49 to 16 in run r48). In sign-off run r43 every check passed but
-electrical, which was open. The own checks on run r43's final database:
-check_spares (no cell beyond 75 um of a cluster, none in the routing
-strips), scan shift on all 16 chains and the four-state reset simulation
-passed; check_floorplan and the clock report each missed (below). Each
-own check rejects its bad inputs.
+The flow takes the repaired RTL to a routed A0 that the sign-off
+command has judged (run r61): the closing ECO stage on the routed database (flow/eco.tcl) clears
+every antenna net (25 before it) and leaves no router violation. Each
+own check rejects its bad inputs (run r61).
 
 Open, each listed in signoff/pending with its figure from the latest
 run that measured it:
 
-- a layout of the repaired RTL: on the padded second placement of
-  commit 64d7783, run r56's global route has no overflow and setup
-  +0.242 ns after repair, but its first detailed route left 168
-  violations after 21 iterations, in the hub among the timing tracker's
-  cells and the tree stage's delay cells (79% of the area there after
-  the global route's repair) and in h2 west among the carrier NCO's
-  cells. Its repair rounds, ECO and sign-off had not ended when this
-  README was written. No sign-off run, A1 ECO or views of the repaired
-  RTL exist yet. Every item below is a figure of the RTL before the
-  repairs.
-- slew (electrical): in run r48, 16 pins over 0.75 ns at ss and none at
-  tt or ff, all of them the leaf-buffer inputs of
-  clock_branch_h2_east_3_net (0.76 to 0.77 ns). That net's driver, a
-  clkbuf_16 in the hub, drives 16 clkbuf_16 leaf buffers in h2 east
-  1,447 um away through 0.356 pF of wire and 0.12 pF of pins, and its
-  own output slew is 0.731 ns at ss; the closing ECO leaves clock nets
-  to the tree. No signal pin is over the limit: the signal misses of
-  runs r43 (10 at ss) and r45 (21), nets routed round the die through
-  the routing strips, are gone since the global-route stage, the repair
-  rounds and the closing ECO straighten such nets through the channels.
-  There is no capacitance miss.
-- setup (slack): run r48 misses by 0.069 ns at ss on one endpoint,
-  u_gain_lms/u_lms.rows_carry[25]. Its data runs through eleven buffers
-  that the global-route stage's repair placed along the net's detour to
-  the core's east edge and back, before the stage straightened the
-  guides, and the capture clock is 0.29 ns early. Release 1.0 met setup
-  (+0.148 ns).
-- the clock tree as routed, in the own clock report: that branch's slew
-  (0.765 ns at ss). Skew (0.266 ns) and insertion (2.907 ns) pass in run
-  r48 (release 1.0: skew 0.316 ns). Sign-off's clock checks pass.
-- region density: v1 at 60.8% routed against 60% (run r48; release
-  1.0: 60.4%).
-- the gate before detailed routing: on run r53's placement of the
-  repaired RTL the final global route leaves 986 gcells over capacity
-  and setup at -4.033 ns at ss before the stage straightens 258 nets; on
-  release 1.0's RTL, run r47's global route missed setup (-2.152 ns, the
-  path above) and held 12 nets over three times their pins'
-  half-perimeter plus 200 um, which the stage then straightened (run
-  r48: none of the 36 straightened nets over the gate once routed).
+- A0's sign-off verdict: SIGNOFF FAIL in run r61, slack on the stale
+  pending row (since removed) and electrical open; no sign-off run has
+  been made with the pending list as it now stands.
+- slew (electrical): 27 pins over 0.75 ns at ss in run r61, none at tt
+  or ff and none a clock pin: the macro-pin buffer inputs of din0 bits
+  20 to 30 of banks 2 and 4 with the antenna diodes on the same nets,
+  and one u_gain_lms net into an ECO repeater. The closing ECO's own
+  count after its repeaters was 27 as well; why its repeaters left these
+  nets over was not yet read. There is no capacitance miss.
+- clock skew: adc_clk 0.314 ns at ss against 0.3 ns in the own clock
+  report. Sign-off's clock checks pass.
+- region density: the hub at 61.9% routed against 60%, after the repair
+  buffers, diodes and ECO repeaters.
+- the first detailed route converges but does not end clean: 5
+  violations after 21 iterations, which the repair rounds clear.
+- revision A1 of the repaired RTL: its ECO, equivalence, base-layer
+  comparison and sign-off had not ended in run r61 when this README was
+  written.
 - chroma is cancelled by only 1.5 dB, a limit of the decimation filter
   at the plan's template rate.
 
@@ -332,10 +224,22 @@ Known weaknesses:
   violations after the first detailed-route iteration against 70,538 on
   the centre lines). The lanes are not weighed by the channel's other
   traffic.
-- The tree stage puts each head's delay cells beside the head, so the
-  heads in the hub's west gather 56 delay cells with the timing
-  tracker's cells, where run r56's detailed route kept most of its last
-  violations (run r55's record).
+- The tree stage puts each head's delay cells beside the head; the
+  second placement keeps a 70 um square free at the hub's centre for
+  them. In run r61 the hub box where run r56 left 113 violations (x
+  1,125 to 1,200 um, y 725 to 775 um) holds 51.8% of its row area after
+  the global route (run r57, without the square: 82.8%), and the
+  detailed routes' last violations lie in the hub's south-east instead,
+  at x 1,393 to 1,662 um, y 445 to 551 um, on u_line_sequencer's and
+  u_interpolator's nets.
+- Every routing stage first takes the wires off the nets that end on an
+  extension point and routes them again (1,157 to 1,270 nets a round in
+  run r61). The closing ECO's four routing rounds, for 57 changed nets
+  and then for 24, 3 and 1 nets at new diodes, started at 6,062, 5,539,
+  4,331 and 3,997 violations and took 3,617 s together (release 1.0, run
+  r43: 812 s); run r61's repair rounds took 3,616 and 1,266 s (run r43:
+  658 and 411 s). How much of that the extension-point nets cause was not
+  measured.
 - The second placement's result depends on its session and thread count
   (run r36), and does not always repeat even at a fixed thread count:
   from one fenced placement, run r54 and a CI rehearsal of its flow
@@ -386,8 +290,8 @@ build/a1/rtl; rtl/ stays frozen, so make still rebuilds A0.
 The patch applies exactly to the repaired RTL, and the A1 bench passes
 on it: `make a1-rtl`, then `signoff run signoff/silba_cci_a1.toml --only
 lock,design,bench` on a clean clone of commit 378c338 gave 16 of 16
-bench items (line_stretch among them). No A1 ECO of a repaired A0
-exists yet, since there is no routed A0 of the repaired RTL (run r53).
+bench items (line_stretch among them). Run r61 started the A1 ECO on its
+repaired A0; it had not ended when this README was written.
 No ECO script or patch has been set aside by the repairs: the closing
 ECO stage (flow/eco.tcl) and the A1 ECO (flow/eco_a1.tcl) find their
 sites by query and stay in the flow.
@@ -416,7 +320,7 @@ below is release 1.0's.
 | frozen (ports, placement, base layers, clock tree, pins, pin order, outline), equiv, rtl, gatesim, routing, DRC, LVS | pass | sign-off run r43 |
 | A1 timing | setup +0.145 ns and hold +0.080 ns at the worst corners (A0: +0.148 and +0.081 ns) | sign-off run r43 |
 | slew | open: 51 pins over 0.75 ns at ss, 13 at tt and 3 at ff; worst spare_59_mux2_0/A0, 1.825 ns, on an out_data multiplexer input; 26 of the 51 are A0's, and 25 lie on the ECO's nets | sign-off run r43 |
-| antennas | none, pass; five rerouted nets broke a rule after the first route and none after the second | sign-off run r43 |
+| antennas | none | none, pass | sign-off run r61 |
 | power and IR drop of A1 | 137.7 mW at tt on the A1 workload; VDD 0.380%, VSS 0.372% | sign-off run r43 |
 | scan shift and reset simulation on the A1 netlist | pass | run r43 |
 | base-layer comparison (`make compare-base-layers`) | pass: every base layer identical, li1 among them; the check rejects a copy with one cell moved | run r43 |
