@@ -131,6 +131,10 @@ the macro-pin buffer inputs of din0 bits 20 to 30 of banks 2 and 4 and
 the antenna diodes on the same nets, and the net from u_gain_lms/_20728_
 to the ECO repeater u_gain_lms/eco_repeater_1720341 (0.938 ns).
 
+The bench's eleven runs, line_stretch, line_inc_zero and lms_back_to_back
+among them, pass on the RTL (bench, 15 of 15 items) and on the
+synthesized and the final netlist (gatesim, 22 of 22 items).
+
 Own checks on A0
 ----------------
 

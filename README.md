@@ -51,6 +51,11 @@ most 3,700,000):
   tt or ff, none of them a clock pin (worst
   u_store/u_bank_2.u_macro_din0_30__buffer/A, 0.998 ns).
 
+The three repair cases, line_stretch, line_inc_zero and lms_back_to_back,
+pass with the other eight bench runs on the RTL (bench), on the
+synthesized netlist and on the final netlist of this A0 (gatesim, 22 of
+22 items).
+
 Its own checks: check_spares, scan shift on all 16 chains and the reset
 simulation pass, and each rejects its bad input; the clock report
 misses adc_clk's skew (0.314 ns at ss against 0.3 ns) and passes
@@ -121,7 +126,7 @@ mm2). The specification (section Floorplan) gives the derivation.
 | bench_latency_cycles | at most 4 | 3 | bench, CI rehearsal of commit 378c338 (repaired RTL) |
 | bench_sample_interval_clocks | at most 1 | 1 | bench, CI rehearsal of commit 378c338 |
 | bench_update_interval_clocks | at most 10 | 10 | bench, CI rehearsal of commit 378c338 |
-| bench (eleven runs against the model, line_stretch, line_inc_zero and lms_back_to_back among them) | pass | pass, 15 of 15 items | CI rehearsal of commit 378c338 |
+| bench (eleven runs against the model, line_stretch, line_inc_zero and lms_back_to_back among them) | pass | pass, 15 of 15 items; gatesim on the synthesized and the final netlist 22 of 22 | sign-off run r61; CI rehearsal of commit 73f91f5 |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | CI rehearsal of commit 378c338 |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 16 of 20 (80%) | CI rehearsal of commit 378c338, runs/r03_mutants.rst |
 | cells | about 68,000 synthesized at TAPS 2 (specification, section Floorplan); at most 76,000 (locked) | 68,351 in the synthesized netlist (release 1.0's RTL: 67,856) | run r53 |
