@@ -150,3 +150,39 @@ Own checks on A0
 - check_floorplan on the final database: misses the hub's density,
   61.9% against 60% (h1 57.7%, h2 54.6%, v1 52.1%, v2 44.5%); the units'
   first-placement shares pass.
+
+A1
+--
+
+The A1 RTL (eco/silba_cci_a1.patch on the repaired RTL) was synthesized
+and the A1 ECO (flow/eco_a1.tcl) ran on this A0: 28 spare cells used; 0
+cells added, removed, resized or moved; 133 nets rerouted; 15 li1
+landings moved inside their pins and 19 A0 enclosures kept; no router
+violation and no antenna net after its rounds.
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench (16 of 16), structure, antenna, grid, placement, parasitics,
+         corners, macros, crossings, equiv, clocks, constrained, exceptions, sdc, frozen (7 of 7),
+         coverage, routing, gatesim (24 of 24), rtl, power, mutants, ir, lvs, drc, faults (11 of 11)
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 36 pins over; worst spare_141_inv_1/A 1.124 ns (at most 0.75)
+           fail slew/shift/ss_100C_1v60: the same 36 pins
+   FAIL  slack        45 of 46 items passed
+           fail pending/*: nothing fails under the pending row silba_cci_a1:slack: remove the row
+   FAIL  goals        9 of 10 items passed
+           fail pending/*: nothing fails under the pending row silba_cci_a1:goals: remove the row
+   figures: synth_cells=68370 cell_area_um2=6.0183e+05 wire_length_um=2.8799e+06 power_mw=136.52
+            setup_slack_ns=0.73904 hold_slack_ns=0.082886
+   SIGNOFF FAIL silba_cci_a1 (not signed off): 28 passed; failed: slack, goals; open: electrical;
+                not applicable: rebuilt, levels, record
+
+The 36 slew pins are A0's 27 and 9 on the ECO's nets, driven by the spare
+clusters' inv_1 and mux2_1 cells, which A1 may not resize. The two
+failed pending items are run r48's rows of A1's setup miss and of its
+nets_rerouted goal (194 against at most 150), under which nothing failed
+here; both rows are removed from signoff/pending after the run.
+
+A1 own checks: scan shift on the A1 netlist passes (4,470 bits over 714
+cycles); the reset simulation passes. the base-layer comparison against A0 and the li1 landing comparison
+had not ended when this was written.

@@ -18,16 +18,16 @@ silba_cci,wire_length_um,2.87348e+06
 silba_cci_a1,bench_latency_cycles,3
 silba_cci_a1,bench_sample_interval_clocks,1
 silba_cci_a1,bench_update_interval_clocks,10
-silba_cci_a1,cell_area_um2,586195
+silba_cci_a1,cell_area_um2,601826
 silba_cci_a1,core_area_um2,3.52768e+06
 silba_cci_a1,die_area_um2,3.69162e+06
-silba_cci_a1,excepted_endpoints,6100
+silba_cci_a1,excepted_endpoints,6110
 silba_cci_a1,exceptions,16
-silba_cci_a1,hold_slack_ns,0.080358
+silba_cci_a1,hold_slack_ns,0.082886
 silba_cci_a1,max_delays_ns,12.5
 silba_cci_a1,period_ns,12.5
-silba_cci_a1,power_mw,137.712
-silba_cci_a1,setup_slack_ns,0.144889
-silba_cci_a1,synth_cells,67865
-silba_cci_a1,timed_endpoints,35737
-silba_cci_a1,wire_length_um,2.96411e+06
+silba_cci_a1,power_mw,136.518
+silba_cci_a1,setup_slack_ns,0.739042
+silba_cci_a1,synth_cells,68370
+silba_cci_a1,timed_endpoints,35777
+silba_cci_a1,wire_length_um,2.87992e+06

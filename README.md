@@ -62,10 +62,19 @@ misses adc_clk's skew (0.314 ns at ss against 0.3 ns) and passes
 insertion (2.926 ns) and clock pin slew (0.688 ns); check_floorplan on
 the final database misses the hub's density (61.9% against 60%).
 
-Revision A1 of the repaired RTL: run r61's `make signoff` went on to
-the A1 ECO on this A0 once A0's own checks were done; it had not ended
-when this README was written, so A1 of the repaired RTL has no sign-off
-result yet (section Revision A1).
+Revision A1 of the repaired RTL, the metal-only ECO on this A0 (run
+r61): 28 spare cells used, no cell added, removed, resized or moved, 133
+nets rerouted (goal at most 150), no antenna net. Its sign-off ended
+**SIGNOFF FAIL** with 28 checks passing, frozen (base layers, placement,
+clock tree, pins), equiv, gatesim (24 of 24), faults (11 of 11 mutants
+of the A1 changes caught), routing, DRC and LVS among them: slack and
+goals failed only on the pending rows silba_cci_a1:slack and
+silba_cci_a1:goals of run r48 under which nothing failed (setup +0.739
+ns, hold +0.083 ns; the rows are removed since), and electrical is open
+with 36 pins over the slew limit at ss, A0's 27 and 9 on the ECO's
+spare-cell nets (worst spare_141_inv_1/A, 1.124 ns). Its own checks: scan shift and the reset simulation pass on the A1
+netlist; the base-layer comparison against A0 and the li1 landing comparison
+had not ended when this was written.
 
 The last layouts of the RTL before the repairs (frozen at commit a855993)
 carry the three defects: release 1.0, commit a4daadd, sign-off run r43
@@ -130,7 +139,7 @@ mm2). The specification (section Floorplan) gives the derivation.
 | coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches | CI rehearsal of commit 378c338 |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 16 of 20 (80%) | CI rehearsal of commit 378c338, runs/r03_mutants.rst |
 | cells | about 68,000 synthesized at TAPS 2 (specification, section Floorplan); at most 76,000 (locked) | 68,351 in the synthesized netlist (release 1.0's RTL: 67,856) | run r53 |
-| standard-cell area | about 0.46 mm2 (plan) | 0.436 mm2 synthesized (run r53); release 1.0's RTL: 0.434 mm2 synthesized, 0.536 mm2 placed, 0.586 mm2 routed (sign-off run r43) | runs r53 and r43 |
+| standard-cell area | about 0.46 mm2 (plan) | 0.436 mm2 synthesized (run r53), 0.602 mm2 routed (sign-off run r61); release 1.0's RTL: 0.434 mm2 synthesized, 0.536 mm2 placed, 0.586 mm2 routed (sign-off run r43) | runs r53, r61 and r43 |
 | utilization | about 45% | 42.8% placed (run r37); routed, 0.602 mm2 of standard cells (sign-off's cell area, diodes, repair buffers and ECO repeaters included) over the 1.251 mm2 of rows outside the macros that check_floorplan counted on run r43, 48.1% | check_floorplan, runs r37 and r43; sign-off run r61 |
 | die area | at most 3,700,000 um2 (locked goal) | 3,691,616 um2 (die 2,340.0 by 1,577.6 um), pass | sign-off run r61 (goals) |
 | outline aspect | about 1.5 | 1.499 (core 2,299.5 by 1,534.1 um) | check_floorplan, run r43 |
@@ -190,9 +199,10 @@ run that measured it:
   buffers, diodes and ECO repeaters.
 - the first detailed route converges but does not end clean: 5
   violations after 21 iterations, which the repair rounds clear.
-- revision A1 of the repaired RTL: its ECO, equivalence, base-layer
-  comparison and sign-off had not ended in run r61 when this README was
-  written.
+- A1's sign-off verdict: SIGNOFF FAIL in run r61 on two stale pending
+  rows (since removed) with electrical open, 36 slew pins at ss, 9 of
+  them on the ECO's nets, which the spare clusters' smallest cells drive
+  and which A1 may not resize.
 - chroma is cancelled by only 1.5 dB, a limit of the decimation filter
   at the plan's template rate.
 
@@ -295,27 +305,18 @@ build/a1/rtl; rtl/ stays frozen, so make still rebuilds A0.
 The patch applies exactly to the repaired RTL, and the A1 bench passes
 on it: `make a1-rtl`, then `signoff run signoff/silba_cci_a1.toml --only
 lock,design,bench` on a clean clone of commit 378c338 gave 16 of 16
-bench items (line_stretch among them). Run r61 started the A1 ECO on its
-repaired A0; it had not ended when this README was written.
+bench items (line_stretch among them). Run r61 built A1 on its repaired A0
+(section above for its figures).
 No ECO script or patch has been set aside by the repairs: the closing
 ECO stage (flow/eco.tcl) and the A1 ECO (flow/eco_a1.tcl) find their
 sites by query and stay in the flow.
 
-Revision A1 is **not signed off**. Its sign-off runs so far are on A0s
-of the RTL before the repairs. The sign-off run of release 1.0 is that of
-run r43 (runs/r43_release_make_signoff.rst), release 1.0, built by the
-clean-checkout `make signoff` on run r43's A0. It ended SIGNOFF OPEN: 29
-checks pass, and electrical is open, as in A0.
-
-Run r48 (runs/r48_straightened_global_route.rst) built A1 on its own A0
-with the current flow: SIGNOFF FAIL with 27 checks passing. Electrical is
-open with 48 slew pins at ss and none at tt or ff (16 of them A0's clock
-branch, the rest on the ECO's spare cells, worst spare_63_mux2_1/S at
-0.982 ns); setup misses on A0's endpoint (-0.077 ns); and the goal
-nets_rerouted fails, 194 against at most 150, cause not yet looked for.
-Scan shift, the reset simulation, the base-layer comparison and the li1
-landing comparison pass. The table
-below is release 1.0's.
+Revision A1 is **not signed off**: run r61's A1 sign-off, on the
+repaired A0, ended SIGNOFF FAIL (its figures are at the top of this
+README and in runs/r61_nco_blockages_make_signoff.rst). The sign-off run
+of release 1.0's A1 is that of run r43 (runs/r43_release_make_signoff.rst),
+on the RTL before the repairs: SIGNOFF OPEN, 29 checks passing, electrical
+open. The table below is release 1.0's.
 
 | item | result | from |
 |---|---|---|
@@ -382,7 +383,7 @@ SIGNOFF_FLAGS=--record` on a clean checkout of that commit, then
 The release bars allow nothing open, so the slew misses that the
 ordinary runs list as pending fail both levels there. Nothing else
 fails. The hand-off views of both revisions come from the same run.
-The flow has changed since the release: runs r44 to r53 give each
+The flow has changed since the release: runs r44 to r61 give each
 change.
 
 ## Using the repository
