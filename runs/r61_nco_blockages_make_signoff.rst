@@ -184,5 +184,9 @@ nets_rerouted goal (194 against at most 150), under which nothing failed
 here; both rows are removed from signoff/pending after the run.
 
 A1 own checks: scan shift on the A1 netlist passes (4,470 bits over 714
-cycles); the reset simulation passes. the base-layer comparison against A0 and the li1 landing comparison
-had not ended when this was written.
+cycles); the reset simulation passes. the base-layer comparison against A0 passes, every base layer
+identical (268.5 s); the li1 landing
+comparison passes (every enclosure as in A0); each rejects its bad
+input. `make signoff` ended with status 2 (make's error), since both
+sign-off verdicts are FAIL and the A0 clock report and check_floorplan
+miss.

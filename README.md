@@ -65,16 +65,20 @@ the final database misses the hub's density (61.9% against 60%).
 Revision A1 of the repaired RTL, the metal-only ECO on this A0 (run
 r61): 28 spare cells used, no cell added, removed, resized or moved, 133
 nets rerouted (goal at most 150), no antenna net. Its sign-off ended
-**SIGNOFF FAIL** with 28 checks passing, frozen (base layers, placement,
-clock tree, pins), equiv, gatesim (24 of 24), faults (11 of 11 mutants
+**SIGNOFF FAIL** with 28 checks passing, frozen (7 of 7 items),
+equiv, gatesim (24 of 24), faults (11 of 11 mutants
 of the A1 changes caught), routing, DRC and LVS among them: slack and
 goals failed only on the pending rows silba_cci_a1:slack and
 silba_cci_a1:goals of run r48 under which nothing failed (setup +0.739
 ns, hold +0.083 ns; the rows are removed since), and electrical is open
 with 36 pins over the slew limit at ss, A0's 27 and 9 on the ECO's
 spare-cell nets (worst spare_141_inv_1/A, 1.124 ns). Its own checks: scan shift and the reset simulation pass on the A1
-netlist; the base-layer comparison against A0 and the li1 landing comparison
-had not ended when this was written.
+netlist; the base-layer comparison against A0 passes, every base layer
+identical (268.5 s); the li1 landing
+comparison passes (every enclosure as in A0); each rejects its bad
+input. `make signoff` ended with status 2 (make's error), since both
+sign-off verdicts are FAIL and the A0 clock report and check_floorplan
+miss.
 
 The last layouts of the RTL before the repairs (frozen at commit a855993)
 carry the three defects: release 1.0, commit a4daadd, sign-off run r43
