@@ -31,7 +31,9 @@ round ran, before make reached the closing ECO (73f91f5 changes only that
 stage and run records, so every stage before it has the same inputs in
 both commits). Every figure in this README comes from run r61 unless it
 names another run; later commits change only the README, run records,
-pictures and pending.
+pictures and pending. `.ci/run` passed on a clean clone of commit 2b35333
+with an empty HOME (1,871 s); the commits after it change only the
+README, run records, runs/signoff.csv and pending.
 
 A0 of the repaired RTL is routed with no router violation left: the
 first detailed route left 5 after 21 iterations (5,792 s on twelve
